@@ -1,0 +1,400 @@
+=======================================
+Hanley-REF interface and register map
+=======================================
+
+Hanley-REF rebuilds the time-domain waveform of one transmit chain from the
+frequency-domain layers that the fronthaul delivers, and plays it out from a
+capture trigger as the reference for the transmit-monitor correlator. This
+document specifies what is seen at the ports and registers, fully enough to
+verify the block from. Numbers that verification needs are given once, here.
+
+1 Ports
+=======
+
+The ports are listed below by interface. All inputs are sampled on the rising
+edge of their clock, and all outputs are driven from registers.
+
+============== ===== ========== ====================================================
+Port           Dir   Clock      Function
+============== ===== ========== ====================================================
+core_clk       in               core clock, 1.0625 GHz (0.941 ns)
+ctrl_clk       in               control clock, core_clk divided by 2, rising edges aligned
+core_rst_n     in    async      core-domain reset, active low
+ctrl_rst_n     in    async      control-domain reset, active low
+tap_tvalid     in    core_clk   AXI4-Stream valid
+tap_tready     out   core_clk   AXI4-Stream ready, high whenever the core is out of reset
+tap_tdata      in    core_clk   64 bits, two resource elements (REs)
+tap_tuser      in    core_clk   24 bits, beat descriptor (section 2)
+tap_tlast      in    core_clk   last data beat of a symbol
+trig_valid     in    core_clk   capture trigger
+trig_symbol    in    core_clk   5 bits, symbol 0 to 27 within the subframe
+trig_offset    in    core_clk   13 bits, sample offset within the symbol
+ref_valid      out   core_clk   reference sample strobe
+ref_start      out   core_clk   first sample of a capture
+ref_data       out   core_clk   32 bits, reference sample {Q, I}
+axil_awvalid   in    ctrl_clk   AXI4-Lite write address valid
+axil_awready   out   ctrl_clk   write address ready
+axil_awaddr    in    ctrl_clk   12 bits, byte address
+axil_wvalid    in    ctrl_clk   write data valid
+axil_wready    out   ctrl_clk   write data ready
+axil_wdata     in    ctrl_clk   32 bits
+axil_wstrb     in    ctrl_clk   4 bits, byte strobes
+axil_bvalid    out   ctrl_clk   write response valid
+axil_bready    in    ctrl_clk   write response ready
+axil_bresp     out   ctrl_clk   2 bits, OKAY (0) or SLVERR (2)
+axil_arvalid   in    ctrl_clk   read address valid
+axil_arready   out   ctrl_clk   read address ready
+axil_araddr    in    ctrl_clk   12 bits, byte address
+axil_rvalid    out   ctrl_clk   read data valid
+axil_rready    in    ctrl_clk   read data ready
+axil_rdata     out   ctrl_clk   32 bits
+axil_rresp     out   ctrl_clk   2 bits, OKAY (0) or SLVERR (2)
+scan_en        in    both       scan shift enable, 0 in functional mode
+scan_in        in    both       16 bits, scan chain inputs
+scan_out       out   both       16 bits, scan chain outputs
+============== ===== ========== ====================================================
+
+2 Tap stream
+============
+
+2.1 Number formats
+------------------
+
+Every complex value is 32 bits, {Q, I}, with I in bits 15:0 and Q in bits
+31:16, each a two's-complement Q1.15 number. The following operators are used
+throughout:
+
+- rhe(v, k) is v / 2^k rounded to the nearest integer, with ties to the even
+  integer. rhe(v, 0) is v.
+- sat(v) limits v to the range -32768 to 32767.
+- A complex product of a = (ai, aq) and b = (bi, bq) has the exact parts
+  ai*bi - aq*bq and ai*bq + aq*bi.
+
+2.2 Beat descriptor
+-------------------
+
+The beat descriptor is carried in ``tap_tuser`` with the fields below.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+23      kind      0: data beat, 1: weight beat
+22:20   chain     transmit chain of a weight beat, 0 to 7
+19:15   symbol    symbol within the subframe, 0 to 27
+14:13   layer     layer of a data beat, 0 to 3
+12:4    prb       PRB of a data beat (0 to N_RB - 1), PRB pair of a weight beat (0 to 136)
+3:0     beat      beat within the PRB (0 to 5), or record half of a weight beat (0 or 1)
+======= ========= ==========================================================
+
+A beat is accepted in every cycle in which ``tap_tvalid`` and ``tap_tready``
+are both high. ``tap_tready`` is high whenever the core domain is out of
+reset, and the block never stalls the stream.
+
+A data beat is ignored, and frames nothing, when its symbol is over 27, its
+PRB is N_RB or more, or its beat field is over 5. A weight beat is ignored
+when its symbol is over 27, its PRB pair is over 136, or its beat field is
+over 1.
+
+2.3 Data beats
+--------------
+
+Data beat b of PRB p carries REs 2b and 2b + 1 of that PRB, RE 2b in
+``tap_tdata[31:0]`` and RE 2b + 1 in ``tap_tdata[63:32]``. RE r of PRB p
+belongs to IFFT bin (12p + r - 6*N_RB) mod 4096. Both REs of a beat fall in
+one eight-sample word of the symbol.
+
+``tap_tlast`` is set on the last data beat of a symbol and is ignored on a
+weight beat.
+
+2.4 Weight records
+------------------
+
+A weight record holds the Q1.15 weights of the four layers for one transmit
+chain and one PRB pair (PRBs 2q and 2q + 1). It is sent as two weight beats
+with the same chain, symbol and PRB pair:
+
+- half 0 carries layer 0 in ``tap_tdata[31:0]`` and layer 1 in ``tap_tdata[63:32]``;
+- half 1 carries layer 2 in ``tap_tdata[31:0]`` and layer 3 in ``tap_tdata[63:32]``.
+
+The symbol field names the slot of the subframe that the record is for, so
+the record goes to weight bank 0 when the symbol is 0 to 13 and to bank 1 when
+it is 14 to 27. A record is written when its half 1 arrives and matches the
+chain, bank and PRB pair of the half 0 held, and only while the monitor is
+arming or armed (section 4.1) and its chain equals CONTROL.CHAIN. Data beats
+may come between the two halves. A half 0 replaces any half 0 held, and a
+half 1 that matches none is ignored. A disarm that takes effect, and a core
+reset, discard a half 0 held.
+
+A record that is written takes effect for every data beat accepted after its
+half 1. The weight banks hold their contents through both resets, and are
+undefined after power-up until written.
+
+2.5 Pacing and beat order
+-------------------------
+
+A(X) denotes the start of symbol X's air time. Symbol X is delivered within
+the symbol period that ends at A(X): its first data beat comes no earlier
+than A(X-1) and its ``tap_tlast`` beat no later than A(X). Symbol periods are
+37,907 core cycles, or 38,460 for symbols 0 and 14, which carry the long
+cyclic prefix (section 5).
+
+Within a symbol, the six beats of each layer and PRB come in beat order and
+together (weight beats and idle cycles may come between them). The PRBs of
+each layer come in ascending order, and the layers may interleave at PRB
+boundaries. The layer sums do not depend on the order of layers or PRBs. A
+symbol that breaks these rules is played with an undefined sum, and neither
+stalls the block nor disturbs another symbol.
+
+3 Reconstruction
+================
+
+3.1 Weighting and layer sums
+----------------------------
+
+Each RE x of a data beat with layer l, PRB p and symbol X is weighted by the
+layer-l weight w of PRB pair p/2 in the bank of X:
+
+- yi = sat(rhe(xi*wi - xq*wq, 15))
+- yq = sat(rhe(xi*wq + xq*wi, 15))
+
+The weighted REs of all layers are added into their bins, I and Q each modulo
+2^16. A bin that no data beat of the symbol reaches is zero.
+
+3.2 Transform
+-------------
+
+The symbol's bins, s[0] to s[4095], are transformed in place by a 4,096-point
+decimation-in-frequency inverse FFT of 12 stages. Stage t (1 to 12) has a
+distance D = 2^(12 - t). For every index i with (i mod 2D) < D it takes
+a = s[i] and b = s[i + D], the twiddle exponent e = (i mod D) * 2^(t - 1)
+(0 to 2047), and the shift h = bit t - 1 of SHIFT_MASK, and writes
+
+- s[i] = sat(rhe(a + b, h)), on each of I and Q;
+- s[i + D] = the lower output below, with d = a - b computed on 17 bits.
+
+=============== =============================================================
+Exponent        Lower output
+=============== =============================================================
+e = 0           (sat(rhe(di, h)), sat(rhe(dq, h)))
+e = 1024        (sat(rhe(-dq, h)), sat(rhe(di, h)))
+other e         (sat(rhe(pi, 15 + h)), sat(rhe(pq, 15 + h))), p the complex product d*W(e)
+=============== =============================================================
+
+W(e) is the twiddle of exponent e. For e from 1 to 1023 it is the twiddle
+table entry e, {sin, cos}, taken as (cos, sin). For e from 1025 to 2047 it is
+(sat(-sin), cos) of entry e - 1024. Entry 0 is never read. After stage 12,
+time sample n of the symbol is at index bitrev12(n), the 12-bit reversal of n.
+
+SHIFT_MASK is sampled when the transform starts, so a later write applies to
+the next symbol. The twiddle table is written through TWIDDLE_INDEX and
+TWIDDLE_DATA (section 6) and holds its contents through both resets.
+
+3.3 Capacity
+------------
+
+The block holds three symbols in its ring. A symbol takes a free slot when
+its first data beat is accepted, or else the oldest held symbol that the
+playout is neither reading nor needs next. A symbol that finds no slot is
+dropped whole and counted in SLOT_DROPS. Transforms run in the order of the
+symbols' ``tap_tlast`` beats, and a transform ends at most
+14,000 * 2 / BUTTERFLIES cycles after the ``tap_tlast`` beat of its symbol
+when the stream keeps to section 2.5.
+
+3.4 Framing
+-----------
+
+A fill is framed by the symbol field and by ``tap_tlast``. A data beat starts
+a new symbol when no fill is open, or when its symbol field differs from the
+open fill's. After a core reset and after arming takes effect, data beats are
+ignored until a new symbol starts, which is the beat after a ``tap_tlast`` or
+a beat with a changed symbol field. A new symbol that starts while a fill is
+open drops the open one, which is counted in FRAME_DROPS, and opens a fill for
+itself. A symbol is complete at its ``tap_tlast`` beat.
+
+N_RB is sampled at the first beat of each fill.
+
+4 Arming, playout and trigger
+=============================
+
+4.1 Arming
+----------
+
+Setting CONTROL.ARM starts arming. Weight records are accepted from then on.
+Data beats are ignored until the second slot boundary, where a slot boundary
+is a data beat whose slot (symbols 0 to 13, or 14 to 27) differs from that of
+the data beat before it. The first data beat after arming starts sets the
+slot and is no boundary. At the second boundary the monitor is armed
+(STATUS.ARMED), and that beat starts the first symbol.
+
+Clearing CONTROL.ARM disarms at once:
+
+- no new fill opens, and a fill that is open goes on to its end;
+- transforms queued or running finish, and their symbols are discarded;
+- symbols that are held are discarded, and the playout stops;
+- triggers are refused until the monitor is armed again.
+
+A core reset while CONTROL.ARM is set restarts arming from its first step.
+
+4.2 Trigger
+-----------
+
+A trigger is a cycle with ``trig_valid`` high. It names symbol X and offset o,
+where o counts from the first prefix sample of X and lies below
+L(X) = 4,096 + P(X). The prefix P(X) is 352 samples for symbols 0 and 14 and
+288 for the others. A trigger is accepted when all of the following hold, and
+is refused and counted in TRIGGER_REFUSALS otherwise:
+
+- the monitor is armed;
+- no playout runs;
+- symbol X is held, its transform finished;
+- X is below 28, o below L(X), and CAPTURE_LENGTH is not zero.
+
+The block cannot see A(X), so the SoC must keep to the trigger window. A
+trigger for offset o of symbol X comes at A(X) + T + 8.6466*o cycles, where T
+lies from 14,000 * 2 / BUTTERFLIES + 32 cycles up to 37,906 cycles. Inside the
+window, every symbol of the capture is held by the time the playout needs it.
+
+4.3 Playout
+-----------
+
+An accepted trigger starts a capture of CAPTURE_LENGTH samples. The first is
+offset o of symbol X, and the capture goes on through the following symbols
+(27 is followed by 0) without a gap. Position k of symbol Y gives time sample
+n = 4,096 - P(Y) + k for k < P(Y), which is the cyclic prefix, and
+n = k - P(Y) otherwise. The output for time sample n of symbol Y is
+
+- ref_data = (sat(rhe(ui*ci - uq*cq, 15)), sat(rhe(ui*cq + uq*ci, 15)))
+
+where u is the transformed sample n and c = PHASE[Y]. PHASE[Y] is sampled
+when the playout starts symbol Y. A write to that entry within four
+``core_clk`` cycles of that point may or may not take effect.
+
+The first sample is on ``ref_data``, with ``ref_valid`` and ``ref_start``
+high, exactly 9 core cycles after the cycle in which the trigger was
+presented: a trigger in cycle c gives ref_start in cycle c + 9. The later
+samples follow the 122.88 Msps cadence. Sample j of a capture comes
+ceil(j * 53,125 / 6,144) cycles after sample 0, so the samples are 8 or 9
+cycles apart. ``ref_valid`` is high for one cycle per sample, ``ref_start``
+only with sample 0, and ``ref_data`` holds its value between samples.
+
+A capture ends after its last sample. It also ends, with no further sample,
+when it reaches a symbol that is not held (an underrun, counted in
+UNDERRUNS), on a disarm, and on a core reset. When a capture ends, the
+symbols that it was reading or needed next become ordinary held symbols.
+
+5 Clocks, resets and modes
+==========================
+
+The two clocks come from one source and are timed together. ``ctrl_clk`` has
+half the frequency of ``core_clk``, and its rising edges coincide with rising
+edges of ``core_clk``.
+
+Each reset is asserted asynchronously and takes effect within four cycles of
+its own clock. It is released after four rising edges of its own clock.
+
+======================== =========================================================
+Reset                    Effect
+======================== =========================================================
+core_rst_n alone         ring, transform, playout and tap logic return to idle;
+                         ``tap_tready``, ``ref_valid`` and ``ref_start`` are low;
+                         the control registers keep their values; arming restarts
+                         if CONTROL.ARM is set; core-side register accesses
+                         (section 6) return SLVERR
+ctrl_rst_n alone         registers return to their reset values, which disarms the
+                         monitor; the AXI4-Lite ready outputs are low; the core
+                         domain goes on and stops as for a disarm
+both                     every register returns to its reset value
+======================== =========================================================
+
+The SRAM contents (weights, twiddles and symbols) are kept through both
+resets. A transfer presented in the first cycle after a reset ends is
+accepted in the normal way.
+
+In scan shift mode (``scan_en`` high) both clocks run at 100 MHz and the 16
+scan chains shift from ``scan_in`` to ``scan_out``. In functional mode
+``scan_en`` is low and ``scan_out`` is not used.
+
+6 Registers
+===========
+
+The registers are 32 bits wide, at the byte addresses below. Bits not listed
+read as zero and ignore writes. A write must have all four byte strobes set,
+and one that does not returns SLVERR and changes nothing. An access to an
+address that is not listed returns SLVERR, and a read returns zero with it.
+
+============ ================== ====== ============ ===============================================
+Address      Register           Access Reset        Content
+============ ================== ====== ============ ===============================================
+0x000        ID                 RO     0x48520100   block identifier
+0x004        CONTROL            RW     0x00000000   bit 0 ARM, bits 6:4 CHAIN
+0x008        STATUS             RO     -            bit 0 ARMED, 1 ARMING, 2 PLAYING, 3 BUSY, 4 CORE_RESET
+0x00C        ERRORS             RW1C   0x00000000   bit 0 SLOT_DROP, 1 FRAME_DROP, 2 TRIGGER_REFUSED, 3 UNDERRUN
+0x010        N_RB               RW     0x00000111   bits 8:0, 1 to 273
+0x014        SHIFT_MASK         RW     0x00000FFF   bits 11:0, bit t - 1 for stage t
+0x018        CAPTURE_LENGTH     RW     0x00001120   bits 19:0, samples per capture
+0x01C        TWIDDLE_INDEX      RW     0x00000000   bits 9:0, next twiddle entry
+0x020        TWIDDLE_DATA       WO     -            {sin, cos} of the entry at TWIDDLE_INDEX
+0x024        SLOT_DROPS         RO     0x00000000   bits 15:0, symbols dropped for want of a slot
+0x028        FRAME_DROPS        RO     0x00000000   bits 15:0, symbols dropped by framing
+0x02C        TRIGGER_REFUSALS   RO     0x00000000   bits 15:0, triggers refused
+0x030        UNDERRUNS          RO     0x00000000   bits 15:0, captures ended by an underrun
+0x034        SYMBOLS            RO     0x00000000   bits 15:0, transforms finished, modulo 2^16
+0x100-0x16C  PHASE[0..27]       RW     0x00007FFF   {Q, I} phase compensation of symbol k at 0x100 + 4k
+============ ================== ====== ============ ===============================================
+
+STATUS bits: ARMED is set while the monitor is armed and ARMING while arming
+waits for its slot boundaries. PLAYING is set while a capture runs. BUSY is
+set while any symbol is being filled, is waiting for the transform or is
+being transformed. CORE_RESET is set while the core domain is in reset.
+
+ERRORS: each bit is set by its event and stays set. Writing 1 to a bit clears
+it and its counter. The four counters stop at 65,535. An event in the same
+cycle as the clear may or may not be counted.
+
+CONTROL: a write that changes CHAIN while ARM is set returns SLVERR and changes
+nothing. A write that keeps CHAIN, such as one that only clears ARM, is
+accepted.
+
+N_RB: a write of 0 or of more than 273 returns SLVERR and changes nothing.
+
+Twiddle table: entry e (0 to 1023) holds {sin, cos} of 2*pi*e/4096 as
+written by software. A write to TWIDDLE_DATA writes the entry at
+TWIDDLE_INDEX and then increments the index modulo 1024. Entries are staged
+in groups of four, and a group is stored when its entry with e mod 4 = 3 is
+written, so a group must be written in full, in order. A write to
+TWIDDLE_DATA returns SLVERR and changes nothing (the index included) while
+CONTROL.ARM is set, while STATUS.BUSY is set, or while the core is in reset.
+
+Core-side registers: STATUS is readable at any time. ERRORS, the counters and
+TWIDDLE_DATA are core-side resources, and an access to them while the core is
+in reset returns SLVERR (a read returns zero).
+
+6.1 Access rules
+----------------
+
+The AXI4-Lite slave takes one write and one read at a time. The write
+address and write data may come in either order or together, and the write
+takes effect when both have arrived. The response follows at least one cycle
+later and is held until ``axil_bready``. A read returns its data at least one
+cycle after the address and holds it until ``axil_rready``. The order of a
+read and a write to the same address in the same cycle is free: the read
+returns the value from before or after the write.
+
+Requests that can meet on one resource resolve as follows.
+
+=============================================== ==================================================
+Case                                            Outcome
+=============================================== ==================================================
+Twiddle or chain write while armed              SLVERR, no change
+Twiddle write while a symbol is busy            SLVERR, no change
+PHASE write during playout                      takes effect for the next symbol started after it
+Weight record for the bank being read           data beats after the record's half 1 use it
+Trigger during a playout                        refused and counted
+Trigger for a symbol that is not held           refused and counted
+Beat in the first cycle after a core reset      accepted; a data beat is ignored until a new symbol
+AXI4-Lite access in the first cycle after a     accepted normally
+control reset
+ERRORS clear in the cycle of an event           the event may or may not remain counted
+SHIFT_MASK write during a transform             applies from the next transform
+N_RB write during a fill                        applies from the next fill
+=============================================== ==================================================
