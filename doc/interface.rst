@@ -196,9 +196,8 @@ The block holds three symbols in its ring. A symbol takes a free slot when
 its first data beat is accepted, or else the oldest held symbol that the
 playout is neither reading nor needs next. A symbol that finds no slot is
 dropped whole and counted in SLOT_DROPS. Transforms run in the order of the
-symbols' ``tap_tlast`` beats, and a transform ends at most
-14,000 * 2 / BUTTERFLIES cycles after the ``tap_tlast`` beat of its symbol
-when the stream keeps to section 2.5.
+symbols' ``tap_tlast`` beats. When the stream keeps to section 2.5, the
+transform of symbol X ends by A(X) + 14,000 * 2 / BUTTERFLIES cycles.
 
 3.4 Framing
 -----------
@@ -257,7 +256,8 @@ window, every symbol of the capture is held by the time the playout needs it.
 4.3 Playout
 -----------
 
-An accepted trigger starts a capture of CAPTURE_LENGTH samples. The first is
+An accepted trigger starts a capture of CAPTURE_LENGTH samples, the value
+that the register holds when the trigger is presented. The first is
 offset o of symbol X, and the capture goes on through the following symbols
 (27 is followed by 0) without a gap. Position k of symbol Y gives time sample
 n = 4,096 - P(Y) + k for k < P(Y), which is the cyclic prefix, and
@@ -289,17 +289,19 @@ The two clocks come from one source and are timed together. ``ctrl_clk`` has
 half the frequency of ``core_clk``, and its rising edges coincide with rising
 edges of ``core_clk``.
 
-Each reset is asserted asynchronously and takes effect within four cycles of
-its own clock. It is released after four rising edges of its own clock.
+A reset pin may change at any time. Each reset is synchronized to its own
+clock in both directions: it takes effect at the second rising edge after the
+pin falls, and ends at the fourth rising edge after the pin rises.
 
 ======================== =========================================================
 Reset                    Effect
 ======================== =========================================================
 core_rst_n alone         ring, transform, playout and tap logic return to idle;
                          ``tap_tready``, ``ref_valid`` and ``ref_start`` are low;
-                         the control registers keep their values; arming restarts
-                         if CONTROL.ARM is set; core-side register accesses
-                         (section 6) return SLVERR
+                         ERRORS and the counters clear; the control registers
+                         keep their values; arming restarts if CONTROL.ARM is
+                         set; core-side register accesses (section 6) return
+                         SLVERR
 ctrl_rst_n alone         registers return to their reset values, which disarms the
                          monitor; the AXI4-Lite ready outputs are low; the core
                          domain goes on and stops as for a disarm
@@ -396,5 +398,6 @@ AXI4-Lite access in the first cycle after a     accepted normally
 control reset
 ERRORS clear in the cycle of an event           the event may or may not remain counted
 SHIFT_MASK write during a transform             applies from the next transform
+CAPTURE_LENGTH write during a capture           applies from the next trigger
 N_RB write during a fill                        applies from the next fill
 =============================================== ==================================================

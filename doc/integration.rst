@@ -1,0 +1,205 @@
+==============================
+Hanley-REF integration notes
+==============================
+
+1 Block
+=======
+
+Hanley-REF is one flat hard block, ``hanley_ref``, on ASAP7, with nine SRAM
+macros and a planned core of about 284 by 189 um (an estimate from the
+specification, section 12.1). The SoC has one instance. It takes a copy of
+the fronthaul stream at the west edge and plays out the reference waveform of
+the transmit chain selected in CONTROL.CHAIN at the east edge, starting from a
+trigger of the observation capture. The control port, the clocks, the resets
+and the scan ports are on the south edge. The ports, stream formats and
+registers are specified in the interface specification.
+
+2 Clocks
+========
+
+The block has two clock pins from one source, and no asynchronous clock. Their
+periods are listed below.
+
+============ =========== ========== ==========================================
+Clock        Functional  Shift      Relation
+============ =========== ========== ==========================================
+core_clk     0.941 ns    10 ns      free clock of the core domain
+ctrl_clk     1.882 ns    10 ns      core_clk divided by 2, rising edges aligned
+============ =========== ========== ==========================================
+
+The SoC must deliver ``ctrl_clk`` as ``core_clk`` divided by two, with the
+rising edges aligned at the block pins. The AXI4-Lite port is timed on
+``ctrl_clk``, and the interconnect that drives it runs on that clock or on a
+clock in phase with it. The block is closed with 28 ps of setup and 8 ps of
+hold uncertainty, and any skew between the two clock pins adds to the paths
+between the domains.
+
+The block balances its control tree to its core tree. The insertion delay of
+the core tree is planned at about 315 ps against a limit of 350 ps, which is
+an estimate until the first clock-tree run. The delivered Liberty models
+carry the measured value.
+
+3 Resets
+========
+
+Each domain has an active-low reset pin, ``core_rst_n`` for the core and
+``ctrl_rst_n`` for the control registers. A pin may change at any time. It
+goes to a reset synchronizer that asserts and releases the internal reset at
+clock edges of its own domain, as listed below.
+
+============ =========== ====================================== ========================================
+Pin          Domain      Reset reaches the logic                Reset leaves the logic
+============ =========== ====================================== ========================================
+core_rst_n   core_clk    second core_clk edge after the pin     fourth core_clk edge after the pin rises
+                         falls
+ctrl_rst_n   ctrl_clk    second ctrl_clk edge after the pin     fourth ctrl_clk edge after the pin rises
+                         falls
+============ =========== ====================================== ========================================
+
+The clocks must run while a reset is asserted, because assertion needs clock
+edges. At power-up, both clocks are started and both resets are held low for
+at least four ``ctrl_clk`` cycles before they are released. The resets may be
+released in either order. Accesses to core-side registers return SLVERR until
+STATUS.CORE_RESET reads 0. The reset pins need no timing relation to the
+clocks. Inside the block they are constrained to reach their synchronizers
+within one core period.
+
+Either reset may be asserted alone during operation. A core reset holds
+``tap_tready`` low, ends any capture and keeps the control registers. A
+control reset returns the registers to their defaults, which disarms the
+monitor. The full effects are listed in the interface specification,
+section 5.
+
+4 Port timing
+=============
+
+The block is closed with the external delays below, counted from the mean
+clock arrival at the port registers. Each input is assumed to be driven by a
+``BUFx2_ASAP7_75t_L`` and each port to carry a 4 fF load.
+
+================== =============== ============ ============== ==============
+Interface          Ports           Clock        Input          Output
+================== =============== ============ ============== ==============
+tap                ``tap_*``       core_clk     425 ps         425 ps
+trigger            ``trig_*``      core_clk     520 ps
+reference stream   ``ref_*``       core_clk                    375 ps
+control            ``axil_*``      ctrl_clk     940 ps         940 ps
+scan               ``scan_*``      both         40% of period  40% of period
+================== =============== ============ ============== ==============
+
+The trigger budget is the largest, because the observation capture sits on the
+far side of the die. Every output is driven from a register.
+
+5 Tap stream
+============
+
+The tap is a copy of the stream of the transmit chains, taken one symbol
+before air time. The block holds ``tap_tready`` high at all times except
+during a core reset, and the copy must not hold up the transmit path. While
+``tap_tready`` is low, the copy discards its beats. The symbol that was open
+is lost, and the block resumes at the next symbol.
+
+The SoC must keep to the pacing and beat-order rules of the interface
+specification, section 2.5. Each symbol is delivered within the symbol period
+that ends at its air time, the six beats of each layer and PRB come together
+and in order, and the PRBs of a layer ascend. The last data beat of a symbol
+carries ``tap_tlast``. Weight records of all chains may share the stream, and
+the records of a slot must arrive during the slot before it. A symbol that
+breaks these rules is played with an undefined sum, and it neither stalls the
+block nor disturbs another symbol.
+
+6 Trigger window
+================
+
+The SoC must place each trigger inside a window, because the block cannot
+see the air-time grid. A trigger for offset o of symbol X must come at
+A(X) + T + 8.6466*o core cycles, where A(X) is the start of the air time of X
+and T lies from 14,000 * 2 / ``BUTTERFLIES`` + 32 up to 37,906 cycles. With
+the planned two butterflies, T runs from 14,032 to 37,906 cycles. The
+derivation is in the specification, section 6.3.
+
+A trigger outside the window can be refused and counted, or it can cause a
+later symbol to be dropped and its capture to end in an underrun. A trigger is also refused while a capture runs or while
+the monitor is not armed. The first sample appears on ``ref_data`` with
+``ref_start`` 9 core cycles after the cycle in which the trigger is presented.
+
+7 Programming sequence
+======================
+
+The registers are programmed in the steps below after power-up.
+
+1. Wait until STATUS.CORE_RESET reads 0, and check that ID reads
+   0x48520100.
+2. With CONTROL.ARM clear, write 0 to TWIDDLE_INDEX and then the 1,024
+   entries {sin, cos} of 2*pi*e/4096 (Q1.15, e = 0 to 1023) to TWIDDLE_DATA
+   in order. Entries are stored in groups of four, and the table must be
+   written in full. It keeps its contents through both resets.
+3. Write N_RB, SHIFT_MASK, CAPTURE_LENGTH and the 28 PHASE entries, and write
+   CONTROL with the chain in CHAIN and ARM clear.
+4. Set CONTROL.ARM, keeping CHAIN. Weight records for that chain are accepted
+   through the stream from then on. The weight banks are undefined after
+   power-up and ignore records while the monitor is disarmed, so weights can
+   only be loaded in this step.
+5. Wait for STATUS.ARMED. Arming ends at the second slot boundary, which comes
+   0.5 to 1 ms after ARM is set while the stream runs. Triggers are
+   accepted from then on.
+
+While the monitor is armed, PHASE, SHIFT_MASK and N_RB may be written and
+take effect at the next symbol, transform or fill. A change of CHAIN or of the
+twiddle table needs a disarm first. ARM is cleared, STATUS.BUSY is awaited,
+the change is written, and ARM is set again, which restarts arming. The access
+rules for conflicting requests are in the interface specification,
+section 6.1.
+
+8 Power intent
+==============
+
+The block has one supply pair (VDD and VSS) and no power domains. It contains
+no power switches, isolation cells, retention cells or level shifters. Power
+is saved by clock gating at four root gates and at inferred leaf gates, and
+by holding multiplier operands while they are unused. The supply pins are on
+M9, and M8 and M9 inside the block carry only power.
+
+The static IR-drop limit of 3% per rail is spent inside the block, measured
+from its M9 pins. The drop of the SoC grid up to those pins adds to it, and
+the SoC must budget it separately. The analysis assumes 3.0 mW for each
+256x256 macro and 2.0 mW for each 256x128 macro. The hand-off power report
+gives the full-load, idle and partial-load figures of the testbench workloads.
+
+9 Scan
+======
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, whose
+lengths differ by at most 10 flops to match the compression channels of the
+SoC. They shift at 100 MHz on both clocks with ``scan_en`` high. The clock
+gates pass the clock in shift, and lockup latches are placed where a chain
+changes clock. The chains are stitched after placement, and their lengths are
+given in the run records of the layout. In functional mode ``scan_en`` must
+be low, and ``scan_out`` is not used.
+
+The flops of the two reset synchronizers are not in the chains, so the reset
+pins must stay high during scan test. The SRAM macros are not covered by the
+chains, and the block contains no memory self-test.
+
+10 Hand-off views
+=================
+
+The Makefile builds the views below from the routed block. None has been built
+yet.
+
+=============== ===========================================================
+View            Content
+=============== ===========================================================
+GDS             layout of the block, merged with the cell and macro layouts
+LEF             abstract with outline, pins by edge, routing blockages on M1
+                to M7 and supply pins on M9
+Liberty, SS     timing model at SS, 0.63 V, 100 C
+Liberty, FF     timing model at the fast corner
+netlist         routed Verilog netlist with clock tree and scan chains
+SPEF            parasitics extracted from the routed block
+SDC             constraints of the functional and shift modes
+=============== ===========================================================
+
+Because the macros have a typical-only timing view, any Liberty figure for a
+path through a macro is an estimate. The README gives the targets against the
+measured results, and the run records give the figures behind them.

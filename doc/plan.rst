@@ -1,0 +1,597 @@
+==========================
+Hanley-REF specification
+==========================
+
+1 Design
+========
+
+Hanley-REF rebuilds, sample for sample, the time-domain waveform that the
+selected transmit chain of the radio unit should have sent, and plays it out
+from a capture trigger as the reference for the transmit-monitor correlator.
+It takes the frequency-domain layers from a copy of the fronthaul stream,
+weights them with the beam weights of the selected chain, adds the layers,
+runs a 4,096-point inverse FFT and plays the result out with its cyclic
+prefix and phase compensation. The block is one flat level, ``hanley_ref``,
+on ASAP7 at 1.0625 GHz, with nine SRAM macros and about 50,000 cells.
+
+What is seen at the ports and registers, bit for bit and cycle for cycle, is
+specified in the interface specification, whose tables are not repeated here.
+
+The units are listed below with their clock and their estimated size.
+
+========== ====== ============================================================ ===========
+Unit       Clock  Function                                                     Cells
+========== ====== ============================================================ ===========
+u_tap      core   input stage, TUSER decode, bin index, weight records,        2,000
+                  arming and slot boundaries
+u_weight   core   two lanes of weight read, layer select, two-stage complex    6,500
+                  multiply, rounding and saturation
+u_fill     core   accumulate buffer with write-back, layer sums modulo 2^16,   7,000
+                  written-word maps
+u_ring     core   six ring macros, slot state machine, port multiplexers       7,000
+                  by slot role
+u_fft      core   address generator, ``BUTTERFLIES`` radix-2 butterflies,      17,000
+                  block buffer, twiddle unit, stage scaling
+u_play     core   trigger capture, cadence, cyclic prefix, bit-reversed        4,500
+                  addressing, phase rotation, output register
+u_ctrl     ctrl   AXI4-Lite slave, registers, phase table, twiddle staging,    4,000
+                  status and counters
+wrappers   both   clock gates, reset synchronizers, SRAM wrappers              500
+========== ====== ============================================================ ===========
+
+The cell counts are estimates from the architecture. No synthesis run has
+produced figures for this document yet.
+
+1.1 Data flow
+-------------
+
+A data beat carries two resource elements (REs) of one layer and PRB. The tap
+input stage registers each beat at the west edge and decodes its descriptor.
+RE r of PRB p goes to IFFT bin (12p + r - 6*N_RB) mod 4096. Both REs of a
+beat land in one eight-sample word of the symbol. The two weighting lanes
+multiply the REs by the weight of their layer for the selected chain, and the
+fill adds the products of all layers into the slot that the symbol owns.
+
+When the symbol is complete, its slot waits for the transform engine, which
+runs the 12 decimation-in-frequency stages in place. The fill writes the slot
+in natural bin order, and the transform leaves it in bit-reversed time order.
+The playout reads the held slot through a bit-reversed address, adds the
+cyclic prefix from the end of the symbol, rotates each sample by the phase
+entry of its symbol and drives ``ref_data`` at 122.88 Msps.
+
+2 Number formats and rounding
+=============================
+
+A complex value is 32 bits, {Q, I}, with each part a two's-complement
+Q1.15 number. The block rounds and saturates at the points below, and nowhere
+else. The exact formulas are in the interface specification, sections 2.1,
+3.1, 3.2 and 4.3.
+
+=================== =============================================================
+Step                Rule
+=================== =============================================================
+weighting           complex product rounded half to even by 2^15, then saturated
+layer sums          I and Q each added modulo 2^16, with no saturation
+butterfly sum       a + b rounded half to even by 2^h, then saturated
+butterfly           a - b kept on 17 bits, multiplied by the twiddle, rounded half
+difference          to even by 2^(15 + h), then saturated
+exact twiddles      for e = 0 and e = 1024 the difference is rounded by 2^h and
+                    saturated, and the multiplier is bypassed
+upper twiddles      for e of 1024 or more the table value is rotated by j, and the
+                    negated sine is saturated
+phase rotation      complex product rounded half to even by 2^15, then saturated
+=================== =============================================================
+
+The shift h of stage t is bit t - 1 of SHIFT_MASK. Because the layer sums wrap,
+the sum of a bin does not depend on the order in which the layers arrive.
+
+3 Tap stream
+============
+
+3.1 Pacing and beat order
+-------------------------
+
+The design rests on one pacing rule. A(X) denotes the start of the air time of
+symbol X, and each symbol is delivered within the symbol period that ends at
+A(X). Within a symbol the six beats of one layer and PRB arrive together and
+in order, the PRBs of a layer ascend, and layers may interleave at PRB
+boundaries. The binding statement is in the interface specification,
+section 2.5.
+
+A full-load symbol (four layers on 273 PRBs) is 6,552 beats, which fills
+about 17% of a 37,907-cycle period. The block accepts a beat in any cycle,
+and ``tap_tready`` is low only while the core domain is in reset.
+
+3.2 Framing
+-----------
+
+A fill is framed by the TUSER symbol field and by ``tap_tlast``. A data beat
+opens a fill when no fill is open, and a beat with a different symbol field
+inside an open fill drops the open symbol, counts it in FRAME_DROPS and opens
+a fill for the new one. A lost ``tap_tlast`` therefore cannot merge two
+symbols. After a core reset, and after arming takes effect, data beats are
+ignored until a new symbol starts.
+
+3.3 Weight records
+------------------
+
+A weight record is two weight beats for one chain and PRB pair, layers 0 and
+1 in half 0 and layers 2 and 3 in half 1. It is written to bank 0 (``WB0``)
+for symbols 0 to 13 and bank 1 (``WB1``) for symbols 14 to 27, when its chain
+equals CONTROL.CHAIN and the monitor is arming or armed. Each bank word holds
+the four layers of one PRB pair. The fronthaul sends the records of a slot
+during the slot before it. A record takes effect for the data beats that
+follow its second half.
+
+4 Symbol ring
+=============
+
+4.1 Memories
+------------
+
+The nine macros are the single-port ASAP7 macros ``fakeram7_256x256`` and
+``fakeram_256x128``, with no write mask and a typical-only Liberty view. Any
+figure that depends on them is an estimate, and their timing carries a 10%
+derate. The macros and their contents are listed below.
+
+=================== =========================== ================================================
+Macro               Instances                   Contents
+=================== =========================== ================================================
+fakeram_256x128     ``WB0``, ``WB1``            weight banks of slots 0 and 1, one PRB pair
+                                                of four layers per word
+fakeram_256x128     ``TW``                      quarter-wave twiddle table, entry e at word
+                                                e[9:2], lane e[1:0]
+fakeram7_256x256    ``R0A`` to ``R2B``          three ring slots, slot k on ``RkA`` (bank 0)
+                                                and ``RkB`` (bank 1), eight samples per word
+=================== =========================== ================================================
+
+Sample n of a slot is lane n[2:0] of word W = n[11:3], in bank parity(W) at
+address W[7:0]. Two words whose indices differ in one bit lie in different
+banks, so each transform stage with a distance of 8 or more reads both
+partners in one cycle. Consecutive fill words do not always alternate banks
+(words 1 and 2 are both in bank 1), but the fill needs at most one read and
+one write on a bank in any four cycles.
+
+4.2 Slot states
+---------------
+
+Each slot moves through the states below in order and then returns to FREE
+when it is taken again.
+
+========== ========================================== =================================================
+State      Entered                                    Left
+========== ========================================== =================================================
+FREE       at reset, when a disarm releases a HOLD    when the first data beat of a symbol takes it
+           slot, or when a dropped or discarded
+           symbol ends
+FILL       when a symbol takes the slot               at the ``tap_tlast`` beat
+DRAIN      at the ``tap_tlast`` beat                  when the weighting pipeline and the accumulate
+                                                      buffer hold nothing of the symbol (about 12
+                                                      cycles)
+QUEUED     at the end of DRAIN                        when the engine is free and all earlier
+                                                      symbols have been transformed
+XFORM      at the start of the transform              at the end of the transform
+HOLD       at the end of the transform                when a new symbol takes the slot, or on a disarm
+========== ========================================== =================================================
+
+The DRAIN state keeps the transform from reading a word before the last
+contribution to it is written. Because buffer words carry their slot, the next
+symbol can open a fill on the beat after a ``tap_tlast``. Transforms run in
+the order of the ``tap_tlast`` beats.
+
+4.3 Written-word maps and allocation
+------------------------------------
+
+Each slot has a 512-bit map of the words that the fill has written, cleared in
+one cycle when the slot is taken. A word that is not marked reads as zero to
+the fill and to transform stage 1. A slot therefore needs no clear pass and
+can stay in HOLD until a new symbol needs it.
+
+A new symbol takes a FREE slot, or else the oldest HOLD slot that the playout
+is neither reading nor needs next. A symbol that finds neither is dropped
+whole and counted in SLOT_DROPS. When a capture ends for any reason, its slots
+become ordinary HOLD slots.
+
+5 Transform
+===========
+
+Each of the 12 stages is one pass over the slot, and the stages run one after
+another with a drain of about 20 cycles between them. Stages 2 to 9 work on
+blocks of max(2, ``BUTTERFLIES``) groups, each group being a word and its
+partner. The groups of a block share their 8 twiddles, so all butterflies of a
+cycle use one twiddle and the single-port table delivers one twiddle per
+cycle at most. Stage 1 works on blocks of two words, whose 8 consecutive
+twiddles lie in two table words. Stages 10 to 12 pair samples within a word
+and use at most four twiddles, which are loaded into registers at the start of
+the stage.
+
+The twiddles for e = 0 and e = 1024 are exactly 1 and j and are not read from
+the table. Their butterflies (6,142 of 24,576) bypass the multiplier, whose
+operands are held. A stage-1 pair whose two words are both unwritten is not
+computed, and zeros are written.
+
+5.1 Cycle budget
+----------------
+
+A stage has 2,048 butterflies and takes 2,048 / ``BUTTERFLIES`` cycles plus
+its drain, and the transform takes 12 times that. The limit is 14,000 cycles
+at two butterflies and scales with 2 / ``BUTTERFLIES``. The budget at each
+permitted value is given below.
+
+=========== ============ =============== ============== ======== ========
+Butterflies Groups per   Cycles per      Transform      Limit    Margin
+            block        stage           (estimate)
+=========== ============ =============== ============== ======== ========
+1           2            2,048 + 20      24,816         28,000   11%
+2           2            1,024 + 20      12,528         14,000   11%
+3           3            683 + 20        8,436          9,333    10%
+4           4            512 + 20        6,384          7,000    9%
+=========== ============ =============== ============== ======== ========
+
+These are estimates from the architecture's schedule. At four butterflies a
+block of four groups reads four words from each bank and writes four in 8
+cycles, which keeps both bank ports busy in each cycle. Blocks smaller than this
+would let the twiddle table, not the butterflies, set the time at three and
+four butterflies.
+
+6 Playout and trigger
+=====================
+
+6.1 Cadence
+-----------
+
+The cadence generator adds 6,144 each cycle modulo 53,125 and starts a sample
+on each wrap, which yields 122.88 Msps from 1.0625 GHz with no accumulated
+error. Samples are 8 or 9 cycles apart. A trigger restarts the cadence, and
+the capture then runs for CAPTURE_LENGTH samples across symbol boundaries with
+no gap. The prefix (288 samples, or 352 on symbols 0 and 14) is read from the
+end of the symbol, and the phase entry of a symbol is sampled at its first
+sample.
+
+6.2 Latency
+-----------
+
+The trigger-to-first-sample latency is fixed at 9 cycles, port to port,
+against the limit of 10. It cannot be pipelined away, because it passes an
+SRAM read and the phase rotation. The edges are budgeted as follows, counting
+the edge that ends the cycle in which the trigger is presented as edge 1.
+
+====== ===================================================================
+Edge   Logic before the edge, and the register it loads
+====== ===================================================================
+1      trigger registered at the east edge
+2      acceptance, slot lookup, prefix subtraction, bit reversal, read
+       request register
+3      request registered at the ring input
+4      port multiplexer to the macro pins, macro read
+5      lane select, register beside the macro
+6      slot and bank select, operand register of the phase multiplier
+7      partial products
+8      product sums
+9      rounding half to even and saturation, output register driving
+       ``ref_data``
+====== ===================================================================
+
+The ring answers a read three cycles after the request (edges 3 to 5). The
+first outline of this budget placed the macro read and the register beside
+the macro on one edge and gave the rounding an edge of its own. The budget
+above keeps the total of 9 with the rounding in front of the output
+register.
+
+6.3 Trigger window
+------------------
+
+The SoC must place triggers inside a window, because the block cannot see
+the air-time grid. A trigger for offset o of symbol X comes at
+A(X) + T + 8.6466*o cycles, which is the time at which the playout would reach sample o if it had
+started at the first prefix sample of X with a delay T. Because the capture
+then follows the cadence, it reads each later symbol Y during
+[A(Y) + T, A(Y+1) + T) with the same T.
+
+The lower end follows from the transform. Under the pacing rule the transform
+of symbol X ends by A(X) + 14,000 * 2 / ``BUTTERFLIES`` cycles, whichever way
+the deliveries of X-1 and X fall in their windows, because a transform that
+waits for the previous one starts at the latest 14,000 * 2 / ``BUTTERFLIES``
+cycles after A(X-1), which is before A(X). A further 32 cycles cover the
+drain after the last beat, the move to HOLD and the lookup of the trigger.
+
+The upper end follows from the ring. Symbol Y+3 can open a fill at A(Y+2),
+and it needs the slot of Y. The playout must then be reading Y+1, so
+T < A(Y+2) - A(Y+1), which is the period of Y+1. T is the same for every
+symbol of a capture, and a capture can cross any symbol boundary, so T must
+stay below the shortest period, 37,907 cycles. The first plan bounded T by
+the period of X+1, which is 38,460 cycles when X+1 is symbol 0 or 14. A
+capture from symbol 13 with T = 38,000 is then still reading symbol 14 at
+A(16), symbol 17 finds no slot when it arrives early, and the capture
+underruns. T therefore runs from 14,000 * 2 / ``BUTTERFLIES`` + 32 up to
+37,906 cycles for all symbols. The same bound keeps X in HOLD until the
+trigger arrives, because the trigger comes before A(X+2).
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The two clocks come from one source and are timed together as synchronous
+clocks. Their relation is given below.
+
+============ =========== ========== =============================================
+Clock        Functional  Shift      Relation
+============ =========== ========== =============================================
+core_clk     0.941 ns    10 ns      free clock of the core domain
+ctrl_clk     1.882 ns    10 ns      core_clk divided by 2, rising edges aligned
+============ =========== ========== =============================================
+
+The control tree is balanced to the insertion delay of the core tree. Paths
+between the two clocks then see a skew within the 80 ps of the core clock. The
+clock uncertainty is 28 ps for setup and 8 ps for hold.
+
+7.2 Resets
+----------
+
+Each reset pin goes to a reset synchronizer of its domain. The pin clears the
+first two stages at once, and two plain stages follow them, so the ``reset``
+that the logic sees is asserted at the second clock edge after the pin falls
+and released at the fourth edge after it rises. Assertion is therefore
+synchronous as well as release, and the reset needs a running clock to take
+effect. All other registers use this ``reset`` or none. Control registers
+are reset, and datapath registers are not.
+
+Each root clock-gate enable, including that of the tap input stage, is ORed
+with the reset of its domain. A synchronous reset then reaches the gated
+regions whatever their state. Every region leaves reset idle.
+
+A core reset alone returns the tap logic, ring, transform and playout to idle
+and holds ``tap_tready`` low, while the control registers keep their values.
+If CONTROL.ARM is set, arming starts again from its first step. A control
+reset alone returns the registers to their defaults, which disarms the
+monitor, and the core domain stops as for a disarm. While a domain is in
+reset, no port behind it accepts a transfer, and a control access to a
+core-side register returns SLVERR. The SRAM contents survive both resets. The
+effects at the ports are listed in the interface specification, section 5.
+
+8 Arming and disarming
+======================
+
+Setting CONTROL.ARM starts arming. Weight records are accepted at once, and
+data beats are ignored until the second slot boundary, so that all the
+weights of the first armed slot arrived while arming. The monitor is then
+armed (STATUS.ARMED). A core reset while CONTROL.ARM is set restarts arming
+in the same way.
+
+Clearing CONTROL.ARM disarms at once. No new fill opens, and an open fill goes
+on to its end. Queued and running transforms finish, and a fill or transform
+that finishes after the disarm returns its slot to FREE, not HOLD. All HOLD
+slots return to FREE, the playout stops, and triggers are refused until the
+monitor is armed again.
+
+The tap input stage stays clocked while CONTROL.ARM is set or a fill is open
+(section 10.1). Its valid bit is cleared before its clock stops, and a
+half-assembled weight record is discarded then. Writes to the twiddle table and to
+CONTROL.CHAIN while armed return SLVERR and change nothing. N_RB is sampled at
+each fill start and SHIFT_MASK at each transform start.
+
+9 Scan
+======
+
+Scan uses 16 chains whose lengths differ by at most 10 flops, shifted at
+100 MHz through ``scan_in`` and ``scan_out`` with ``scan_en`` high. The chains
+are stitched by location after the first global placement, and their lengths
+are known only from that run. A lockup latch is placed wherever a chain passes
+from one clock to the other. Each clock gate takes ``scan_en`` on its test
+enable to let the gated regions shift.
+
+The flops of both reset synchronizers stay out of the chains. Their first two
+stages have an asynchronous clear, which no ASAP7 scan flop offers, and the
+plain stages are kept with them so that the reset of the logic stays under
+the control of the reset pins during test. These flops are listed with that
+reason in the scan report of the layout.
+
+10 Power
+========
+
+10.1 Root gates
+---------------
+
+Idle means that the monitor is disarmed while the tap keeps streaming, and it
+must stay within 15% of full load with the clock tree counted. Gating
+therefore acts next to the root. The four root gates and the work that keeps
+each enable set are listed below.
+
+============== ===================================== ===================================================
+Gate           Region                                Enable set while
+============== ===================================== ===================================================
+cg_tap_in      tap input stage (about 90 flops)      CONTROL.ARM is set or a fill is open
+cg_ingress     rest of u_tap, u_weight, u_fill       the input stage holds a valid beat, a fill is open
+                                                     or draining, or a weight record is half assembled
+cg_fft         u_fft                                 a transform is queued or running
+cg_play        u_play behind its trigger front end   a playout runs or a trigger is in flight
+============== ===================================== ===================================================
+
+Each enable is a register on the free clock, ORed with the domain reset, and
+is set from the remaining work of its region, never from a port. It is set one
+cycle before the region needs its clock and stays set for at least one edge
+after any pulse or valid output of the region rises, so that the pulse falls
+again. A free-clock unit sends a pulse into a gated region only while the
+enable register of that region is already set. The separate gate of the input
+stage keeps the first beat after a gap from being lost, because its enable
+does not depend on the stream.
+
+10.2 Leaf gates and operand isolation
+-------------------------------------
+
+Below the root gates, synthesis infers leaf gates from register enables, and
+at least 90% of flops must end up behind a gate. Multiplier operands are held
+by registers that load only on valid, and an idle multiplier does not toggle.
+Each macro's read data is selected next to the macro down to what its
+consumer uses, and held while unused. Because leakage counts in all three power
+figures, SLVT cells are used only where a path or the clock tree needs
+them, within the limit of 28% of cells.
+
+10.3 Partial-load risk
+----------------------
+
+Partial load (one layer on 25% of the PRBs) carries 1/16 of the full-load
+ingress work, while the transform and the playout do nearly the same work at
+both loads. With an ingress share s of full-load standard-cell power, partial
+load is 1 - 15s/16 of full load, so s must be at least 26.7% to meet 75%. An
+estimate from cell counts and active cycles (87 million ingress cell-cycles of
+444 million) puts s near 20%, which would give a partial load of about 82%.
+This is the tightest target and the main risk. The measures below lower the
+fixed share:
+
+- ``u_fft`` is gated to its running cycles.
+- The exact twiddles let a quarter of the butterflies skip the multiplier.
+- Stage-1 pairs of unwritten words are skipped.
+- Macro read data is selected and held next to each macro.
+
+The three loads are measured from the first synthesized netlist on, and again
+on each placed netlist. The design is changed if the estimate holds.
+
+11 Floorplan
+============
+
+11.1 Outline and columns
+------------------------
+
+The core is about 284 by 189 um, with the long side horizontal. Macro pins lie
+on one long edge on M4, and each macro is placed R0 (pins west) or MY (pins
+east), in columns of two. The columns from the west are listed below, and
+their positions are approximate.
+
+=============== ====================================================================
+x (um)          Contents
+=============== ====================================================================
+0 to 45         tap pins, u_tap, u_weight
+45 to 62        ``WB0`` over ``WB1``, pins west
+70 to 103       ``R0A`` over ``R0B``, pins east
+103 to 174      u_fill, ring multiplexers, u_fft, ``TW`` against the north edge
+174 to 207      ``R1A`` over ``R1B``, pins west
+207 to 241      ``R2A`` over ``R2B``, pins east, back to back with R1
+241 to 284      u_play, trigger and reference pins
+=============== ====================================================================
+
+A column of two macros is 168 um tall, which leaves about 21 um of the core
+height for routing past it. Columns that stand back to back abut or keep a
+blocked gap, because rows narrower than 14 um get no taps. u_ctrl and the
+clock, reset, control and scan pins lie along the south edge below the central
+channel, with ``core_clk`` at the middle of the south edge.
+
+11.2 Pins
+---------
+
+The pins are placed by interface on the edges below.
+
+=========== ========================================== ====== ==========
+Edge        Interfaces                                 Pins   Edge (um)
+=========== ========================================== ====== ==========
+west        tap                                        91     189
+east        trigger, reference stream                  53     189
+south       control, clocks, resets, scan              143    284
+north       none                                       0      284
+=========== ========================================== ====== ==========
+
+11.3 Routing and power grid
+---------------------------
+
+Signals route on M1 to M7. The power grid uses the layers below.
+
+=========== ===========================================================
+Layers      Use
+=========== ===========================================================
+M1, M2      standard-cell rails
+M5, M6      straps, which also cross and reach the macros' M4 supply pins
+M8, M9      mesh that carries only power, with the block's supply pins
+            on M9
+=========== ===========================================================
+
+The clock tree buffers and clock gates are SLVT (section 12.4). The macros'
+clock pins join the register tree after it is built, to keep the hold buffers
+at the macro inputs to a minimum, and hold at those inputs is repaired with
+delay cells whose count is tracked against the cell budget.
+
+12 Sizes and margins
+====================
+
+No synthesis, layout or power run has produced figures yet. Each figure
+below is either derived from the requirements or marked as an estimate from
+the architecture, and the run records will replace the estimates. The
+transform time is derived in section 5.1, the trigger-to-sample latency in
+section 6.2 and the trigger window in section 6.3.
+
+12.1 Outline
+------------
+
+The macros are 33.25 by 84 um (256x256) and 16.72 by 84 um (256x128). The
+six ring macros and three 256x128 macros cover 16,758 and 4,213 um2, together
+20,971 um2. With about 7,000 um2 of standard cells (an estimate) the placed
+area is about 27,970 um2, which at 52% utilization gives a core of about
+53,790 um2. An aspect ratio of 1.5:1 then gives a width of
+sqrt(1.5 * 53,790) = 284 um and a height of 189 um. The outline is computed
+again from the synthesized area before it is frozen.
+
+12.2 Symbol periods and cadence
+-------------------------------
+
+A sample lasts 53,125 / 6,144 = 8.6466 core cycles, because 1.0625 GHz over
+122.88 Msps reduces to that ratio. A normal symbol of 4,096 + 288 = 4,384
+samples lasts 37,906.9 cycles (37,907 rounded), and a long one of 4,448 samples
+lasts 38,460.3 cycles (38,460). A half subframe of one long and 13 normal
+symbols is 61,440 samples, or 531,250 cycles (0.5 ms), and the mean symbol
+period is 37,946 cycles. The transform limit of 14,000 cycles at two
+butterflies is 37% of the shortest period.
+
+12.3 Trigger window
+-------------------
+
+The window width is 37,906 - (28,000 / ``BUTTERFLIES`` + 32) cycles, which is
+9,874 cycles at one butterfly, 23,874 at two, 28,540 at three (lower end
+9,366) and 30,874 at four.
+
+12.4 Clock insertion and skew
+-----------------------------
+
+The limits are 350 ps of insertion delay and 80 ps of skew on the core clock.
+An LVT tree for this size with root and leaf gates is estimated at 367 to
+393 ps (about 300 ps for the tree, 56 ps for a root gate and 11 to 37 ps for
+leaf gates), which misses the limit. An SLVT tree of buffers and clock gates is
+estimated at about 315 ps, a margin of 35 ps. Each root gate is the first cell
+of its trunk, and the clock port is at the middle of the south edge. These are
+estimates from the architecture.
+
+Of the 941 ps period, 28 ps go to uncertainty, up to 80 ps to skew and about
+30 ps to the 5% derate on a 315 ps clock path at launch and capture. About
+600 ps of the remainder is planned for logic in each stage, and the rest
+covers the flop delays and the derate on the data path. A 16x16 multiply
+therefore takes two stages, and wide multiplexers and 12-bit adders take one.
+
+12.5 Port margins
+-----------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+time left inside the block for each port path, after the external delay and
+28 ps of setup uncertainty, is derived below. The reference and tap registers
+sit at their edges, and the trigger register sits at the east edge because
+its margin is the smallest.
+
+================== ============ =========== ==================
+Interface          External     Period      Left in the block
+================== ============ =========== ==================
+tap, in and out    425 ps       941 ps      488 ps
+trigger, in        520 ps       941 ps      393 ps
+reference, out     375 ps       941 ps      538 ps
+AXI4-Lite          940 ps       1,882 ps    914 ps
+================== ============ =========== ==================
+
+12.6 IR drop
+------------
+
+Because the block is flat, the whole limit of 3% of the supply per rail belongs to
+it. The analysis uses 3.0 mW for each 256x256 macro and 2.0 mW for each
+256x128 macro, 24 mW for the nine, with the standard cells at the power of the
+full-load run. The densest load is the R1 and R2 pair of columns, which carries
+12 mW in about 67 by 168 um, and the M8 and M9 mesh and the M5 straps are
+densest over it. The plan shares the limit as 1% for the M8 and M9 mesh, 1%
+for the straps and their vias, and 1% for the rails. The standard-cell share
+of the current is not known until the first power run.
