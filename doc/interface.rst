@@ -302,9 +302,11 @@ core_rst_n alone         ring, transform, playout and tap logic return to idle;
                          keep their values; arming restarts if CONTROL.ARM is
                          set; core-side register accesses (section 6) return
                          SLVERR
-ctrl_rst_n alone         registers return to their reset values, which disarms the
-                         monitor; the AXI4-Lite ready outputs are low; the core
-                         domain goes on and stops as for a disarm
+ctrl_rst_n alone         the control registers return to their reset values, which
+                         disarms the monitor, while ERRORS and the counters, which
+                         are core-side, keep theirs; the AXI4-Lite ready outputs
+                         are low; the core domain goes on and stops as for a
+                         disarm
 both                     every register returns to its reset value
 ======================== =========================================================
 
