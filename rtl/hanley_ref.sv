@@ -58,18 +58,21 @@ module hanley_ref
   // --------------------------------------------------------------------------
 
   logic core_reset;
+  logic core_ready;
   logic ctrl_reset;
 
   reset_sync u_core_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .reset (core_reset)
+    .reset (core_reset),
+    .ready (core_ready)
   );
 
   reset_sync u_ctrl_reset_sync (
     .clk   (ctrl_clk),
     .rst_n (ctrl_rst_n),
-    .reset (ctrl_reset)
+    .reset (ctrl_reset),
+    .ready ()
   );
 
   // --------------------------------------------------------------------------
@@ -232,13 +235,33 @@ module hanley_ref
   logic               fill_map_written;
 
   // INGRESS-INTERNAL BEGIN
+  logic               bank_read;
+  logic               bank_write;
+  logic               bank_select;
+  logic [7:0]         bank_address;
+  logic [1:0]         beat_layer;
+  logic [63:0]        beat_data;
+  logic [63:0]        record_low;
+  logic               beat_valid;
+  logic               beat_new;
+  logic               beat_last;
+  logic               beat_drop;
+  logic [4:0]         beat_symbol;
+  logic [8:0]         beat_word;
+  logic [1:0]         beat_lane;
+  logic               weighted_valid;
+  logic [63:0]        weighted_data;
+  logic               weight_busy;
+  logic               fill_busy;
+  logic               fill_dropped;
+
   tap_ingress u_tap (
     .clk            (core_clk),
     .clk_in         (clk_tap_in),
     .clk_ingress    (clk_ingress),
     .reset          (core_reset),
     .tap_tvalid     (tap_tvalid),
-    .tap_tready     (tap_tready),
+    .ready          (core_ready),
     .tap_tdata      (tap_tdata),
     .tap_tuser      (tap_tuser),
     .tap_tlast      (tap_tlast),
@@ -249,17 +272,53 @@ module hanley_ref
     .ingress_enable (ingress_enable),
     .monitor_armed  (monitor_armed),
     .monitor_arming (monitor_arming),
-    .frame_drop     (frame_drop)
+    .frame_drop     (frame_drop),
+    .bank_read      (bank_read),
+    .bank_write     (bank_write),
+    .bank_select    (bank_select),
+    .bank_address   (bank_address),
+    .beat_layer     (beat_layer),
+    .beat_data      (beat_data),
+    .record_low     (record_low),
+    .beat_valid     (beat_valid),
+    .beat_new       (beat_new),
+    .beat_last      (beat_last),
+    .beat_drop      (beat_drop),
+    .beat_symbol    (beat_symbol),
+    .beat_word      (beat_word),
+    .beat_lane      (beat_lane),
+    .weight_busy    (weight_busy),
+    .fill_busy      (fill_busy),
+    .fill_dropped   (fill_dropped)
   );
 
   beam_weight u_weight (
     .clk            (clk_ingress),
-    .reset          (core_reset)
+    .reset          (core_reset),
+    .bank_read      (bank_read),
+    .bank_write     (bank_write),
+    .bank_select    (bank_select),
+    .bank_address   (bank_address),
+    .beat_layer     (beat_layer),
+    .beat_data      (beat_data),
+    .record_low     (record_low),
+    .weighted_valid (weighted_valid),
+    .weighted_data  (weighted_data),
+    .weight_busy    (weight_busy)
   );
 
   fill_accumulate u_fill (
     .clk              (clk_ingress),
     .reset            (core_reset),
+    .beat_valid       (beat_valid),
+    .beat_new         (beat_new),
+    .beat_last        (beat_last),
+    .beat_drop        (beat_drop),
+    .beat_symbol      (beat_symbol),
+    .beat_word        (beat_word),
+    .beat_lane        (beat_lane),
+    .weighted_valid   (weighted_valid),
+    .weighted_data    (weighted_data),
     .alloc_req        (alloc_req),
     .alloc_symbol     (alloc_symbol),
     .alloc_ack        (alloc_ack),
@@ -280,7 +339,9 @@ module hanley_ref
     .wr_data          (fill_wr_data),
     .map_slot         (fill_map_slot),
     .map_word         (fill_map_word),
-    .map_written      (fill_map_written)
+    .map_written      (fill_map_written),
+    .fill_busy        (fill_busy),
+    .fill_dropped     (fill_dropped)
   );
   // INGRESS-INTERNAL END
 
@@ -420,6 +481,8 @@ module hanley_ref
   // --------------------------------------------------------------------------
   // Scan outputs, driven by the chains that the layout stitches
   // --------------------------------------------------------------------------
+
+  assign tap_tready = core_ready;
 
   assign scan_out = '0;
 

@@ -5,7 +5,8 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic ready
 );
 
   logic [1:0] release_sync;
@@ -27,5 +28,11 @@ module reset_sync (
   end
 
   assign reset = assert_sync[1];
+
+  // Port-ready copy of the last stage, so that a ready output leaves a
+  // register of its own rather than the reset fan-out tree
+  always_ff @(posedge clk) begin
+    ready <= ~assert_sync[0];
+  end
 
 endmodule
