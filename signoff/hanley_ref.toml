@@ -65,3 +65,12 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=full_load"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latch where a scan chain passes from ctrl_clk to core_clk"

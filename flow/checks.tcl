@@ -1,0 +1,91 @@
+# ============================================================================
+# checks.tcl    Stage checks that stop the flow
+# ============================================================================
+
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set faults {}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend faults "macro $name is turned to [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name leaves the core"
+    }
+    foreach other $macros {
+        if {$other eq $inst || [$other getName] < $name} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+            [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            lappend faults "macros $name and [$other getName] overlap"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+        }
+    }
+}
+# Cells sit on the rails only once they are legal, so earlier stages check
+# the grid alone.
+set grid_scope [expr {$stage eq "detail_place" ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$grid_scope} connected] || !$connected} {
+        lappend faults "power grid of $net is not connected"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints, once the chains are stitched
+# ----------------------------------------------------------------------------
+
+if {$stage ne "floorplan"} {
+    set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops}]
+    if {[string trim $text] ne ""} {
+        lappend faults "check_setup: [string trim $text]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+if {$stage eq "detail_place"} {
+    if {[catch {check_placement -verbose} message]} {
+        lappend faults "check_placement: $message"
+    }
+}
+
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "Check failed: $fault"
+    }
+    error "[llength $faults] check(s) failed after $stage"
+}
+puts "Checks after $stage: macros [llength $macros], supplies and constraints clean"

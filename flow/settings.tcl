@@ -1,0 +1,100 @@
+# ============================================================================
+# settings.tcl    Layout settings by stage of the flow
+# ============================================================================
+
+set design        hanley_ref
+set platform_dir  $::env(PLATFORM_DIR)
+set build_dir     $::env(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list $platform_dir/lef/fakeram7_256x256.lef \
+                        $platform_dir/lef/fakeram_256x128.lef]
+
+set lib_dir       $platform_dir/lib/NLDM
+set slow_libs     {}
+foreach vt {LVT SLVT} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set macro_libs    [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x128.lib]
+
+# DFFHQx4 has no scan twin, so repair must not bring it back.
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* DHL* ICG*}
+
+set func_sdc      constraints/hanley_ref.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set target_util       0.52
+# Highest utilization that the placed design may reach
+set max_place_util    0.65
+set aspect            1.5
+set core_margin       2.16
+
+# Macro columns: west edges of WB and R0 from the core's west edge, and the
+# east edge of R2 from the core's east edge, in um
+set wb_column_x       45.0
+set r0_column_x       70.0
+set r2_column_east    43.0
+
+# Keep-out around every macro, and rows of less than tap_min_row, which
+# would get no tap
+set macro_halo        2.16
+set tap_min_row       14.0
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_h       M4
+set pin_layer_v       M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width        0.018
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          5.4
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.4
+set m7_width          0.544
+set m7_pitch          21.6
+set mesh_width        1.6
+set mesh_spacing      1.0
+set mesh_pitch        21.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains       16
+set scan_balance      10
+set lockup_cell       DLLx1_ASAP7_75t_L
+set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synchronizer flops stay off the chains
+set scan_exclude      {u_core_reset_sync.* u_ctrl_reset_sync.*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set place_density     0.60
