@@ -8,12 +8,11 @@
 
 create_clock -name core_clk -period 941 [get_ports core_clk]
 
-# ctrl_clk is core_clk divided by two outside the block, so its rising
-# edges coincide with those of core_clk and the two are timed together.
-create_generated_clock -name ctrl_clk \
-    -source       [get_ports core_clk] \
-    -divide_by    2 \
-    [get_ports ctrl_clk]
+# ctrl_clk is core_clk divided by two outside the block. Its rising edges
+# coincide with those of core_clk, and the two clocks are timed together.
+# It is declared as a clock of its own port, because the divider lies
+# outside the block and no path joins the two ports inside it.
+create_clock -name ctrl_clk -period 1882 -waveform {0 941} [get_ports ctrl_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
