@@ -250,8 +250,11 @@ is refused and counted in TRIGGER_REFUSALS otherwise:
 
 The block cannot see A(X), so the SoC must keep to the trigger window. A
 trigger for offset o of symbol X comes at A(X) + T + 8.6466*o cycles, where T
-lies from 14,000 * 2 / BUTTERFLIES + 32 cycles up to 37,906 cycles. Inside the
-window, every symbol of the capture is held by the time the playout needs it.
+lies from 14,000 * 2 / BUTTERFLIES + 32 cycles up to 37,906 cycles, and
+T + 8.6466*o is at most 75,812 cycles. The second bound binds only on the last
+64 samples of symbols 0 and 14: a trigger must come before A(X+2), where the
+delivery of symbol X+3 may take the slot of X. Inside the window, every symbol
+of the capture is held by the time the playout needs it.
 
 4.3 Playout
 -----------

@@ -67,15 +67,15 @@ module playout
   // Trigger front end, on the free clock
   // --------------------------------------------------------------------------
 
-  logic         trigger_valid_q;
-  logic         trigger_allowed_q;
-  logic [4:0]   trigger_symbol_q;
-  logic [12:0]  trigger_offset_q;
-  logic [19:0]  capture_length_q;
-  logic         running;
-  logic         playing_now;
-  logic [STAGES:0] stage_valid;
-  logic [STAGES-1:0] stage_start;
+  logic                 trigger_valid_q;
+  logic                 trigger_allowed_q;
+  logic [4:0]           trigger_symbol_q;
+  logic [12:0]          trigger_offset_q;
+  logic [19:0]          capture_length_q;
+  logic                 running;
+  logic                 playing_now;
+  logic [STAGES:0]      stage_valid;
+  logic [STAGES-1:0]    stage_start;
 
   assign playing_now = running || rd_en || (|stage_valid);
 

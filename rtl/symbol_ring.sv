@@ -651,48 +651,97 @@ module symbol_ring
   // Written-word maps
   // --------------------------------------------------------------------------
 
-  logic [WORDS-1:0] map [SLOTS];
-  logic [WORDS-1:0] fill_map_row;
-  logic [WORDS-1:0] fft_map_row;
-  logic             fill_map_bypass;
+  logic [15:0] map [SLOTS][GROUPS];
+  logic        map_pending;
+  logic [1:0]  map_pending_slot;
+  logic [8:0]  map_pending_word;
+  logic [15:0] map_pending_value;
+  logic [15:0] map_group_now;
+  logic [15:0] map_group_next [SLOTS];
 
-  // Sixteen-bit groups with their own enables keep the map behind leaf gates
+  // A fill write is merged into its sixteen-word group one cycle later, so
+  // that every group loads a shared value under a clean enable and sits
+  // behind a leaf gate. The group read sees a merge still pending.
+  always_comb begin
+    case (fill_wr_slot)
+      2'd0:    map_group_now = map[0][fill_wr_word[8:4]];
+      2'd1:    map_group_now = map[1][fill_wr_word[8:4]];
+      default: map_group_now = map[2][fill_wr_word[8:4]];
+    endcase
+    if (map_pending && (map_pending_slot == fill_wr_slot) && (map_pending_word[8:4] == fill_wr_word[8:4])) begin
+      map_group_now = map_pending_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      map_pending <= 1'b0;
+    end else begin
+      map_pending <= fill_wr_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_wr_ok) begin
+      map_pending_slot  <= fill_wr_slot;
+      map_pending_word  <= fill_wr_word;
+      map_pending_value <= map_group_now | (16'd1 << fill_wr_word[3:0]);
+    end
+  end
+
+  // Taking a slot clears its map in one cycle
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      map_group_next[k] = grant[k] ? 16'd0 : map_pending_value;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (grant[k]) begin
-          map[k][16*g +: 16] <= 16'd0;
-        end else if (fill_wr_ok && (fill_wr_slot == 2'(k)) && (fill_wr_word[8:4] == 5'(g))) begin
-          map[k][16*g +: 16] <= map[k][16*g +: 16] | (16'd1 << fill_wr_word[3:0]);
+        if (grant[k] || (map_pending && (map_pending_slot == 2'(k)) && (map_pending_word[8:4] == 5'(g)))) begin
+          map[k][g] <= map_group_next[k];
         end
       end
     end
   end
 
+  // Fill query, counting a write of this cycle and a merge still pending
+  logic [15:0] fill_map_group;
+  logic        fill_map_bypass;
+
   always_comb begin
     case (fill_map_slot)
-      2'd0:    fill_map_row = map[0];
-      2'd1:    fill_map_row = map[1];
-      default: fill_map_row = map[2];
-    endcase
-    case (xform_slot)
-      2'd0:    fft_map_row = map[0];
-      2'd1:    fft_map_row = map[1];
-      default: fft_map_row = map[2];
+      2'd0:    fill_map_group = map[0][fill_map_word[8:4]];
+      2'd1:    fill_map_group = map[1][fill_map_word[8:4]];
+      default: fill_map_group = map[2][fill_map_word[8:4]];
     endcase
   end
 
-  // A write in the cycle of the query counts as written
-  assign fill_map_bypass = fill_wr_ok && (fill_wr_slot == fill_map_slot) && (fill_wr_word == fill_map_word);
+  assign fill_map_bypass = (fill_wr_ok && (fill_wr_slot == fill_map_slot) && (fill_wr_word == fill_map_word))
+                        || (map_pending && (map_pending_slot == fill_map_slot) && (map_pending_word == fill_map_word));
 
   always_ff @(posedge clk) begin
-    fill_map_written <= fill_map_row[fill_map_word] || fill_map_bypass;
+    fill_map_written <= fill_map_group[fill_map_word[3:0]] || fill_map_bypass;
+  end
+
+  // Transform query of words {0, a} and {1, a} of the XFORM slot
+  logic [15:0] fft_map_group [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      case (xform_slot)
+        2'd0:    fft_map_group[j] = map[0][{j[0], fft_map_address[7:4]}];
+        2'd1:    fft_map_group[j] = map[1][{j[0], fft_map_address[7:4]}];
+        default: fft_map_group[j] = map[2][{j[0], fft_map_address[7:4]}];
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     if (engine_busy) begin
-      fft_map_written[0] <= fft_map_row[{1'b0, fft_map_address}];
-      fft_map_written[1] <= fft_map_row[{1'b1, fft_map_address}];
+      fft_map_written[0] <= fft_map_group[0][fft_map_address[3:0]];
+      fft_map_written[1] <= fft_map_group[1][fft_map_address[3:0]];
     end
   end
 
@@ -719,6 +768,9 @@ module symbol_ring
   assert property (@(posedge clk) disable iff (reset) (|{fft_rd_en, fft_wr_en}) |-> engine_busy);
   assert property (@(posedge clk) disable iff (reset) xform_start |-> fft_enable);
   assert property (@(posedge clk) disable iff (reset) xform_done |-> engine_running);
+
+  // A map merge never meets the clear of its own slot
+  assert property (@(posedge clk) disable iff (reset) map_pending |-> !grant[map_pending_slot]);
 
   // Life-cycle events name a slot in the matching state
   assert property (@(posedge clk) disable iff (reset) fill_end |-> (state[fill_end_slot] == SLOT_FILL));

@@ -283,14 +283,26 @@ module tb;
         fill_wr_word = 9'(word - 1);
         fill_wr_data = fill_word(symbol, word - 1) ^ (((word - 1) % 4 == 0) ? partial_word(word - 1) : '0);
       end
+      // Word 255 is asked in the cycle of its own write
       fill_map_slot = 2'(slot);
-      fill_map_word = 9'(word % WORDS);
+      fill_map_word = (word == 256) ? 9'd255 : 9'(word % WORDS);
       tick();
-      if (word < WORDS && fill_map_written !== 1'b0) begin
+      if (word == 256) begin
+        if (fill_map_written !== written[symbol * WORDS + 255]) begin
+          fail($sformatf("map of symbol %0d word 255 in the cycle of its write", symbol));
+        end
+      end else if (word < WORDS && fill_map_written !== 1'b0) begin
         fail($sformatf("map of symbol %0d word %0d not clear before its write", symbol, word));
       end
     end
-    fill_wr_en = 1'b0;
+
+    // Word 511 is asked in the cycle after its write
+    fill_wr_en    = 1'b0;
+    fill_map_word = 9'(WORDS - 1);
+    tick();
+    if (fill_map_written !== written[symbol * WORDS + WORDS - 1]) begin
+      fail($sformatf("map of symbol %0d word 511 in the cycle after its write", symbol));
+    end
 
     for (int word = 0; word < WORDS; word += 4) begin
       if (!written[symbol * WORDS + word]) begin
