@@ -33,15 +33,26 @@ FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place equiv check-floorplan check-floorplan-fails early ci
+.PHONY: synth floorplan place equiv check-floorplan check-floorplan-fails check-gating \
+        check-gating-fails early ci
 
 synth:           $(BUILD)/synth/$(DESIGN).v
 floorplan:       $(BUILD)/floorplan/$(DESIGN).odb
 place:           $(BUILD)/detail_place/$(DESIGN).odb
 equiv:           $(BUILD)/equiv/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
+check-gating:    $(BUILD)/check_gating/pass
 
-ci: place check-floorplan check-floorplan-fails equiv early
+ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early
+
+# Sign-off of the sources: lock, design, testbench, coverage and mutants.
+# It runs in its own folder, since every sign-off run empties its folder.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,9 +105,30 @@ check-floorplan-fails: $(BUILD)/detail_place/$(DESIGN).odb flow/check_floorplan.
 	grep -E '^FAIL' $(BUILD)/check_floorplan/turned.txt
 	grep -q 'FAIL: macro .*[Rr]1[Aa].* is R180' $(BUILD)/check_floorplan/turned.txt
 
+$(BUILD)/check_gating/pass: $(BUILD)/detail_place/$(DESIGN).odb flow/check_gating.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(call check_gating,GATING_DEF=$(BUILD)/detail_place/$(DESIGN).def,$(@D)/report.txt) \
+	    || { grep -E '^(FAIL|Gat)|rror' $(@D)/report.txt; exit 1; }
+	grep -E '^(PASS|Gated)' $(@D)/report.txt
+	touch $@
+
+# The check must refuse a netlist that synthesis built without leaf gates.
+check-gating-fails: $(BUILD)/check_gating/ungated/$(DESIGN).v flow/check_gating.tcl
+	if $(call check_gating,GATING_NETLIST=$<,$(BUILD)/check_gating/ungated.txt); then \
+	    echo "check-gating passed an ungated netlist"; exit 1; fi
+	grep -E '^(FAIL|Gated)' $(BUILD)/check_gating/ungated.txt
+	grep -q '^FAIL: gated share' $(BUILD)/check_gating/ungated.txt
+
+$(BUILD)/check_gating/ungated/$(DESIGN).v: export LEAF_GATES := off
+$(BUILD)/check_gating/ungated/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(FUNC_SDC),$(RTL_FILES))
+
 $(BUILD)/equiv/pass: $(BUILD)/detail_place/$(DESIGN).odb $(RTL_FILES) tools/equiv.yaml.in
 	$(call prove_equal,$(@D),$(BUILD)/detail_place/$(DESIGN).odb,$(RTL_FILES),$(BUILD)/synth/hints)
 	touch $@
 
 early: $(BUILD)/detail_place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def \
+	    --out $(BUILD)/signoff_early

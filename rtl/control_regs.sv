@@ -216,6 +216,24 @@ module control_regs
   assign write_error  = write_strobe != 4'hF || !write_mapped || write_refused;
   assign write_commit = write_execute && !write_error;
 
+  // Enables of the settings and the phase table repeat the checks of their
+  // own addresses rather than use write_commit, which also reads the
+  // core-side status. Synthesis puts no clock gate on an enable that a
+  // core_clk register reaches.
+  logic write_accepted;
+  logic control_write;
+  logic n_rb_write;
+  logic shift_mask_write;
+  logic capture_length_write;
+
+  assign write_accepted       = write_execute && write_strobe == 4'hF;
+  assign control_write        = write_accepted && write_address == ADDRESS_CONTROL
+                             && !(arm && write_data[6:4] != chain);
+  assign n_rb_write           = write_accepted && write_address == ADDRESS_N_RB
+                             && write_data[8:0] != 9'd0 && write_data[8:0] <= NRB_MAX;
+  assign shift_mask_write     = write_accepted && write_address == ADDRESS_SHIFT_MASK;
+  assign capture_length_write = write_accepted && write_address == ADDRESS_CAPTURE_LENGTH;
+
   // Write response
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -243,7 +261,7 @@ module control_regs
     if (reset) begin
       arm   <= 1'b0;
       chain <= 3'd0;
-    end else if (write_commit && write_address == ADDRESS_CONTROL) begin
+    end else if (control_write) begin
       arm   <= write_data[0];
       chain <= write_data[6:4];
     end
@@ -252,7 +270,7 @@ module control_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       n_rb <= NRB_DEFAULT;
-    end else if (write_commit && write_address == ADDRESS_N_RB) begin
+    end else if (n_rb_write) begin
       n_rb <= write_data[8:0];
     end
   end
@@ -260,7 +278,7 @@ module control_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       shift_mask <= SHIFT_MASK_DEFAULT;
-    end else if (write_commit && write_address == ADDRESS_SHIFT_MASK) begin
+    end else if (shift_mask_write) begin
       shift_mask <= write_data[11:0];
     end
   end
@@ -268,7 +286,7 @@ module control_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       capture_length <= CAPTURE_DEFAULT;
-    end else if (write_commit && write_address == ADDRESS_CAPTURE_LENGTH) begin
+    end else if (capture_length_write) begin
       capture_length <= write_data[19:0];
     end
   end
@@ -292,7 +310,7 @@ module control_regs
     always_ff @(posedge clk) begin
       if (reset) begin
         phase_table[k] <= PHASE_DEFAULT;
-      end else if (write_commit && write_phase && write_address[6:2] == 5'(k)) begin
+      end else if (write_accepted && write_phase && write_address[6:2] == 5'(k)) begin
         phase_table[k] <= write_data;
       end
     end
@@ -495,5 +513,25 @@ module control_regs
       axil_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Setting enables agree with the write checks
+  control_write_agrees: assert property (@(posedge clk) disable iff (reset)
+    control_write == (write_commit && write_address == ADDRESS_CONTROL));
+
+  n_rb_write_agrees: assert property (@(posedge clk) disable iff (reset)
+    n_rb_write == (write_commit && write_address == ADDRESS_N_RB));
+
+  shift_mask_write_agrees: assert property (@(posedge clk) disable iff (reset)
+    shift_mask_write == (write_commit && write_address == ADDRESS_SHIFT_MASK));
+
+  capture_length_write_agrees: assert property (@(posedge clk) disable iff (reset)
+    capture_length_write == (write_commit && write_address == ADDRESS_CAPTURE_LENGTH));
+
+  phase_write_agrees: assert property (@(posedge clk) disable iff (reset)
+    (write_accepted && write_phase) == (write_commit && write_phase));
 
 endmodule
