@@ -62,6 +62,11 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
+# LEAF_GATES=off builds the ungated netlist that the gating check must refuse.
+if {$::env(LEAF_GATES) eq "off"} {
+    set_clock_gating -off
+}
+
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------

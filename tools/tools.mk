@@ -15,9 +15,10 @@ export PLATFORM_DIR THREADS
 # ----------------------------------------------------------------------------
 
 CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_SL
+LEAF_GATES      ?= on
 SLVT_PRICE      ?= 0.04
 
-export CLOCK_GATE_CELL SLVT_PRICE
+export CLOCK_GATE_CELL LEAF_GATES SLVT_PRICE
 
 # $(call synthesize,OUT_DIR,SDC,SOURCES)
 define synthesize
@@ -43,6 +44,9 @@ endef
 
 # $(call check_layout,DEF,REPORT): one command, which fails with the check
 check_layout = BUILD_DIR=$(BUILD) CHECK_DEF=$(1) laypnr -exit flow/check_floorplan.tcl > $(2) 2>&1
+
+# $(call check_gating,VARIABLE=DESIGN,REPORT): GATING_DEF or GATING_NETLIST
+check_gating = BUILD_DIR=$(BUILD) $(1) laypnr -exit flow/check_gating.tcl > $(2) 2>&1
 
 # ----------------------------------------------------------------------------
 # Equivalence
