@@ -72,7 +72,8 @@
       "+test=window_low",
       "+test=window_wrap",
       "+test=registers",
-      "+test=stream_rules"
+      "+test=stream_rules",
+      "+test=mixed_traffic"
     ]
   },
   "spec": "doc/plan.rst",

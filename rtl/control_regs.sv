@@ -519,19 +519,19 @@ module control_regs
   // --------------------------------------------------------------------------
 
   // Setting enables agree with the write checks
-  control_write_agrees: assert property (@(posedge clk) disable iff (reset)
+  control_write_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     control_write == (write_commit && write_address == ADDRESS_CONTROL));
 
-  n_rb_write_agrees: assert property (@(posedge clk) disable iff (reset)
+  n_rb_write_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     n_rb_write == (write_commit && write_address == ADDRESS_N_RB));
 
-  shift_mask_write_agrees: assert property (@(posedge clk) disable iff (reset)
+  shift_mask_write_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     shift_mask_write == (write_commit && write_address == ADDRESS_SHIFT_MASK));
 
-  capture_length_write_agrees: assert property (@(posedge clk) disable iff (reset)
+  capture_length_write_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     capture_length_write == (write_commit && write_address == ADDRESS_CAPTURE_LENGTH));
 
-  phase_write_agrees: assert property (@(posedge clk) disable iff (reset)
+  phase_write_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (write_accepted && write_phase) == (write_commit && write_phase));
 
 endmodule

@@ -564,24 +564,24 @@ module fill_accumulate
     end
   end
 
-  fill_write_live: assert property (@(posedge clk) disable iff (reset)
+  fill_write_live: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     wr_en |-> slot_live[wr_slot]);
 
-  fill_read_live: assert property (@(posedge clk) disable iff (reset)
+  fill_read_live: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rd_en |-> slot_live[rd_slot]);
 
-  no_same_macro: assert property (@(posedge clk) disable iff (reset)
+  no_same_macro: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (rd_en && wr_en) |-> (rd_slot != wr_slot || word_bank(rd_word) != word_bank(wr_word)));
 
-  ack_for_new: assert property (@(posedge clk) disable iff (reset)
+  ack_for_new: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (look_valid && look_new) |-> alloc_ack);
 
-  add_has_data: assert property (@(posedge clk) disable iff (reset)
+  add_has_data: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (|add_stage[4]) |-> weighted_valid);
 
-  beat_lost: cover property (@(posedge clk) disable iff (reset) overflow);
+  beat_lost: cover property (@(posedge clk) disable iff (reset !== 1'b0) overflow);
 
-  drain_queue_room: assert property (@(posedge clk) disable iff (reset)
+  drain_queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     drain_push |-> (drain_count != 2'd3 || drain_fire));
 
 endmodule

@@ -809,13 +809,13 @@ module ifft_engine
   end
 
   // Every normal twiddle of a cycle is the word read for it or the word before
-  assert property (@(posedge clk) disable iff (reset) &twiddle_found);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) &twiddle_found);
 
   // Never a read and a write on one bank in one cycle
-  assert property (@(posedge clk) disable iff (reset) (rd_en & wr_en) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (rd_en & wr_en) == 2'b00);
 
   // Starts only while idle, table writes only while idle
-  assert property (@(posedge clk) disable iff (reset) start |-> !busy);
-  assert property (@(posedge clk) disable iff (reset) twiddle_write |-> !busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) start |-> !busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) twiddle_write |-> !busy);
 
 endmodule

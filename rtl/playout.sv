@@ -348,8 +348,10 @@ module playout
   assign rotated_i = round_saturate(40'(product_re), 5'd15);
   assign rotated_q = round_saturate(40'(product_im), 5'd15);
 
+  // A sample that a disarm cuts never reaches ref_data, which holds the
+  // last sample played.
   always_ff @(posedge clk_play) begin
-    if (stage_valid[5]) begin
+    if (stage_valid[5] && arm) begin
       ref_data <= {rotated_q, rotated_i};
     end
   end
@@ -369,13 +371,13 @@ module playout
   // --------------------------------------------------------------------------
 
   // Every load in the gated region happens with its clock enabled
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (phase_load || (|stage_valid)) |-> play_enable);
 
   // The free-clock copy of the output valid matches the port
-  assert property (@(posedge clk) disable iff (reset) stage_valid[6] == ref_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid[6] == ref_valid);
 
   // Samples of one capture are at least eight cycles apart
-  assert property (@(posedge clk) disable iff (reset) rd_en |-> !(|stage_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) rd_en |-> !(|stage_valid));
 
 endmodule

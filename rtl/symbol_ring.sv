@@ -750,30 +750,30 @@ module symbol_ring
   // --------------------------------------------------------------------------
 
   // Fill writes only to a slot in FILL or DRAIN
-  assert property (@(posedge clk) disable iff (reset) fill_wr_en |-> fill_role_by_slot[fill_wr_slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_wr_en |-> fill_role_by_slot[fill_wr_slot]);
 
   // Fill and playout reads name a slot of their role
-  assert property (@(posedge clk) disable iff (reset) fill_rd_en |-> fill_role_by_slot[fill_rd_slot]);
-  assert property (@(posedge clk) disable iff (reset) play_rd_en |-> hold_by_slot[play_rd_slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_rd_en |-> fill_role_by_slot[fill_rd_slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) play_rd_en |-> hold_by_slot[play_rd_slot]);
 
   // At most one client on each macro
   generate
     for (genvar m = 0; m < MACROS; m++) begin : g_one_client
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         $onehot0({select_fill_rd[m], select_fill_wr[m], select_fft_rd[m], select_fft_wr[m], select_play[m]}));
     end
   endgenerate
 
   // Transform requests only while a transform runs, start only with the clock on
-  assert property (@(posedge clk) disable iff (reset) (|{fft_rd_en, fft_wr_en}) |-> engine_busy);
-  assert property (@(posedge clk) disable iff (reset) xform_start |-> fft_enable);
-  assert property (@(posedge clk) disable iff (reset) xform_done |-> engine_running);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (|{fft_rd_en, fft_wr_en}) |-> engine_busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) xform_start |-> fft_enable);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) xform_done |-> engine_running);
 
   // A map merge never meets the clear of its own slot
-  assert property (@(posedge clk) disable iff (reset) map_pending |-> !grant[map_pending_slot]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) map_pending |-> !grant[map_pending_slot]);
 
   // Life-cycle events name a slot in the matching state
-  assert property (@(posedge clk) disable iff (reset) fill_end |-> (state[fill_end_slot] == SLOT_FILL));
-  assert property (@(posedge clk) disable iff (reset) drain_done |-> (state[drain_done_slot] == SLOT_DRAIN));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_end |-> (state[fill_end_slot] == SLOT_FILL));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_done |-> (state[drain_done_slot] == SLOT_DRAIN));
 
 endmodule
