@@ -174,7 +174,6 @@ class Block:
         self.errors = 0
         self.errors_unsure = 0
         self.symbols = 0
-        self.symbols_known = True
         self.core_idle()
 
     # ------------------------------------------------------------------------
@@ -216,10 +215,8 @@ class Block:
 
     def count(self, address, bit, t):
         self.check("ERRORS", t, what="counted event")
-        if self.counters[address] is not None:
-            self.counters[address] = min(65535, self.counters[address] + 1)
-        if self.errors is not None:
-            self.errors |= 1 << bit
+        self.counters[address] = min(65535, self.counters[address] + 1)
+        self.errors |= 1 << bit
         self.events.append((t, address))
 
     def in_core_reset(self, t):
@@ -583,11 +580,13 @@ class Block:
             if slot.kind == "xform" and lo - PIPELINE <= slot.done_hi and slot.done_lo <= hi + PIPELINE:
                 raise Ambiguous(f"transform ends ({slot.done_lo}, {slot.done_hi}) close to the core reset at {lo}")
         self.stop_playout(lo, hi)
-        self.symbols -= sum(1 for slot in self.slots if slot.kind == "xform" and slot.done_lo > hi)
         self.core_idle()
-        self.counters = {address: None for address in COUNTER_ADDRESSES}
-        self.errors = None
-        self.symbols_known = False
+        self.window("ERRORS", lo, hi)
+        self.counters = {address: 0 for address in COUNTER_ADDRESSES}
+        self.slack = {address: 0 for address in COUNTER_ADDRESSES}
+        self.errors = 0
+        self.errors_unsure = 0
+        self.symbols = 0
         self.core_reset_span = (lo, release_time + CORE_RELEASE)
 
     def ctrl_reset(self, assert_time, release_time):
@@ -601,9 +600,6 @@ class Block:
             self.window(f"PHASE{symbol}", lo, hi + 2 * CTRL_ACT)
         if was_armed:
             self.disarm(lo, hi + 2 * CTRL_ACT)
-        self.counters = {address: None for address in COUNTER_ADDRESSES}
-        self.errors = None
-        self.symbols_known = False
         self.ctrl_reset_span = (lo, release_time + CTRL_RELEASE)
 
     # ------------------------------------------------------------------------
@@ -643,13 +639,10 @@ class Block:
             self.window("ERRORS", lo, hi)
             for bit, counter in enumerate(COUNTER_ADDRESSES):
                 if data >> bit & 1:
-                    if self.errors is not None:
-                        self.errors &= ~(1 << bit)
+                    self.errors &= ~(1 << bit)
                     self.errors_unsure &= ~(1 << bit)
                     self.counters[counter] = 0
                     self.slack[counter] = 0
-            if (data & 0xF) == 0xF and self.errors is None:
-                self.errors = 0
             return OKAY
         if address == N_RB:
             value = data & 0x1FF
@@ -749,8 +742,6 @@ class Block:
             value, unsure = self.status(t)
             return value, 0xFFFFFFFF & ~unsure, OKAY
         if address == ERRORS:
-            if self.errors is None:
-                raise ValueError(f"ERRORS read at {t} before it was cleared after a reset")
             return self.errors & ~self.errors_unsure, 0xFFFFFFFF & ~self.errors_unsure, OKAY
         if address == N_RB:
             return self.n_rb, 0xFFFFFFFF, OKAY
@@ -762,12 +753,9 @@ class Block:
             return self.twiddle_index, 0xFFFFFFFF, OKAY
         if address in COUNTER_ADDRESSES:
             value = self.counters[address]
-            if value is None:
-                raise ValueError(f"counter {address:#x} read at {t} before it was cleared after a reset")
             return value, 0xFFFFFFFF, OKAY, min(65535, value + self.slack[address])
         if address == SYMBOLS:
-            # After a reset only differences of SYMBOLS are judged
-            return self.symbols_done(t), 0xFFFFFFFF if self.symbols_known else 0, OKAY
+            return self.symbols_done(t), 0xFFFFFFFF, OKAY
         if PHASE <= address < PHASE + 4 * 28 and address % 4 == 0:
             return self.phase[(address - PHASE) // 4], 0xFFFFFFFF, OKAY
         if address == TWIDDLE_DATA:

@@ -26,11 +26,14 @@ module hanley_ref_tb;
     low_ps   = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     high_ps  = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
     core_clk = 1'b0;
-    ctrl_clk = 1'b1;
+    ctrl_clk = 1'b0;
+
+    // The control clock rises with every second core edge, from the second
+    // on, so that neither clock has an edge at time zero.
     forever begin
       #(low_ps * 1ps);
       core_clk = 1'b1;
-      ctrl_clk = ~ctrl_clk;
+      ctrl_clk = !ctrl_clk && cycle[0] == 1'b1;
       #(high_ps * 1ps);
       core_clk = 1'b0;
     end
@@ -293,24 +296,24 @@ module hanley_ref_tb;
   always @(negedge core_clk) begin
     if (end_cycle != 0 && cycle == end_cycle) begin
       int total;
-      int unfinished;
-      unfinished = 0;
+      int end_errors;
+      end_errors = 0;
       if (!tap_done || !trigger_done || !control_done || !monitor_done) begin
         $display("ERROR bench: run not finished at cycle %0d (tap %0b, trigger %0b, control %0b, reference %0b)",
                  cycle, tap_done, trigger_done, control_done, monitor_done);
-        unfinished = 1;
+        end_errors++;
       end
       // Transform time, from the tap_tlast beat to the SYMBOLS read that shows it done
       if (transforms_waiting != 0) begin
         $display("ERROR bench: %0d timed symbols never counted in SYMBOLS", transforms_waiting);
-        unfinished = 1;
+        end_errors++;
       end
       if (transforms_timed > 0 && transform_max > 28000 / hanley_ref_pkg::BUTTERFLIES) begin
         $display("ERROR bench: a transform took %0d cycles, more than %0d", transform_max,
                  28000 / hanley_ref_pkg::BUTTERFLIES);
-        unfinished = 1;
+        end_errors++;
       end
-      total = tap_errors + trigger_errors + control_errors + monitor_errors + reset_errors + unfinished;
+      total = tap_errors + trigger_errors + control_errors + monitor_errors + reset_errors + end_errors;
       $display("FIGURE butterflies %0d", hanley_ref_pkg::BUTTERFLIES);
       if (captures > 0 || latency_max > 0) begin
         $display("FIGURE trigger_latency_cycles %0d", latency_max);

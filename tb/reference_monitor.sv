@@ -179,7 +179,7 @@ module reference_monitor
         holding   = 1'b1;
         held_data = ref_data;
       end else if (holding && ref_data !== held_data) begin
-        fail("ref_data changed between samples");
+        fail($sformatf("ref_data changed between samples from %08h to %08h", held_data, ref_data));
         held_data = ref_data;
       end
     end

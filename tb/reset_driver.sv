@@ -100,9 +100,10 @@ module reset_driver
     core_rst_n <= !core_asserted;
     ctrl_rst_n <= !ctrl_asserted;
 
-    // Reset acts within four edges and ends four edges after release
-    core_quiet <= next_edge <= RESET_RELEASE + 3 || inside_span(next_edge, core_assert, core_release, core_spans, 4, 3);
-    if (inside_span(next_edge, core_assert, core_release, core_spans, 5, 3) && tap_tready !== 1'b0) begin
+    // The reset takes effect at the second edge after the pin falls and ends
+    // at the fourth edge after it rises; registered outputs follow an edge later
+    core_quiet <= next_edge <= RESET_RELEASE + 3 || inside_span(next_edge, core_assert, core_release, core_spans, 2, 3);
+    if (inside_span(next_edge, core_assert, core_release, core_spans, 3, 3) && tap_tready !== 1'b0) begin
       fail("tap_tready high while the core is in reset");
     end
     // The power-on release gets one more edge: the first cycle after a reset
@@ -111,7 +112,7 @@ module reset_driver
         && tap_tready !== 1'b1) begin
       fail("tap_tready low while the core is out of reset");
     end
-    if (inside_span(next_edge, ctrl_assert, ctrl_release, ctrl_spans, 9, 6)
+    if (inside_span(next_edge, ctrl_assert, ctrl_release, ctrl_spans, 6, 6)
         && {axil_awready, axil_wready, axil_arready} !== 3'b000) begin
       fail("control ready output high while the control domain is in reset");
     end

@@ -141,7 +141,7 @@ def full_load():
     s.window_trigger(airs[3], 3, 200, 14100)
     s.mark(0, airs[2])
     s.mark(1, airs[2] + period(2))
-    s.poll(False, at=airs[4] + 16500)
+    s.poll(False, at=airs[4] + 28000 // BUTTERFLIES + 2500)
     final_reads(s)
     s.end(s.axi_time)
     return s
@@ -295,16 +295,18 @@ def core_reset():
     s.beat(rest + 3, tuser_data(14, 0, 0, 0), 0)
     _, last4 = s.deliver(rest + 5, 4, 0b0011, 50, 60, 0x4004)
     _, last5 = s.deliver(last4 + 15000, 5, 0b0011, 50, 60, 0x4005)
+    s.trigger(last4 + 100, 20, 0)
     s.trigger(last4 + 14200, 4, 10)
 
     # Core reset with a capture, a transform and a fill all running
     start6 = last5 + 2000
     s.deliver(start6, 6, 0b0011, 50, 60, 0x4006, last=300)
     assert_time = start6 + 310
-    release = assert_time + 200
+    release = assert_time + 360
     first_after = s.core_reset(assert_time, release)
     s.read(model.STATUS, at=assert_time + 20)
-    s.read(model.SLOT_DROPS)
+    for address in model.COUNTER_ADDRESSES + (model.SYMBOLS,):
+        s.read(address)
     s.write(model.ERRORS, 0xF)
     s.write(model.TWIDDLE_DATA, 0x12345678)
     s.read(model.CONTROL)
@@ -312,7 +314,8 @@ def core_reset():
 
     # The rest of the symbol comes in the first cycle after the reset and is ignored
     _, rest = s.deliver(first_after, 6, 0b0011, 50, 60, 0x4006, first=300)
-    s.write(model.ERRORS, 0xF, at=first_after + 40)
+    s.read(model.ERRORS, at=first_after + 40)
+    s.read(model.TRIGGER_REFUSALS)
     s.read(model.SYMBOLS, mode=sc.READ_STORE, slot=0)
 
     # Arming restarts: a record is taken at once, data waits for two boundaries
@@ -338,6 +341,7 @@ def ctrl_reset():
     boundary = arm_sequence(s, s.axi_time, chain, 4, [0x5EED3])
     _, last4 = s.deliver(boundary, 4, 0b0101, 50, 60, 0x5004)
     _, last5 = s.deliver(last4 + 15000, 5, 0b0101, 50, 60, 0x5005)
+    s.trigger(last4 + 100, 20, 0)
     s.trigger(last4 + 14200, 4, 10)
 
     # Control reset with a capture, a transform and a fill running
@@ -350,8 +354,11 @@ def ctrl_reset():
     s.write(model.PHASE + 4 * 9, 0x13579BDF, order=2)
     s.read(model.PHASE + 4 * 9)
 
-    # Counters are cleared before they are judged; weights and twiddles were kept
-    s.write(model.ERRORS, 0xF, at=last5 + 14100)
+    # ERRORS and the counters are kept, as are the weights and twiddles
+    s.read(model.ERRORS, at=last5 + 14100)
+    s.read(model.TRIGGER_REFUSALS)
+    s.read(model.SYMBOLS)
+    s.write(model.ERRORS, 0xF)
     s.read(model.SYMBOLS, mode=sc.READ_STORE, slot=0)
     s.write(model.CONTROL, chain << 4)
     s.write(model.CAPTURE_LENGTH, 600)
@@ -453,6 +460,19 @@ def disarm_review():
         time_now = last + 15000
         if symbol in (17, 19):
             s.trigger(last + 14100, symbol, 50)
+
+    # A half 0 held through an idle disarm is gone after re-arming. The
+    # disarm also ends the capture of symbol 19 with samples in flight.
+    start = time_now
+    s.beat(start, tuser_weight(chain, 2, 40, 0), 0x7FFF00007FFF0000)
+    s.write(model.CONTROL, chain << 4, at=start + 100)
+    s.write(model.CONTROL, chain << 4 | ARM, at=start + 300)
+    time_now = s.axi_time + 200
+    s.beat(time_now, tuser_weight(chain, 2, 40, 1), 0x7FFF00007FFF0000)
+    s.beat(time_now + 200, tuser_data(13, 0, 0, 0), 0)
+    s.beat(time_now + 202, tuser_data(14, 0, 0, 0), 0)
+    _, last2 = s.deliver(time_now + 204, 2, 0b0101, 76, 10, 0x7102)
+    s.trigger(last2 + 14100, 2, 9)
     final_reads(s)
     s.end(s.axi_time)
     return s
@@ -560,11 +580,12 @@ def stream_rules():
     s.beat(part + 2, tuser_data(5, 2, 50, 0), 0x7FFF7FFF7FFF7FFF)
     _, last5 = s.deliver(part + 4, 5, 0b0100, 0, 50, 0xA005, first=100)
     s.write(model.SHIFT_MASK, 0x5A5, at=last5 + 200)
-    s.write(model.N_RB, 273)
+    s.write(model.N_RB, 40)
 
-    # Layer order does not change the sums
+    # Layer order does not change the sums; the first PRB is close to N_RB
     _, last6 = s.deliver(last5 + 15000, 6, FULL, 20, 10, 0xA006, flags=FLAG_DESCENDING | FLAG_INTERLEAVE)
     _, last7 = s.deliver(last6 + 15000, 7, FULL, 20, 10, 0xA006)
+    s.write(model.N_RB, 273, at=last7 + 100)
     check = last7 + 14200
     s.trigger(check, 5, 7)
 

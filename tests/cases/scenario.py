@@ -151,7 +151,7 @@ class Scenario:
         low = 28000 // self.butterflies + 32
         steps = offset * 53125 / 6144
         time = air + delay + (math.ceil(steps) if delay <= (low + 37906) // 2 else math.floor(steps))
-        inside = low <= delay <= 37906
+        inside = low <= delay <= 37906 and delay + steps <= 75812
         return self.trigger(time, symbol, offset, inside, free=not inside)
 
     def trigger_hold(self, time, cycles, symbol=0, offset=0):
@@ -198,9 +198,7 @@ class Scenario:
                 raise model.Ambiguous(f"read of {address:#x} at {start}: response may change")
             mask = first[1] & second[1] & ~(first[0] ^ second[0])
             values = [first[0], second[0]] + list(first[3:]) + list(second[3:])
-            if first[1] == 0 and mode == READ_EXACT:
-                record[3], record[4] = 0, 0
-            elif address in model.COUNTER_ADDRESSES + (model.SYMBOLS,) and min(values) != max(values):
+            if address in model.COUNTER_ADDRESSES + (model.SYMBOLS,) and min(values) != max(values):
                 record[0] = OP_READ << 24 | READ_RANGE | (record[0] & 0x10)
                 record[3], record[4] = min(values), max(values)
             elif mode in (READ_STORE, READ_RELATIVE):
