@@ -120,7 +120,9 @@ The symbol field names the slot of the subframe that the record is for, so
 the record goes to weight bank 0 when the symbol is 0 to 13 and to bank 1 when
 it is 14 to 27. A record is written when its half 1 arrives and matches the
 chain, bank and PRB pair of the half 0 held, and only while the monitor is
-arming or armed (section 4.1) and its chain equals CONTROL.CHAIN. Data beats
+arming or armed (section 4.1) and its chain equals CONTROL.CHAIN. Weight beats
+of other chains, and weight beats that arrive while the monitor is neither
+arming nor armed, are ignored. Data beats
 may come between the two halves. A half 0 replaces any half 0 held, and a
 half 1 that matches none is ignored. A disarm that takes effect, and a core
 reset, discard a half 0 held.
@@ -327,7 +329,9 @@ scan chains shift from ``scan_in`` to ``scan_out``. In functional mode
 The registers are 32 bits wide, at the byte addresses below. Bits not listed
 read as zero and ignore writes. A write must have all four byte strobes set,
 and one that does not returns SLVERR and changes nothing. An access to an
-address that is not listed returns SLVERR, and a read returns zero with it.
+address that is not listed, or that is not a multiple of four, returns
+SLVERR, and a read returns zero with it. A write to a read-only register
+returns OKAY and changes nothing, and a read of TWIDDLE_DATA returns zero.
 
 ============ ================== ====== ============ ===============================================
 Address      Register           Access Reset        Content
@@ -350,7 +354,7 @@ Address      Register           Access Reset        Content
 ============ ================== ====== ============ ===============================================
 
 STATUS bits: ARMED is set while the monitor is armed and ARMING while arming
-waits for its slot boundaries. PLAYING is set while a capture runs. BUSY is
+waits for its slot boundaries. Both read as zero while the core is in reset. PLAYING is set while a capture runs. BUSY is
 set while any symbol is being filled, is waiting for the transform or is
 being transformed. CORE_RESET is set while the core domain is in reset.
 
@@ -372,9 +376,9 @@ written, so a group must be written in full, in order. A write to
 TWIDDLE_DATA returns SLVERR and changes nothing (the index included) while
 CONTROL.ARM is set, while STATUS.BUSY is set, or while the core is in reset.
 
-Core-side registers: STATUS is readable at any time. ERRORS, the counters and
-TWIDDLE_DATA are core-side resources, and an access to them while the core is
-in reset returns SLVERR (a read returns zero).
+Core-side registers: STATUS is readable at any time. ERRORS, the counters
+(SYMBOLS included) and TWIDDLE_DATA are core-side resources, and an access to
+them while the core is in reset returns SLVERR (a read returns zero).
 
 6.1 Access rules
 ----------------

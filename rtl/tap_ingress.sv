@@ -230,17 +230,18 @@ module tap_ingress
   // --------------------------------------------------------------------------
 
   logic       held;
-  logic [2:0] held_chain;
   logic       held_high;
   logic [7:0] held_pair;
   logic       record_half0;
   logic       record_match;
   logic       record_write;
 
-  assign record_half0 = weight_ok & ~in_beat[0];
-  assign record_match = weight_ok & in_beat[0] & held & (in_chain == held_chain)
+  // Beats of other chains are ignored, so that they cannot displace a held
+  // half of the selected chain.
+  assign record_half0 = weight_ok & ~in_beat[0] & (in_chain == chain);
+  assign record_match = weight_ok & in_beat[0] & held & (in_chain == chain)
                         & (in_high == held_high) & (in_prb[7:0] == held_pair);
-  assign record_write = record_match & (in_chain == chain) & record_accept;
+  assign record_write = record_match & record_accept;
 
   always_ff @(posedge clk_ingress) begin
     if (reset || !record_accept) begin
@@ -254,7 +255,6 @@ module tap_ingress
 
   always_ff @(posedge clk_ingress) begin
     if (record_half0) begin
-      held_chain <= in_chain;
       held_high  <= in_high;
       held_pair  <= in_prb[7:0];
       record_low <= in_data;
