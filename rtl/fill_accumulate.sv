@@ -5,7 +5,7 @@
 module fill_accumulate
   import hanley_ref_pkg::*;
 #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 10
 ) (
   input  logic          clk,
   input  logic          reset,
@@ -61,8 +61,10 @@ module fill_accumulate
 
   // A fill holds at most this many entries that are dirty or awaiting adds,
   // so that a symbol breaking the beat-order rule leaves room for the next.
-  // The worst legal order found takes seven.
-  localparam int SHARE = ENTRIES - 1;
+  // The worst legal order found takes seven. The next symbol needs three
+  // entries of its own until the write-backs of a broken symbol, which may
+  // all fall on one bank, have begun.
+  localparam int SHARE = 7;
 
   // --------------------------------------------------------------------------
   // Allocation request
