@@ -411,23 +411,15 @@ class Block:
         if symbol > 27 or pair > 136 or half > 1:
             return
         self.check("CONTROL", t, what="weight beat")
+        if self.arm_state == "off" or chain != self.chain:
+            return
         bank = 1 if symbol >= 14 else 0
-        if self.arm_state == "off":
-            self.half0 = "unknown" if half == 0 else self.half0
-            return
         if half == 0:
-            if self.half0 not in (None, "unknown") and self.half0[0] == self.chain and chain != self.chain:
-                raise Ambiguous(f"half 0 of chain {chain} at {t} replaces a held half 0 of the selected chain")
-            self.half0 = (chain, bank, pair, data)
+            self.half0 = (bank, pair, data)
             return
-        if self.half0 == "unknown":
-            raise Ambiguous(f"half 1 at {t} may match a half 0 taken while disarmed")
-        if self.half0 is None or self.half0[:3] != (chain, bank, pair):
+        if self.half0 is None or self.half0[:2] != (bank, pair):
             return
-        self.check("CONTROL", t, what="weight record chain")
-        if chain != self.chain:
-            return
-        low = self.half0[3]
+        low = self.half0[2]
         words = [low & 0xFFFFFFFF, low >> 32, data & 0xFFFFFFFF, data >> 32]
         self.weights[bank][pair] = words
         self.half0 = None
@@ -609,7 +601,7 @@ class Block:
     def write(self, lo, hi, address, data, strobe):
         if self.ctrl_reset_span and self.ctrl_reset_span[0] <= hi and lo < self.ctrl_reset_span[1]:
             raise ValueError(f"write at {lo} during a control reset")
-        if strobe != 0xF:
+        if strobe != 0xF or address % 4:
             return SLVERR
         if address in CORE_SIDE:
             span = self.core_reset_span
@@ -681,7 +673,7 @@ class Block:
             self.phase[symbol] = data
             return OKAY
         if address in (ID, STATUS) + COUNTER_ADDRESSES + (SYMBOLS,):
-            raise ValueError(f"write to read-only register {address:#x} is not specified")
+            return OKAY
         return SLVERR
 
     def busy_state(self, t):
@@ -712,14 +704,13 @@ class Block:
             unsure |= 8
         elif "yes" in busy:
             value |= 8
-        # Whether arming shows while the core is held in reset is not specified
+        # ARMED and ARMING read zero while the core is in reset
         span = self.core_reset_span
         if span is not None and span[0] - CTRL_ACT <= t <= span[1] + 2 * CTRL_ACT:
-            unsure |= 3
             if span[0] + RESET_ACT + CTRL_ACT <= t <= span[1] - 2:
-                value |= 16
+                value = value & ~3 | 16
             else:
-                unsure |= 16
+                unsure |= 19
         for name, bits in (("CONTROL", 3), ("ERRORS", 0)):
             for lo, hi in self.windows.get(name, []):
                 if lo <= t <= hi + PIPELINE:
@@ -728,6 +719,8 @@ class Block:
 
     def read(self, t, address):
         """(value, mask of decided bits, response) at time t."""
+        if address % 4:
+            return 0, 0xFFFFFFFF, SLVERR
         if address in CORE_SIDE:
             span = self.core_reset_span
             if span is not None and span[0] <= t <= span[1] + 2 * CTRL_ACT:
@@ -759,7 +752,7 @@ class Block:
         if PHASE <= address < PHASE + 4 * 28 and address % 4 == 0:
             return self.phase[(address - PHASE) // 4], 0xFFFFFFFF, OKAY
         if address == TWIDDLE_DATA:
-            raise ValueError("a read of TWIDDLE_DATA is not specified")
+            return 0, 0xFFFFFFFF, OKAY
         return 0, 0xFFFFFFFF, SLVERR
 
     def symbols_done(self, t):

@@ -230,6 +230,36 @@ module hanley_ref_tb;
   );
 
   // --------------------------------------------------------------------------
+  // Output timing
+  // --------------------------------------------------------------------------
+
+  // Every output leaves a register, so it may change only in the time step of
+  // a rising core_clk edge (ctrl_clk rises with it). This catches a region
+  // clock on the falling edge, which the checks made at the falling edge miss.
+  realtime rise_time;
+  int      timing_errors;
+
+  initial begin
+    rise_time     = 0.0;
+    timing_errors = 0;
+  end
+
+  always @(posedge core_clk) begin
+    rise_time = $realtime;
+  end
+
+  always @(tap_tready, ref_valid, ref_start, ref_data, axil_awready, axil_wready, axil_bvalid, axil_bresp,
+           axil_arready, axil_rvalid, axil_rdata, axil_rresp) begin
+    if (cycle > 4 && $realtime != rise_time) begin
+      timing_errors++;
+      if (timing_errors <= MESSAGE_LIMIT) begin
+        $display("ERROR outputs at cycle %0d: an output changed %0.3f ns after the rising edge", cycle,
+                 $realtime - rise_time);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // End of run, marks and verdict
   // --------------------------------------------------------------------------
 
@@ -313,7 +343,8 @@ module hanley_ref_tb;
                  28000 / hanley_ref_pkg::BUTTERFLIES);
         end_errors++;
       end
-      total = tap_errors + trigger_errors + control_errors + monitor_errors + reset_errors + end_errors;
+      total = tap_errors + trigger_errors + control_errors + monitor_errors + reset_errors + timing_errors
+              + end_errors;
       $display("FIGURE butterflies %0d", hanley_ref_pkg::BUTTERFLIES);
       if (captures > 0 || latency_max > 0) begin
         $display("FIGURE trigger_latency_cycles %0d", latency_max);
@@ -325,9 +356,9 @@ module hanley_ref_tb;
         $display("FIGURE power_from_ns %0.3f", mark_ns[0]);
         $display("FIGURE power_to_ns %0.3f", mark_ns[1]);
       end
-      $display("bench: %0d cycles, %0d captures, %0d transforms timed, errors tap %0d trigger %0d control %0d reference %0d reset %0d",
+      $display("bench: %0d cycles, %0d captures, %0d transforms timed, errors tap %0d trigger %0d control %0d reference %0d reset %0d timing %0d",
                cycle, captures, transforms_timed, tap_errors, trigger_errors, control_errors, monitor_errors,
-               reset_errors);
+               reset_errors, timing_errors);
       if (total == 0) begin
         $display("BENCH PASS");
       end else begin

@@ -15,9 +15,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scenario as sc                                    # noqa: E402
 from scenario import Scenario, GENERATED                 # noqa: E402
 import block as model                                    # noqa: E402
-from arithmetic import cadence_offset, period, symbol_length   # noqa: E402
+from arithmetic import bin_of, cadence_offset, period, symbol_length   # noqa: E402
 from stimulus import (FLAG_DESCENDING, FLAG_INTERLEAVE, FLAG_NO_TLAST,   # noqa: E402
-                      FLAG_TIMED, MODE_GAPS, MODE_SPAN, hashed_word, tuser_data,
+                      FLAG_TIMED, MODE_GAPS, MODE_SPAN, data_word, hashed_word, tuser_data,
                       tuser_weight)
 
 FOLDER = os.path.dirname(os.path.abspath(__file__))
@@ -106,6 +106,47 @@ def full_symbol(s, air_previous, symbol, seed, start_delay=500, span=SPAN, flags
                 prb_count=273, scale=0):
     return s.deliver(air_previous + start_delay, symbol, layers, 0, prb_count, seed,
                      span=span, flags=flags, scale=scale)
+
+
+def ring_word(prb, beat, n_rb=273):
+    return bin_of(prb, 2 * beat, n_rb) // 8
+
+
+def ring_bank(word):
+    return bin(word).count("1") & 1
+
+
+def staggered(s, start, symbol, first_prbs, count, seed, scale=0):
+    """Layers take turns PRB by PRB, each from its own first PRB, one beat a cycle.
+
+    Layer l delivers PRBs first_prbs[l] to first_prbs[l] + count - 1. Returns
+    the cycle after the last beat."""
+    order = [(layer, first + index, beat) for index in range(count)
+             for layer, first in enumerate(first_prbs) for beat in range(6)]
+    for number, (layer, prb, beat) in enumerate(order):
+        data = data_word(seed, layer, prb, beat, 1, scale) << 32 | data_word(seed, layer, prb, beat, 0, scale)
+        s.beat(start + number, tuser_data(symbol, layer, prb, beat), data, tlast=number == len(order) - 1)
+    return start + len(order)
+
+
+def flood(s, start, symbol, bank, count, seed):
+    """Single beats on distinct ring words of one bank, ending with tap_tlast.
+
+    The symbol breaks the beat order, so its sum is undefined and it is never
+    captured. Returns the cycle after its last beat."""
+    words = set()
+    beats = []
+    for prb in range(0, 273, 3):
+        word = ring_word(prb, 0)
+        if ring_bank(word) == bank and word not in words and word + 1 not in words and word - 1 not in words:
+            words.add(word)
+            beats.append(prb)
+        if len(beats) == count:
+            break
+    for number, prb in enumerate(beats):
+        s.beat(start + number, tuser_data(symbol, 0, prb, 0), hashed_word(seed, number) << 32 | hashed_word(seed, number + 99),
+               tlast=number == count - 1)
+    return start + count
 
 
 def final_reads(s, addresses=None, at=None):
@@ -203,6 +244,24 @@ def registers():
         s.read(address)
         s.write(address, 0xFFFFFFFF)
 
+    # Addresses that are not a multiple of four; CONTROL would arm
+    for address, data in ((model.CONTROL + 1, 0xFFFFFFFF), (model.N_RB + 2, 5), (model.SHIFT_MASK + 3, 0x123),
+                          (model.PHASE + 4 * 27 + 2, 0x0BADF00D), (model.TWIDDLE_INDEX + 1, 3)):
+        s.write(address, data)
+        s.read(address)
+    for address in (model.ID + 1, model.STATUS + 2, model.SYMBOLS + 3, model.TWIDDLE_DATA + 1):
+        s.read(address)
+    for address in (model.CONTROL, model.N_RB, model.SHIFT_MASK, model.PHASE + 4 * 27, model.TWIDDLE_INDEX):
+        s.read(address)
+
+    # Read-only registers ignore writes; TWIDDLE_DATA reads zero and keeps the index
+    for address in (model.ID, model.STATUS, model.SLOT_DROPS, model.FRAME_DROPS, model.TRIGGER_REFUSALS,
+                    model.UNDERRUNS, model.SYMBOLS):
+        s.write(address, 0xFFFFFFFF)
+        s.read(address)
+    s.read(model.TWIDDLE_DATA)
+    s.read(model.TWIDDLE_INDEX)
+
     # Twiddle index runs modulo 1024 and the table writes while idle
     s.write(model.TWIDDLE_INDEX, 1020)
     for entry in range(8):
@@ -227,6 +286,8 @@ def registers():
     start = s.axi_time + 10
     s.trigger_hold(start, 65600, symbol=3, offset=5)
     s.read(model.TRIGGER_REFUSALS, at=start + 65600 + 40)
+    s.write(model.TRIGGER_REFUSALS, 0)
+    s.read(model.TRIGGER_REFUSALS)
     s.read(model.ERRORS)
     s.write(model.ERRORS, 0x0B)
     s.read(model.ERRORS)
@@ -311,6 +372,9 @@ def core_reset():
     s.write(model.TWIDDLE_DATA, 0x12345678)
     s.read(model.CONTROL)
     s.read(model.ERRORS)
+    s.write(model.SYMBOLS, 0)
+    s.read(model.TWIDDLE_DATA)
+    s.read(model.STATUS)
 
     # The rest of the symbol comes in the first cycle after the reset and is ignored
     _, rest = s.deliver(first_after, 6, 0b0011, 50, 60, 0x4006, first=300)
@@ -414,6 +478,24 @@ def ingress_review():
     check = time_now + 3 * 14040
     for index, symbol in enumerate((10, 11, 12)):
         s.trigger(check + 5000 * index, symbol, 5 + index)
+
+    # Layers staggered by two PRBs keep up to seven buffer entries open, and
+    # words come back from the ring to be added to
+    transform = 28000 // BUTTERFLIES
+    end13 = staggered(s, check + 15000, 13, [0, 2, 4, 6], 24, 0x6013)
+    s.trigger(end13 + transform + 200, 13, 1000)
+
+    # A broken symbol leaves seven dirty entries of one bank, so the symbol
+    # that starts at once takes the last entry; once for each bank
+    time_now = end13 + 100
+    for flooded, whole in ((0, 1), (2, 4)):
+        bank = whole // 4
+        first = next(prb for prb in range(100, 200) if ring_bank(ring_word(prb, 0)) == bank)
+        time_now = flood(s, time_now, flooded, bank, 10, 0x6100 + whole)
+        _, last = s.deliver(time_now, whole, 0b0001, first, 10, 0x6100 + whole)
+        check = last + 3 * transform + 600
+        s.trigger(check, whole, 77)
+        time_now = check + 5000
     final_reads(s)
     s.end(s.axi_time)
     return s
@@ -473,6 +555,24 @@ def disarm_review():
     s.beat(time_now + 202, tuser_data(14, 0, 0, 0), 0)
     _, last2 = s.deliver(time_now + 204, 2, 0b0101, 76, 10, 0x7102)
     s.trigger(last2 + 14100, 2, 9)
+
+    # Three short symbols back to back into slots 1, 2 and 0, then one into
+    # slot 1. While slot 0 is played, the next symbol must take slot 2 alone,
+    # whose symbol is older than that of slot 1.
+    transform = 28000 // BUTTERFLIES
+    time_now = last2 + 14100 + 5000
+    for symbol in (20, 21, 22):
+        _, time_now = s.deliver(time_now, symbol, 0b0010, 3 * symbol, 1, 0x7200 + symbol)
+        time_now += 1
+    _, last23 = s.deliver(time_now + 3 * transform + 600, 23, 0b0001, 100, 4, 0x7223)
+    s.write(model.CAPTURE_LENGTH, 1000, at=last23 + transform + 100)
+    capture = last23 + transform + 600
+    s.trigger(capture, 22, 40)
+    _, last24 = s.deliver(capture + 2000, 24, 0b1000, 30, 4, 0x7224)
+    check = max(last24 + transform + 300, capture + 9500)
+    s.trigger(check, 23, 3)
+    s.trigger(check + 9000, 21, 0)
+    s.trigger(check + 9100, 24, 4000)
     final_reads(s)
     s.end(s.axi_time)
     return s
@@ -513,10 +613,15 @@ def window_run(name, chain, symbols, late, first_seed, captures):
 def window_low():
     low = 28000 // BUTTERFLIES + 32
     high = 37906
+    # The last sample of symbol 14 at the late bound T + 8.6466*o = 75,812,
+    # just before A(16), with symbol 17 delivered early
+    last14 = symbol_length(14) - 1
+    late14 = math.floor(75812 - last14 * 53125 / 6144)
     return window_run(
-        "window_low", 0, [11, 12, 13, 14, 15, 16], {12, 15, 16}, 0x8000,
+        "window_low", 0, [11, 12, 13, 14, 15, 16, 17], {12, 15, 16}, 0x8000,
         [(11, 0, low, symbol_length(11) + 300),
          (12, 288, high, symbol_length(12) - 288 + symbol_length(13) + 300),
+         (14, last14, late14, 300),
          (15, symbol_length(15) - 1, low - 1, 300)])
 
 
@@ -629,7 +734,40 @@ def stream_rules():
     boundary = arm_sequence(s, s.axi_time, chain, 20, [0x5EEDC], weight_symbols=(14,))
     _, last20 = s.deliver(boundary, 20, FULL, 0, 50, 0xA020, flags=FLAG_INTERLEAVE)
     s.trigger(last20 + 14200, 20, 1)
-    final_reads(s, at=last20 + 14200 + 3600)
+
+    # Halves of several chains interleave; every record of chain 0 is written
+    def record_word(pair, half, record_chain):
+        seed = 0xC4A10 + record_chain
+        return hashed_word(seed, 2 * pair + half) << 32 | hashed_word(seed, 2 * pair + half + 64)
+
+    orders = [[(chain, 0, 0), (3, 0, 0), (chain, 0, 1)],
+              [(chain, 1, 0), (3, 1, 0), (3, 1, 1), (chain, 1, 1)],
+              [(chain, 2, 0), (5, 3, 0), (6, 3, 1), (chain, 2, 1)],
+              [(3, 3, 0), (chain, 3, 0), (3, 3, 1), (chain, 3, 1)],
+              [(chain, 4, 0), (chain, 9, 1), (7, 4, 0), (7, 4, 1), (chain, 4, 1)]]
+    time_now = last20 + 14200 + 3600
+    for order in orders:
+        for beat_chain, pair, half in order:
+            s.beat(time_now, tuser_weight(beat_chain, 21, pair, half), record_word(pair, half, beat_chain))
+            time_now += 2
+    _, last21 = s.deliver(time_now + 3, 21, FULL, 0, 10, 0xA021, flags=FLAG_INTERLEAVE)
+    s.trigger(last21 + 28000 // BUTTERFLIES + 200, 21, 5)
+
+    # Weight beats while disarmed are ignored, and so is a half 0 taken then
+    disarm = s.write(model.CONTROL, chain << 4, at=last21 + 28000 // BUTTERFLIES + 4000)
+    time_now = disarm + 100
+    for pair, half in ((1, 0), (1, 1), (2, 0)):
+        s.beat(time_now, tuser_weight(chain, 21, pair, half), 0x7FFF00007FFF0000 + half)
+        time_now += 3
+    s.write(model.CONTROL, chain << 4 | ARM, at=time_now + 10)
+    time_now = s.axi_time + 10
+    s.beat(time_now, tuser_weight(chain, 21, 2, 1), 0x80007FFF80007FFF)
+    s.beat(time_now + 5, tuser_data(27, 0, 0, 0), 0)
+    s.beat(time_now + 7, tuser_data(13, 0, 0, 0), 0)
+    _, last22 = s.deliver(time_now + 9, 22, FULL, 0, 10, 0xA022, flags=FLAG_INTERLEAVE)
+    check = last22 + 28000 // BUTTERFLIES + 200
+    s.trigger(check, 22, 300)
+    final_reads(s, at=check + 3600)
     s.end(s.axi_time)
     return s
 
