@@ -83,10 +83,12 @@ module hanley_ref
   logic ingress_enable;
   logic fft_enable;
   logic play_enable;
+  logic ring_enable;
   logic clk_tap_in;
   logic clk_ingress;
   logic clk_fft;
   logic clk_play;
+  logic clk_ring;
 
   clock_gate cg_tap_in (
     .clk         (core_clk),
@@ -114,6 +116,13 @@ module hanley_ref
     .enable      (play_enable),
     .test_enable (scan_en),
     .gclk        (clk_play)
+  );
+
+  clock_gate cg_ring (
+    .clk         (core_clk),
+    .enable      (ring_enable),
+    .test_enable (scan_en),
+    .gclk        (clk_ring)
   );
 
   // --------------------------------------------------------------------------
@@ -375,8 +384,11 @@ module hanley_ref
 
   symbol_ring u_ring (
     .clk              (core_clk),
+    .clk_ring         (clk_ring),
     .reset            (core_reset),
     .arm              (arm),
+    .ingress_enable   (ingress_enable),
+    .ring_enable      (ring_enable),
     .busy             (ring_busy),
     .slot_drop        (slot_drop),
     .symbol_done      (symbol_done),

@@ -6,8 +6,11 @@ module symbol_ring
   import hanley_ref_pkg::*;
 (
   input  logic               clk,
+  input  logic               clk_ring,
   input  logic               reset,
   input  logic               arm,
+  input  logic               ingress_enable,
+  output logic               ring_enable,
   output logic               busy,
   output logic               slot_drop,
   output logic               symbol_done,
@@ -183,7 +186,7 @@ module symbol_ring
 
   // The start pulse leaves two cycles after selection, so that the engine
   // clock is already enabled when it arrives.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       engine_busy    <= 1'b0;
       engine_running <= 1'b0;
@@ -207,7 +210,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (engine_select) begin
       xform_slot <= select_slot;
     end
@@ -269,7 +272,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (reset) begin
         state[k] <= SLOT_FREE;
@@ -279,7 +282,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       discard <= '0;
     end else begin
@@ -287,7 +290,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (grant[k]) begin
         slot_symbol[k] <= alloc_symbol;
@@ -296,7 +299,7 @@ module symbol_ring
   end
 
   // Queue order, taken when a slot enters QUEUED
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = 0; j < SLOTS; j++) begin
         if (reset) begin
@@ -325,7 +328,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       alloc_ack   <= 1'b0;
       alloc_ok    <= 1'b0;
@@ -378,7 +381,7 @@ module symbol_ring
   assign fill_wr_ok = fill_wr_en && fill_role_by_slot[fill_wr_slot];
   assign play_rd_ok = play_rd_en && hold_by_slot[play_rd_slot];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       fill_rd_q <= 1'b0;
       fill_wr_q <= 1'b0;
@@ -394,14 +397,14 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (fill_rd_en) begin
       fill_rd_slot_q <= fill_rd_slot;
       fill_rd_word_q <= fill_rd_word;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (fill_wr_en) begin
       fill_wr_slot_q <= fill_wr_slot;
       fill_wr_word_q <= fill_wr_word;
@@ -409,7 +412,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int b = 0; b < 2; b++) begin
       if (fft_rd_en[b]) begin
         fft_rd_address_q[b] <= fft_rd_address[b];
@@ -417,7 +420,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int b = 0; b < 2; b++) begin
       if (fft_wr_en[b]) begin
         fft_wr_address_q[b] <= fft_wr_address[b];
@@ -426,7 +429,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (play_rd_en) begin
       play_rd_slot_q  <= play_rd_slot;
       play_rd_index_q <= play_rd_index;
@@ -480,7 +483,7 @@ module symbol_ring
   // --------------------------------------------------------------------------
 
   sram_256x256 R0A (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[0]),
     .write      (macro_write[0]),
     .address    (macro_address[0]),
@@ -489,7 +492,7 @@ module symbol_ring
   );
 
   sram_256x256 R0B (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[1]),
     .write      (macro_write[1]),
     .address    (macro_address[1]),
@@ -498,7 +501,7 @@ module symbol_ring
   );
 
   sram_256x256 R1A (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[2]),
     .write      (macro_write[2]),
     .address    (macro_address[2]),
@@ -507,7 +510,7 @@ module symbol_ring
   );
 
   sram_256x256 R1B (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[3]),
     .write      (macro_write[3]),
     .address    (macro_address[3]),
@@ -516,7 +519,7 @@ module symbol_ring
   );
 
   sram_256x256 R2A (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[4]),
     .write      (macro_write[4]),
     .address    (macro_address[4]),
@@ -525,7 +528,7 @@ module symbol_ring
   );
 
   sram_256x256 R2B (
-    .clk        (clk),
+    .clk        (clk_ring),
     .enable     (macro_enable[5]),
     .write      (macro_write[5]),
     .address    (macro_address[5]),
@@ -542,7 +545,7 @@ module symbol_ring
   logic [2:0]         read_lane_index [MACROS];
   logic [255:0]       held            [MACROS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int m = 0; m < MACROS; m++) begin
       if (reset) begin
         read_wide[m] <= 1'b0;
@@ -554,7 +557,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int m = 0; m < MACROS; m++) begin
       if (select_play[m]) begin
         read_lane_index[m] <= play_rd_index_q[2:0];
@@ -563,7 +566,7 @@ module symbol_ring
   end
 
   // The playout keeps only its lane, in the low word of the holding register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int m = 0; m < MACROS; m++) begin
       if (read_wide[m]) begin
         held[m][255:32] <= macro_read_data[m][255:32];
@@ -587,7 +590,7 @@ module symbol_ring
   logic       fill_tag_valid;
   logic       play_tag_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       fill_tag_valid <= 1'b0;
       play_tag_valid <= 1'b0;
@@ -597,7 +600,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (fill_rd_q) begin
       fill_tag_1 <= 3'(2 * fill_rd_slot_q) + 3'(word_bank(fill_rd_word_q));
     end
@@ -606,7 +609,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (play_rd_q) begin
       play_tag_1 <= 3'(2 * play_rd_slot_q) + 3'(word_bank(play_rd_word_q));
     end
@@ -673,7 +676,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (reset) begin
       map_pending <= 1'b0;
     end else begin
@@ -681,7 +684,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (fill_wr_ok) begin
       map_pending_slot  <= fill_wr_slot;
       map_pending_word  <= fill_wr_word;
@@ -696,7 +699,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
         if (grant[k] || (map_pending && (map_pending_slot == 2'(k)) && (map_pending_word[8:4] == 5'(g)))) begin
@@ -721,7 +724,7 @@ module symbol_ring
   assign fill_map_bypass = (fill_wr_ok && (fill_wr_slot == fill_map_slot) && (fill_wr_word == fill_map_word))
                         || (map_pending && (map_pending_slot == fill_map_slot) && (map_pending_word == fill_map_word));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     fill_map_written <= fill_map_group[fill_map_word[3:0]] || fill_map_bypass;
   end
 
@@ -738,7 +741,7 @@ module symbol_ring
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ring) begin
     if (engine_busy) begin
       fft_map_written[0] <= fft_map_group[0][fft_map_address[3:0]];
       fft_map_written[1] <= fft_map_group[1][fft_map_address[3:0]];
@@ -750,30 +753,52 @@ module symbol_ring
   // --------------------------------------------------------------------------
 
   // Fill writes only to a slot in FILL or DRAIN
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_wr_en |-> fill_role_by_slot[fill_wr_slot]);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) fill_wr_en |-> fill_role_by_slot[fill_wr_slot]);
 
   // Fill and playout reads name a slot of their role
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_rd_en |-> fill_role_by_slot[fill_rd_slot]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) play_rd_en |-> hold_by_slot[play_rd_slot]);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) fill_rd_en |-> fill_role_by_slot[fill_rd_slot]);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) play_rd_en |-> hold_by_slot[play_rd_slot]);
 
   // At most one client on each macro
   generate
     for (genvar m = 0; m < MACROS; m++) begin : g_one_client
-      assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      assert property (@(posedge clk_ring) disable iff (reset !== 1'b0)
         $onehot0({select_fill_rd[m], select_fill_wr[m], select_fft_rd[m], select_fft_wr[m], select_play[m]}));
     end
   endgenerate
 
   // Transform requests only while a transform runs, start only with the clock on
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (|{fft_rd_en, fft_wr_en}) |-> engine_busy);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) xform_start |-> fft_enable);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) xform_done |-> engine_running);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) (|{fft_rd_en, fft_wr_en}) |-> engine_busy);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) xform_start |-> fft_enable);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) xform_done |-> engine_running);
 
   // A map merge never meets the clear of its own slot
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) map_pending |-> !grant[map_pending_slot]);
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) map_pending |-> !grant[map_pending_slot]);
 
   // Life-cycle events name a slot in the matching state
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_end |-> (state[fill_end_slot] == SLOT_FILL));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_done |-> (state[drain_done_slot] == SLOT_DRAIN));
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) fill_end |-> (state[fill_end_slot] == SLOT_FILL));
+  assert property (@(posedge clk_ring) disable iff (reset !== 1'b0) drain_done |-> (state[drain_done_slot] == SLOT_DRAIN));
+
+  // --------------------------------------------------------------------------
+  // Root clock gate enable
+  // --------------------------------------------------------------------------
+
+  // The ring clock runs while any slot is in use, and for one cycle after
+  // the ingress region may have raised a request, since the first symbol
+  // after an idle spell finds every slot free. Triggers and transforms only
+  // meet slots in use, so they need no term of their own.
+  logic ring_active;
+  logic ring_active_late;
+
+  assign ring_active = ~(&is_free) | engine_busy | start_pending | xform_start | fft_enable
+                       | slot_drop | symbol_done | alloc_ack | map_pending;
+
+  always_ff @(posedge clk) begin
+    ring_active_late <= ring_active;
+  end
+
+  always_ff @(posedge clk) begin
+    ring_enable <= reset | ingress_enable | ring_active | ring_active_late;
+  end
 
 endmodule

@@ -105,6 +105,9 @@ module tb;
 
   symbol_ring u_ring (
     .clk                (clk),
+    .clk_ring           (clk),
+    .ingress_enable     (1'b1),
+    .ring_enable        (),
     .reset              (reset),
     .arm                (arm),
     .busy               (busy),
