@@ -1,0 +1,158 @@
+# ============================================================================
+# check_clock.tcl    Clock skew and insertion delay at the slow corner
+# ============================================================================
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
+
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# The derates are margins of the timing paths, not part of the tree, so
+# the arrivals are nominal.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+set block  [ord::get_db_block]
+set faults {}
+set max_skew      80.0
+set max_insertion 350.0
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters reached from each clock port through buffers,
+# inverters and clock gates
+proc tree_cells {port} {
+    set count 0
+    set seen {}
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+                continue
+            }
+            if {![string match ICG* $master]} {
+                incr count
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend front [$out getNet]
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals of the rising edge at every sink
+# ----------------------------------------------------------------------------
+
+# The late arrival of the timer at the slow corner
+proc rise_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "No arrival of $clock at [get_full_name $pin]: $text"
+    }
+    return $late
+}
+
+foreach clock {core_clk ctrl_clk} {
+    set buffers($clock) [tree_cells $clock]
+    if {$buffers($clock) == 0} {
+        lappend faults "$clock has no clock tree in $::env(CLOCK_DB)"
+    }
+    foreach kind {registers macros} {
+        set late($clock,$kind) {}
+    }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set kind [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "macros" : "registers"}]
+        lappend late($clock,$kind) [rise_arrival $pin $clock]
+    }
+    if {[llength $late($clock,registers)] == 0} {
+        lappend faults "$clock reaches no register"
+        continue
+    }
+    set earliest($clock) [tcl::mathfunc::min {*}$late($clock,registers)]
+    set latest($clock)   [tcl::mathfunc::max {*}$late($clock,registers)]
+    set mean($clock)     [expr {[tcl::mathop::+ {*}$late($clock,registers)] / [llength $late($clock,registers)]}]
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts "Clock check of $::env(CLOCK_DB): slow corner, propagated clocks, parasitics $parasitics"
+puts [format "%-9s %6s %6s %10s %10s %10s %10s" clock buffers sinks earliest mean latest skew]
+foreach clock {core_clk ctrl_clk} {
+    if {![info exists latest($clock)]} {
+        continue
+    }
+    puts [format "%-9s %6d %6d %10.1f %10.1f %10.1f %10.1f" $clock $buffers($clock) \
+              [llength $late($clock,registers)] $earliest($clock) $mean($clock) $latest($clock) \
+              [expr {$latest($clock) - $earliest($clock)}]]
+}
+foreach clock {core_clk ctrl_clk} {
+    if {[llength $late($clock,macros)]} {
+        puts [format "%s macro clock pins: %d, %.1f to %.1f ps, apart from the skew above" $clock \
+                  [llength $late($clock,macros)] [tcl::mathfunc::min {*}$late($clock,macros)] \
+                  [tcl::mathfunc::max {*}$late($clock,macros)]]
+    }
+}
+
+if {[info exists latest(core_clk)]} {
+    set skew [expr {$latest(core_clk) - $earliest(core_clk)}]
+    puts [format "FIGURE core_clk_skew_ps %.1f" $skew]
+    puts [format "FIGURE core_clk_insertion_ps %.1f" $latest(core_clk)]
+    if {$skew > $max_skew} {
+        lappend faults [format "core_clk skew %.1f ps, above %.0f ps" $skew $max_skew]
+    }
+    if {$latest(core_clk) > $max_insertion} {
+        lappend faults [format "core_clk insertion delay %.1f ps, above %.0f ps" $latest(core_clk) $max_insertion]
+    }
+}
+if {[info exists latest(core_clk)] && [info exists latest(ctrl_clk)]} {
+    puts [format "FIGURE ctrl_clk_insertion_ps %.1f" $latest(ctrl_clk)]
+    puts [format "ctrl_clk against core_clk: latest %+.1f ps, mean %+.1f ps, earliest %+.1f ps" \
+              [expr {$latest(ctrl_clk) - $latest(core_clk)}] [expr {$mean(ctrl_clk) - $mean(core_clk)}] \
+              [expr {$earliest(ctrl_clk) - $earliest(core_clk)}]]
+}
+
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "FAIL: $fault"
+    }
+    exit 1
+}
+puts "PASS"
