@@ -5,122 +5,177 @@ Hanley-REF design review
 The plan was reviewed before design work, with the requirements and the plan
 as the only inputs. Each finding was shown with a failing case worked through
 the plan, and the plan was corrected as stated. A second review of the
-specification added the cases SR-1 to SR-6, which the specification now
-follows. Later work that changes the architecture is reviewed in the same way.
+specification added the cases SR-1 to SR-6, which the specification follows.
+Later changes to the architecture, listed in section 3, were checked in the
+same way.
 
-A finding stays open until the test or run in its last column has passed. No
-testbench, synthesis or layout run has been made yet, and each entry is
-marked planned. The cases assume two butterflies and N_RB = 273, and A(X) is
-the start of the air time of symbol X.
+A finding stays open until the test or run in its last column has passed.
+The testbench runs named there are those of the top-level testbench, and
+every one of them passes on the RTL of the commit that the README names. The
+cases assume two butterflies and N_RB = 273, and A(X) is the start of the air
+time of symbol X.
 
 1 Review findings
 =================
 
 The findings of the first review are listed below.
 
-====== ============================================== ========== ============================================== ======================================
-No.    Failing case                                   Severity   Fix                                            Covered by
-====== ============================================== ========== ============================================== ======================================
-DR-01  The slot went to the transform at              high       A DRAIN state holds the slot until the         Testbench: symbols ending on word 0
-       ``tap_tlast`` while the last beats were still             weighting pipeline and the buffer are empty.   and on word 204, each followed at once
-       in the pipeline, and stage 1 read word 0                  Buffer words carry their slot.                 by the next, bit-exact, with an
-       before its last write.                                                                                   assertion that fill writes go to a
-                                                                                                                FILL or DRAIN slot (planned).
-DR-02  A beat after an idle cycle was lost, because   high       The input stage (about 90 flops) has a gate    Testbench: ``tap_tvalid`` toggling
-       the ingress gate opened from the registered               of its own, and the ingress gate follows the   each cycle, single beats after gaps
-       valid one cycle too late.                                 registered valid of that stage.                of 1 to 4 cycles, a weight record
-                                                                                                                after a gap (planned). Idle power
-                                                                                                                within 15% (planned).
-DR-03  A disarm at beat 3,000 closed the region       high       Each enable is a register, set one cycle       Testbench: disarm at beat 3,000,
-       gates, the rest of the symbol was lost and                ahead from the remaining work of its region.   re-arm, first armed symbol bit-exact.
-       the previous transform stopped partway.                                                                  Partial load of 120-beat symbols with
-                                                                                                                no drop (planned).
-DR-04  With X late and X+1 early, X+1 reached HOLD    high       The window is stated on the air-time grid,     Testbench: triggers at both ends of T
-       18,500 cycles after its last beat, and a                  from A(X). A QUEUED state keeps transforms     and one cycle outside, early and late
-       trigger in the window counted from that beat              in ``tap_tlast`` order.                        deliveries of X and X+1, offsets 0,
-       was refused.                                                                                             288, 2,000 and the last sample, across
-                                                                                                                symbols 13 and 14 and 27 and 0
-                                                                                                                (planned).
-DR-05  With X late, X+1 early and no playout, the     high       Written-word maps replace the clear pass. A    Testbench: the DR-04 run with a late
-       slot of X was freed when X+1 finished, and a              slot is taken only by a new symbol, FREE       X, an early X+1 and a trigger for X at
-       trigger for X inside its window was refused.              first, then the oldest HOLD slot that the      the late end of its window (planned).
-                                                                 playout neither reads nor needs next.
-DR-06  A 4,000-sample capture from symbol 1 stopped   high       A capture that stops for any reason releases   Testbench: that capture, then a
-       inside symbol 2 and kept its slots, and                   its slots as ordinary HOLD slots.              trigger on symbol 5, with SLOT_DROPS
-       symbol 4 was dropped.                                                                                    at 0 (planned).
-DR-07  A core reset in mid-symbol let the next burst  high       Fills are framed by the symbol field and       Testbench: core reset alone in
-       open a new fill, and a lost ``tap_tlast``                 ``tap_tlast``. After a reset or arming, data   mid-symbol with a beat in the first
-       merged symbols 5 and 6.                                   waits for a new symbol, and a change of        cycle after it. One ``tap_tlast``
-                                                                 symbol inside a fill drops the open one.       removed (planned).
-DR-08  Ingress activity estimated from cell counts    high       ``u_fft`` gated to its running cycles, exact   Power of the full_load, idle and
-       put partial load at about 80% of full load,    (estimate) twiddles for e = 0 and 1024, stage-1 skip of   partial_load runs on the first
-       against 75%.                                              unwritten pairs, macro read data selected and  synthesized netlist and on each
-                                                                 held at the macro.                             placed netlist (planned).
-DR-09  An LVT clock tree with root and leaf gates     high       SLVT clock buffers and gates (about 315 ps),   Skew and insertion of each clock-tree
-       was estimated at 367 to 393 ps of insertion,   (estimate) clock port at the middle of the south edge,    run, in the run records (planned).
-       against 350.                                              each root gate first on its trunk.
-DR-10  At 3 and 4 butterflies the single-port         medium     Blocks hold max(2, ``BUTTERFLIES``) groups,    Model schedule and RTL at 1 to 4
-       twiddle table held the transform at about                 which share one twiddle in each cycle.         butterflies, transform cycles against
-       11,000 and 9,968 cycles, against 9,333 and                                                               28,000 / ``BUTTERFLIES``, output
-       7,000.                                                                                                   bit-exact (planned).
-DR-11  Hold repair at some 2,000 SRAM input pins      medium     The macro clock pins join the register tree    Hold-cell count and hold slack at FF
-       could add about 10,000 buffers.                (estimate) after it is built, and hold is repaired with   after the first clock tree, in the run
-                                                                 delay cells whose count is tracked.            records (planned).
-DR-12  Columns R1 and R2 overlapped by 0.25 um, and   low        Columns are approximate, and back-to-back      Floorplan check in CI: macros legal,
-       the plan claimed that fill words alternate                columns abut or keep a blocked gap. The text   no overlap, orientation R0 or MY
-       banks.                                                    was corrected.                                 (planned).
-====== ============================================== ========== ============================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The slot went to the transform at ``tap_tlast`` while the last beats were still in the pipeline, and stage 1 read word 0 before its last write.
+     - high
+     - A DRAIN state holds the slot until the weighting pipeline and the buffer are empty. Buffer words carry their slot.
+     - Symbols ending on word 0 and on word 204, each followed at once by the next, bit-exact (ingress_review); ring assertions that fill writes go to a FILL or DRAIN slot. Passed.
+   * - DR-02
+     - A beat after an idle cycle was lost, because the ingress gate opened from the registered valid one cycle too late.
+     - high
+     - The input stage has a gate of its own, and the ingress gate follows the registered valid of that stage.
+     - ``tap_tvalid`` toggling each cycle, single beats after gaps of 1 to 4 cycles, a weight record after a gap (ingress_review). Passed. Idle power within 15%: open.
+   * - DR-03
+     - A disarm at beat 3,000 closed the region gates, the rest of the symbol was lost and the previous transform stopped partway.
+     - high
+     - Each enable is a register, set one cycle ahead from the remaining work of its region.
+     - Disarm at beat 3,000, re-arm, first armed symbol bit-exact; short symbols with gaps, none dropped (disarm_review). Passed.
+   * - DR-04
+     - With X late and X+1 early, X+1 reached HOLD 18,500 cycles after its last beat, and a trigger counted from that beat was refused.
+     - high
+     - The window is stated on the air-time grid, from A(X). A QUEUED state keeps transforms in ``tap_tlast`` order.
+     - Triggers at both ends of T and one cycle outside, early and late deliveries, offsets 0, 288, 2,000 and the last sample, across symbols 13/14 and 27/0 (window_low, window_wrap). Passed.
+   * - DR-05
+     - With X late, X+1 early and no playout, the slot of X was freed when X+1 finished, and a trigger for X inside its window was refused.
+     - high
+     - Written-word maps replace the clear pass. A slot is taken only by a new symbol, FREE first, then the oldest HOLD slot that the playout neither reads nor needs next.
+     - Late X, early X+1 and a trigger for X at the late end of its window (window_low, window_wrap). Passed.
+   * - DR-06
+     - A 4,000-sample capture from symbol 1 stopped inside symbol 2 and kept its slots, and symbol 4 was dropped.
+     - high
+     - A capture that stops for any reason releases its slots as ordinary HOLD slots.
+     - That capture, then a trigger on symbol 5, with SLOT_DROPS at 0 (window_wrap). Passed.
+   * - DR-07
+     - A core reset in mid-symbol let the next burst open a new fill, and a lost ``tap_tlast`` merged symbols 5 and 6.
+     - high
+     - Fills are framed by the symbol field and ``tap_tlast``. After a reset or arming, data waits for a new symbol, and a change of symbol inside a fill drops the open one.
+     - Core reset alone in mid-symbol with a beat in the first cycle after it (core_reset); one ``tap_tlast`` removed (ingress_review). Passed. The cut symbol is discarded, and the counters clear with the core reset, so it is not counted.
+   * - DR-08
+     - Ingress activity estimated from cell counts put partial load at about 80% of full load, against 75%.
+     - high (estimate)
+     - ``u_fft`` gated to its running cycles, exact twiddles for e = 0 and 1024, stage-1 skip of unwritten pairs, macro read data selected and held at the macro.
+     - Power of the full_load, idle and partial_load runs on the placed and routed netlists (make power). Open: see the README.
+   * - DR-09
+     - An LVT clock tree with root and leaf gates was estimated at 367 to 393 ps of insertion, against 350.
+     - high (estimate)
+     - SLVT clock buffers and gates, clock port at the middle of the south edge, each root gate first on its trunk.
+     - Skew and insertion of each clock tree (make check-clock, run records).
+   * - DR-10
+     - At 3 and 4 butterflies the single-port twiddle table held the transform at about 11,000 and 9,968 cycles, against 9,333 and 7,000.
+     - medium
+     - Blocks hold max(2, ``BUTTERFLIES``) groups, which share one twiddle in each cycle.
+     - Transform cycles at 1 to 4 butterflies against 28,000 / ``BUTTERFLIES``, output bit-exact (sizing run record). Passed.
+   * - DR-11
+     - Hold repair at some 2,000 SRAM input pins could add about 10,000 buffers.
+     - medium (estimate)
+     - The macro clock pins join the register tree after it is built, and hold is repaired with delay cells whose count is tracked.
+     - Hold-cell count and hold slack at FF after each clock tree (run records).
+   * - DR-12
+     - Columns R1 and R2 overlapped by 0.25 um, and the plan claimed that fill words alternate banks.
+     - low
+     - Columns are approximate, and back-to-back columns abut or keep a blocked gap. The text was corrected.
+     - Floorplan check in CI: macros legal, no overlap, orientation R0 or MY (make check-floorplan). Passed.
 
 2 Second-review cases
 =====================
 
 The cases of the second review are listed below.
 
-====== ============================================== ========== ============================================== ======================================
-No.    Failing case                                   Severity   Fix                                            Covered by
-====== ============================================== ========== ============================================== ======================================
-SR-1   A core reset cleared the enable of             high       Each root-gate enable, and that of the tap     Testbench: core reset alone in
-       ``cg_fft`` first, and the engine kept its                 input stage, is ORed with the synchronous      mid-transform and in mid-playout, next
-       mid-transform state, from which the next                  reset of its domain. Every region leaves       symbol bit-exact. Four-state reset
-       transform started.                                        reset idle.                                    simulation with no control output
-                                                                                                                unknown (planned).
-SR-2   After a disarm, HOLD slots and transforms      high       A disarm returns HOLD slots to FREE, a fill    Testbench: disarm with symbols in HOLD
-       that finished later stayed in HOLD, and a                 or transform that finishes after it goes to    and XFORM, re-arm, triggers for the
-       trigger after re-arming played a symbol from              FREE, and triggers are refused unless the      old symbols refused and counted
-       before the disarm.                                        monitor is armed.                              (planned).
-SR-3   With the input-stage gate on the arm state     high       The input stage stays clocked while            Testbench: disarm in mid-fill and
-       alone, a disarm stopped the stage in                      CONTROL.ARM is set or a fill is open. Its      between the halves of a record, open
-       mid-fill, the open symbol never ended, and a              valid bit is cleared before its clock stops,   fill completed, no stale beat or record
-       stale valid beat waited for the next arming.              and a half record is discarded.                after re-arming (planned).
-SR-4   With asynchronous assertion, a reset edge      medium     Two plain stages after the release stages      Reset-crossing check of sign-off, and
-       between clock edges reached the synchronous               make assertion synchronous, and the logic      a testbench reset asserted between
-       reset inputs on an untimed path, and                      uses only the synchronized reset.              clock edges (planned).
-       registers could leave their state in
-       different cycles.
-SR-5   A capture from symbol 13 with T = 38,000,      high       T runs from 28,000 / ``BUTTERFLIES`` + 32 to   Testbench: the DR-04 window run with
-       allowed because symbol 14 lasts 38,460                    37,906 cycles for all symbols, below the       T = 37,906 and a capture from symbol
-       cycles, still read symbol 14 when symbol 17               shortest symbol period.                        13 to symbol 17 (planned).
-       arrived. Symbol 17 was dropped and the
-       capture underran.
-SR-6   A core reset while armed left the arming       medium     A core reset while CONTROL.ARM is set          Testbench: core reset alone with ARM
-       state undefined, and resuming armed would                 restarts arming. Records are accepted at       set, a weight record in the first
-       weight the next slot with records lost                    once, and data waits for the second slot       cycle after it, data ignored until the
-       during the reset.                                         boundary.                                      second boundary (planned).
-====== ============================================== ========== ============================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
 
-3 Open points
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A core reset cleared the enable of ``cg_fft`` first, and the engine kept its mid-transform state, from which the next transform started.
+     - high
+     - Each root-gate enable, and that of the tap input stage, is ORed with the synchronous reset of its domain, so every region leaves reset idle.
+     - Core reset alone with a capture, a transform and a fill running, next symbol bit-exact (core_reset); no control output unknown after reset (make check-reset-x). Passed.
+   * - SR-2
+     - After a disarm, HOLD slots and transforms that finished later stayed in HOLD, and a trigger after re-arming played a symbol from before the disarm.
+     - high
+     - A disarm returns HOLD slots to FREE, a fill or transform that finishes after it goes to FREE, and triggers are refused unless the monitor is armed.
+     - Disarm with symbols held and in flight, re-arm, triggers for the old symbols refused and counted (disarm_review). Passed.
+   * - SR-3
+     - With the input-stage gate on the arm state alone, a disarm stopped the stage in mid-fill, the open symbol never ended, and a stale valid beat waited for the next arming.
+     - high
+     - The input stage stays clocked while CONTROL.ARM is set or a fill is open. Its valid bit is cleared before its clock stops, and a half record is discarded.
+     - Disarm in mid-fill with a half record held, open fill completed, no stale beat or record after re-arming (disarm_review). Passed.
+   * - SR-4
+     - With asynchronous assertion, a reset edge between clock edges reached the synchronous reset inputs on an untimed path.
+     - medium
+     - Two plain stages after the release stages make assertion synchronous, and the logic uses only the synchronized reset.
+     - Reset crossing check of sign-off (make signoff). The testbench asserts resets on clock edges only, so a reset between edges is not simulated.
+   * - SR-5
+     - A capture from symbol 13 with T = 38,000, allowed because symbol 14 lasts 38,460 cycles, still read symbol 14 when symbol 17 arrived.
+     - high
+     - T runs from 28,000 / ``BUTTERFLIES`` + 32 to 37,906 cycles for all symbols.
+     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0 (window_low, window_wrap). Passed. A capture of five symbols from symbol 13 is not run.
+   * - SR-6
+     - A core reset while armed left the arming state undefined, and resuming armed would weight the next slot with records lost during the reset.
+     - medium
+     - A core reset while CONTROL.ARM is set restarts arming. Records are accepted at once, and data waits for the second slot boundary.
+     - Core reset with ARM set, a record taken at once, data ignored until two boundaries (core_reset). Passed.
+
+3 Changes after the reviews
+===========================
+
+The changes below were made after the reviews, each for a failing test or a
+case found by reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 28 28
+
+   * - No.
+     - Case
+     - Fix
+     - Covered by
+   * - CH-1
+     - A trigger for the last 64 samples of symbol 0 or 14 at the late end of T came after A(X+2), where X+3 may take the slot of X.
+     - The window also requires T + 8.6466*o of at most 75,812 cycles.
+     - window_low captures the last sample of symbol 14 at that bound. Passed.
+   * - CH-2
+     - A half 0 of another chain displaced the held half 0 of the selected chain, so interleaved records lost weights.
+     - Weight beats of other chains are ignored.
+     - stream_rules interleaves the records of four chains. Passed.
+   * - CH-3
+     - A symbol of ten single beats on bank-0 words held seven buffer entries, and the legal symbol after it lost its third beat.
+     - The buffer has ten entries, of which one fill holds at most seven.
+     - ingress_review, once for each bank. Passed.
+   * - CH-4
+     - The idle run spent about half its power in the clock tree, much of it feeding the ring's leaf gates and macros while every slot is free.
+     - A root gate (cg_ring) stops the ring while no slot is in use.
+     - Idle power run (make power).
+
+4 Open points
 =============
 
-The points below were found by reasoning while the specification was written.
-No test covers them yet.
+The points below were found by reasoning and are not covered by a test.
 
-- The interface specification, section 3.3 (Capacity), bounds the end of a
-  transform by the ``tap_tlast`` beat of its symbol. The case of DR-04 shows
-  a queued transform ending about 18,500 cycles after its last beat at two
-  butterflies, which is more than 14,000. The bound that holds under the
-  pacing rule counts from A(X), as in this specification, section 6.3
-  (Trigger window). The interface specification needs the same correction.
+- The transform's map query in stage 1 does not see a map update that is
+  still pending from the fill's last write. This holds only while a slot
+  never enters XFORM within two cycles of its last fill write, which the
+  drain of seven cycles and the two-cycle start are expected to ensure. No
+  assertion checks it.
 - The ingress share behind DR-08 was quoted as 21%, but the cell-cycle figures
   of the estimate (87 million ingress of 444 million) give 19.6%, and partial
-  load about 82% of full load. The target is missed in either case without the
-  measures of DR-08, and the first power run replaces the estimate.
+  load about 82% of full load. The power runs replace the estimate.
