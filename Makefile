@@ -82,6 +82,69 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_
 	$(call lay_out,detail_place)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final views picture
+
+VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.lef _ss.lib _ff.lib .sdc .v .spef)
+
+cts:     $(BUILD)/cts/$(DESIGN).odb
+route:   $(BUILD)/route/$(DESIGN).odb
+final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
+views:   $(VIEWS)
+picture: $(BUILD)/final/$(DESIGN).png
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl
+	mkdir -p $(@D)
+	$(call lay_out,cts)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_TCL) flow/route.tcl
+	mkdir -p $(@D)
+	$(call lay_out,route)
+
+# The final stage writes the DEF, netlist and SPEF with the database.
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_TCL) flow/final.tcl
+	mkdir -p $(@D)
+	$(call lay_out,final)
+
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: \
+    $(BUILD)/final/$(DESIGN).odb
+
+LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+CELL_GDS  := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd top=$(DESIGN) -rd def_file=$< -rd gds_file=$@ \
+	    -rd "lef_files=$(LEF_FILES)" -rd "cell_gds_files=$(CELL_GDS)" > $(@D)/stream_gds.log 2>&1 \
+	    || { tail -20 $(@D)/stream_gds.log; exit 1; }
+	grep '^stream_gds' $(@D)/stream_gds.log
+	if grep -m 5 -E '^Warning: (Invalid|Unknown|Undefined)' $(@D)/stream_gds.log; then \
+	    echo "stream_gds: the DEF names objects that no LEF defines"; rm -f $@; exit 1; fi
+
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -20 $(@D)/picture.log; exit 1; }
+
+$(BUILD)/views/$(DESIGN)_ss.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+	mkdir -p $(@D)
+	$(call write_view,slow)
+
+$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+	mkdir -p $(@D)
+	$(call write_view,fast)
+
+# The slow-corner run also writes the abstract and the constraints.
+$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/views/$(DESIGN)_ss.lib
+
+$(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef: $(BUILD)/views/%: $(BUILD)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -132,3 +195,117 @@ $(BUILD)/equiv/pass: $(BUILD)/detail_place/$(DESIGN).odb $(RTL_FILES) tools/equi
 early: $(BUILD)/detail_place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def \
 	    --out $(BUILD)/signoff_early
+
+# ----------------------------------------------------------------------------
+# Project checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+.PHONY: power check-vt check-clock check-scan check-reset-x check-util check-fails figures
+
+CHECKS := $(BUILD)/checks
+
+# Newest layout stage that exists
+LATEST := $(firstword $(foreach stage,final route cts detail_place,\
+              $(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(BUILD)/$(stage))))
+
+GATE_MODELS := $(CHECKS)/cells.v tests/gates/ICGx1_ASAP7_75t_SL.sv tests/gates/TAPCELL_ASAP7_75t_L.sv \
+               tb/models/ICGx4_ASAP7_75t_SL.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
+
+$(CHECKS)/cells.v: tests/gates/cell_models.tcl
+	mkdir -p $(@D)
+	$(call make_cell_models,$@)
+
+# Power of the three loads, each over one symbol period of its run, on the
+# newest netlist and the database written with it
+POWER_STAGE   ?= $(firstword $(foreach stage,final detail_place,\
+                     $(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).v),$(BUILD)/$(stage))))
+POWER_NETLIST ?= $(POWER_STAGE)/$(DESIGN).v
+POWER_DB      ?= $(POWER_STAGE)/$(DESIGN).odb
+POWER_SPEF    ?= $(wildcard $(basename $(POWER_DB)).spef)
+POWER_CLOCKS  ?= $(if $(findstring /detail_place/,$(POWER_DB)),ideal,propagated)
+POWER_DIR     ?= $(CHECKS)/power
+POWER_LOADS   := full_load idle partial_load
+
+power: $(CHECKS)/cells.v
+	for file in $(POWER_NETLIST) $(POWER_DB); do test -f $$file || { echo "power: no $$file"; exit 1; }; done
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' rtl/$(DESIGN)_pkg.sv $(GATE_MODELS) $(POWER_NETLIST) \
+	    $(filter-out tb/models/%,$(shell cat tb/bench.f)) tests/power/power_harness.sv > $(POWER_DIR)/files.f
+	$(call build_power_harness,$(POWER_DIR)/files.f,$(POWER_DIR)/bench)
+	for load in $(POWER_LOADS); do \
+	    rm -rf $(POWER_DIR)/$$load && mkdir -p $(POWER_DIR)/$$load; \
+	    $(call run_power_harness,$(POWER_DIR)/bench,$$load,$(POWER_DIR)/$$load) & \
+	done; wait
+	for load in $(POWER_LOADS); do \
+	    python3 tests/power/saif_window.py $(POWER_DIR)/$$load/activity.start.saif \
+	        $(POWER_DIR)/$$load/activity.end.saif $(POWER_DIR)/$$load/window.saif \
+	    && $(call layout_check,flow/power.tcl,POWER_DB=$(POWER_DB) POWER_CLOCKS=$(POWER_CLOCKS) \
+	        $(if $(POWER_SPEF),POWER_SPEF=$(POWER_SPEF)) POWER_SCOPE=$(POWER_SCOPE) \
+	        POWER_ACTIVITY=$(POWER_DIR)/$$load/window.saif POWER_REPORT=$(POWER_DIR)/$$load/power.txt,\
+	        $(POWER_DIR)/$$load/power.log) \
+	    || echo "$$load: no power report"; \
+	done
+	python3 flow/power_shares.py --netlist $(POWER_NETLIST) --database $(POWER_DB) \
+	    $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load)) > $(POWER_DIR)/report.txt; \
+	    status=$$?; cat $(POWER_DIR)/report.txt; exit $$status
+
+# SLVT share of the newest layout
+VT_DEF ?= $(LATEST)/$(DESIGN).def
+
+check-vt:
+	mkdir -p $(CHECKS)
+	python3 flow/check_vt.py $(VT_DEF) > $(CHECKS)/vt.txt; status=$$?; cat $(CHECKS)/vt.txt; exit $$status
+
+# Skew and insertion delay of the clock tree
+CLOCK_DB   ?= $(BUILD)/cts/$(DESIGN).odb
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
+CLOCK_DIR  ?= $(CHECKS)/clock
+
+check-clock:
+	test -f $(CLOCK_DB) || { echo "check-clock: no clock tree database $(CLOCK_DB)"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	$(call layout_check,flow/check_clock.tcl,CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)),\
+	    $(CLOCK_DIR)/report.txt) || { grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|FAIL)|rror' $(CLOCK_DIR)/report.txt; exit 1; }
+	grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|PASS)' $(CLOCK_DIR)/report.txt
+
+# Shift through each scan chain of the stitched netlist
+SCAN_NETLIST ?= $(BUILD)/detail_place/$(DESIGN).v
+SCAN_REPORT  ?= $(BUILD)/global_place/scan_chains.txt
+SCAN_DIR     ?= $(CHECKS)/scan
+
+check-scan: $(CHECKS)/cells.v
+	for file in $(SCAN_NETLIST) $(SCAN_REPORT); do test -f $$file || { echo "check-scan: no $$file"; exit 1; }; done
+	mkdir -p $(SCAN_DIR)
+	printf '%s\n' $(GATE_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call shift_simulation,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log) || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	python3 tests/scan/check_chains.py $(SCAN_DIR)/sim.log $(SCAN_REPORT) $(SCAN_NETLIST) > $(SCAN_DIR)/report.txt; \
+	    status=$$?; cat $(SCAN_DIR)/report.txt; exit $$status
+
+# Control outputs after both resets, from unknown state
+RESET_RTL     ?= $(RTL_FILES)
+RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+RESET_DIR     ?= $(CHECKS)/reset_x
+
+check-reset-x: $(CHECKS)/cells.v
+	test -f $(RESET_NETLIST) || { echo "check-reset-x: no $(RESET_NETLIST)"; exit 1; }
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RESET_RTL) tb/models/*.sv tests/reset/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(GATE_MODELS) $(RESET_NETLIST) tests/reset/reset_x_tb.sv > $(RESET_DIR)/netlist.f
+	status=0; \
+	for view in rtl netlist; do \
+	    $(call reset_simulation,$(RESET_DIR)/$$view.f,$(RESET_DIR)/$$view.log) || status=1; \
+	    grep -q '^reset check:' $(RESET_DIR)/$$view.log || status=1; \
+	    echo "$$view: $$(grep -E '^(reset check|unknown)' $(RESET_DIR)/$$view.log || tail -3 $(RESET_DIR)/$$view.log)"; \
+	done; exit $$status
+
+# Placed utilization, from the floorplan check, which holds its limits
+check-util: check-floorplan
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
+	    $(BUILD)/check_floorplan/report.txt | grep FIGURE
+
+# Each check above on an input that it must refuse
+check-fails:
+	bash tests/bad_inputs.sh
+
+figures:
+	python3 flow/collect_figures.py $(CHECKS) --power $(POWER_DIR) > $(CHECKS)/figures.txt; status=$$?; cat $(CHECKS)/figures.txt; exit $$status

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 # Cells sit on the rails only once they are legal, so earlier stages check
 # the grid alone.
-set grid_scope [expr {$stage eq "detail_place" ? {} : {-floorplanning}}]
+set grid_scope [expr {$stage in {floorplan global_place} ? {-floorplanning} : {}}]
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net {*}$grid_scope} connected] || !$connected} {
         lappend faults "power grid of $net is not connected"
@@ -76,9 +76,55 @@ if {$stage ne "floorplan"} {
 # Placement
 # ----------------------------------------------------------------------------
 
-if {$stage eq "detail_place"} {
+if {$stage ni {floorplan global_place}} {
     if {[catch {check_placement -verbose} message]} {
         lappend faults "check_placement: $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree, once built
+# ----------------------------------------------------------------------------
+
+# Register arrivals at the slow corner, midway between early and late as the
+# port budgets take them, macros left out. The control tree is held to the
+# core tree's skew limit, so that paths between the clocks see no more.
+if {$stage ni {floorplan global_place detail_place}} {
+    set macro_masters {}
+    foreach inst $macros {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+    set all_times {}
+    foreach clock {core_clk ctrl_clk} {
+        set found [::clock_arrival::sinks $clock]
+        if {![dict exists $found slow]} {
+            lappend faults "no slow-corner arrivals of $clock"
+            continue
+        }
+        set times {}
+        dict for {pin time} [dict get $found slow] {
+            if {[get_property [$pin instance] ref_name] ni $macro_masters} {
+                lappend times $time
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest   [tcl::mathfunc::max {*}$times]
+        puts [format "Clock tree: %s, %d registers, insertion %.1f to %.1f ps, skew %.1f ps" \
+                  $clock [llength $times] $earliest $latest [expr {$latest - $earliest}]]
+        if {$latest > $max_insertion} {
+            lappend faults [format "%s insertion %.1f ps over %d ps" $clock $latest $max_insertion]
+        }
+        if {$latest - $earliest > $max_skew} {
+            lappend faults [format "%s skew %.1f ps over %d ps" $clock [expr {$latest - $earliest}] $max_skew]
+        }
+        lappend all_times {*}$times
+    }
+    if {[llength $all_times]} {
+        set spread [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
+        puts [format "Clock tree: both clocks, skew %.1f ps" $spread]
+        if {$spread > $max_skew} {
+            lappend faults [format "core_clk and ctrl_clk registers %.1f ps apart, over %d ps" $spread $max_skew]
+        }
     }
 }
 

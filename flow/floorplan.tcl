@@ -89,8 +89,11 @@ set tw_width    [expr {double([[$macro(TW) getMaster] getWidth]) / $dbu}]
 
 # Columns of two stand flush with the north edge. The core's height and the
 # macros' 84 um are whole M4 pitches, so every macro pin stays on track.
+# The lowest pin of an upper macro is too near the macro below for the
+# router if the two abut, so they stand macro_column_gap apart, which is
+# nine M4 pitches.
 set upper_y [expr {$core_uy - $ring_height}]
-set lower_y [expr {$upper_y - $ring_height}]
+set lower_y [expr {$upper_y - $ring_height - $macro_column_gap}]
 
 set wb_x [expr {$core_lx + $wb_column_x}]
 set r0_x [expr {$core_lx + $r0_column_x}]

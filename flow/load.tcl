@@ -10,8 +10,44 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
+
+# Stages up to placement time the slow corner. A stage that sets
+# lib_corners first, such as {slow fast}, reads each corner's Liberty.
+if {![info exists lib_corners]} {
+    set lib_corners slow
+}
+if {[llength $lib_corners] > 1} {
+    define_corners {*}$lib_corners
+    foreach corner $lib_corners {
+        foreach lib [set ${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+
+    # The macros' one view serves every corner. A library name may be read
+    # only once, so each later corner reads a copy renamed after it.
+    file mkdir $build_dir/liberty
+    foreach lib $macro_libs {
+        read_liberty -corner [lindex $lib_corners 0] $lib
+        foreach corner [lrange $lib_corners 1 end] {
+            set name [file rootname [file tail $lib]]
+            set source [open $lib]
+            set text [read $source]
+            close $source
+            if {![regsub "library *\\( *$name *\\)" $text "library (${name}_$corner)" text]} {
+                error "$lib has no library named $name"
+            }
+            set copy $build_dir/liberty/${name}_$corner.lib
+            set target [open $copy w]
+            puts -nonewline $target $text
+            close $target
+            read_liberty -corner $corner $copy
+        }
+    }
+} else {
+    foreach lib [concat [set ${lib_corners}_libs] $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 # Tie cells whose loads have all gone, such as those of the leaf gates'

@@ -83,7 +83,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D]   connect $source_net
             [$latch findITerm CLK] connect [[$source_inst findITerm CLK] getNet]
-            set source_net [odb::dbNet_create $block "scan_lockup_$chain"]
+            # The latch's output net takes a name of its own, since a netlist
+            # reader refuses a net and a cell of one name.
+            set source_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $source_net
             puts $report "$chain lockup [$latch getName]"
             incr lockups

@@ -25,6 +25,15 @@ foreach vt {LVT SLVT} {
                       $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
                       $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
+set fast_libs     {}
+foreach vt {LVT SLVT} {
+    lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+# The fakeram macros have one view, which serves both corners.
 set macro_libs    [list $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x128.lib]
 
 # DFFHQx4 has no scan twin, so repair must not bring it back.
@@ -48,6 +57,7 @@ set core_margin       2.16
 set wb_column_x       45.0
 set r0_column_x       70.0
 set r2_column_east    43.0
+set macro_column_gap  0.432
 
 # Keep-out around every macro, and rows of less than tap_min_row, which
 # would get no tap
@@ -98,3 +108,67 @@ set scan_exclude      {u_core_reset_sync.* u_ctrl_reset_sync.*}
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree buffers are SLVT, like the clock gates of the RTL and of synthesis.
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer  M5
+set root_gates        {cg_tap_in cg_ingress cg_fft cg_play cg_ring}
+
+# Macros are clocked macro_clock_lead ps before the registers' mean, by a
+# buffer on a tree net with a pin within macro_clock_reach um of them. The
+# buffer, its input wire and the macro's 25 fF clock pin took 40 to 70 ps
+# over the net's own arrival on the first tree, hence macro_buffer_delay.
+set macro_clock_lead   40
+set macro_clock_reach  80
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_buffer_delay 55
+set macro_wire_delay   0.1
+
+# Delay buffers at the root of the control tree are added until it ends
+# less than ctrl_buffer_delay ps before the core tree. Each added 15 to
+# 20 ps on the first trees.
+set ctrl_delay_buffer BUFx4_ASAP7_75t_SL
+set ctrl_buffer_delay 12
+
+# Limits of the requirements, in ps, on the slow corner
+set max_insertion     350
+set max_skew          80
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+
+set setup_margin      10
+set hold_margin       5
+# Share of each slew limit, in percent, kept for extraction after routing
+set slew_margin       10
+set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# The platform's share of each routing layer kept back in global routing
+set layer_adjustment      0.25
+set over_macro_adjustment 0.10
+
+# Gaps take fill of their neighbours' threshold voltage, so both flavours
+# of the kit's decap and filler cells are given.
+set fill_cells        {}
+foreach vt {L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+                       DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt \
+                       FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+set picture_width     700
