@@ -39,7 +39,15 @@ define lay_out
 	    laypnr --no-guess --run-record $(BUILD)/$(1)/run.json -exit flow/$(1).tcl \
 	    > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || { grep -E 'ERROR|Error|Check failed|Check [a-z_]+: fail' $(BUILD)/$(1)/$(1).log | tail -40; exit 1; }
-	grep -E '^(Outline|Scan|Checks|worst slack|tns)' $(BUILD)/$(1)/$(1).log || true
+	grep -E '^(Outline|Scan|Checks|Clock tree|Control tree|worst slack|tns)' $(BUILD)/$(1)/$(1).log || true
+endef
+
+# $(call write_view,CORNER): flow/views.tcl with one corner's Liberty alone
+define write_view
+	BUILD_DIR=$(BUILD) VIEW_CORNER=$(1) FLOW_HOOK=tools/hooks/views.tcl \
+	    laypnr --no-guess --run-record $(BUILD)/views/run_$(1).json -exit flow/views.tcl \
+	    > $(BUILD)/views/views_$(1).log 2>&1 \
+	    || { grep -E 'ERROR|Error|Check failed' $(BUILD)/views/views_$(1).log | tail -40; exit 1; }
 endef
 
 # $(call check_layout,DEF,REPORT): one command, which fails with the check
@@ -79,3 +87,39 @@ define prove_equal
 	    status=$$?; tail -15 eqcheck.log; \
 	    [ $$status -eq 0 ] || { echo "equivalence: eqcheck exit $$status"; exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+
+# $(call make_cell_models,OUT): the kit's cells as Verilog, from Liberty
+make_cell_models = CELL_MODELS=$(1) yosys -q -c tests/gates/cell_models.tcl > $(1).log 2>&1 \
+    || { tail -20 $(1).log; exit 1; }
+
+# $(call shift_simulation,FILES,LOG): four-state netlist run of the scan shift
+shift_simulation = poppy sim -f $(1) --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) \
+    --timescale 1ns/1ps -nospecify > $(2) 2>&1
+
+# $(call reset_simulation,FILES,LOG): four-state run from unknown state.
+# The RTL's assertions are left out, because they fire at the first edges,
+# before the reset synchronizers put out a known reset.
+reset_simulation = poppy sim -f $(1) --top reset_x_tb --seed 1 --threads $(CHECK_THREADS) \
+    --timescale 1ns/1ps -nospecify --no-assert > $(2) 2>&1
+
+# $(call build_power_harness,FILES,DIR): the testbench on a netlist, compiled,
+# with activity files
+build_power_harness = rm -rf $(2) && poppy verilate --cc --exe --build --timing --trace-saif \
+    --trace-underscore -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module power_harness -f $(1) tests/power/power_harness.cpp --Mdir $(2) -o power_harness \
+    > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(call run_power_harness,DIR,RUN,OUT): one run, activity over its power window
+run_power_harness = $(1)/power_harness +test=$(2) +period_ns=0.941 +activity=$(3)/activity > $(3)/sim.log 2>&1
+
+# $(call layout_check,SCRIPT,ENVIRONMENT,LOG): an OpenROAD script of the checks
+layout_check = $(2) BUILD_DIR=$(BUILD) laypnr -exit $(1) > $(3) 2>&1
+
+# Place of the design in the simulator's activity files
+POWER_SCOPE = TOP/power_harness/bench/dut
