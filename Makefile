@@ -197,6 +197,23 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 	    --out $(BUILD)/signoff_early
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off, both modes at every corner, on the final layout.
+# SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff checks
+
+signoff: final views picture
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The project's own checks, each on the newest layout
+checks: check-vt check-clock check-scan check-reset-x check-util power
+	$(MAKE) figures
+
+# ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
@@ -257,7 +274,7 @@ check-vt:
 	python3 flow/check_vt.py $(VT_DEF) > $(CHECKS)/vt.txt; status=$$?; cat $(CHECKS)/vt.txt; exit $$status
 
 # Skew and insertion delay of the clock tree
-CLOCK_DB   ?= $(BUILD)/cts/$(DESIGN).odb
+CLOCK_DB   ?= $(LATEST)/$(DESIGN).odb
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_DIR  ?= $(CHECKS)/clock
 
@@ -269,7 +286,7 @@ check-clock:
 	grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|PASS)' $(CLOCK_DIR)/report.txt
 
 # Shift through each scan chain of the stitched netlist
-SCAN_NETLIST ?= $(BUILD)/detail_place/$(DESIGN).v
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/detail_place/$(DESIGN).v)
 SCAN_REPORT  ?= $(BUILD)/global_place/scan_chains.txt
 SCAN_DIR     ?= $(CHECKS)/scan
 
