@@ -39,9 +39,13 @@ module reset_driver
   initial begin
     core_spans = 1;
     ctrl_spans = 1;
-    core_assert[0]  = 0;
+
+    // The pins are low from time zero and never fall, so from an unknown
+    // start the synchronizers clear only at the first edge of their clock.
+    // The power-on span therefore counts as asserted at that edge.
+    core_assert[0]  = 1;
     core_release[0] = RESET_RELEASE;
-    ctrl_assert[0]  = 0;
+    ctrl_assert[0]  = 2;
     ctrl_release[0] = RESET_RELEASE;
     #1;
     for (int record = 0; record < COMMAND_WORDS / RECORD_WORDS; record++) begin

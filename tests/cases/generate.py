@@ -149,6 +149,30 @@ def flood(s, start, symbol, bank, count, seed):
     return start + count
 
 
+def last_entry(s, start, symbols, prb, seed, blockers=40):
+    """Broken symbol, single-beat symbol, one whole PRB, then beats with no slot.
+
+    The broken symbol leaves seven dirty entries of bank 0, and the first
+    beats of the next two symbols hold off their write-backs for two more
+    cycles, so the second word of the PRB takes the last entry. PRB prb must
+    start on lane 3 of a bank-0 word, followed by a bank-1 and a bank-0 word.
+    The single beats after it find all three slots taken, and their first-beat
+    reads keep that entry from writing back while the rest of the symbol
+    drains. Returns the cycle of the PRB's tap_tlast beat."""
+    flooded, single, whole = symbols
+    time_now = flood(s, start, flooded, 0, 10, seed)
+    s.beat(time_now, tuser_data(single, 0, 3, 0), hashed_word(seed, 50) << 32 | hashed_word(seed, 51), tlast=True)
+    for beat in range(6):
+        data = data_word(seed, 0, prb, beat, 1, 0) << 32 | data_word(seed, 0, prb, beat, 0, 0)
+        s.beat(time_now + 1 + beat, tuser_data(whole, 0, prb, beat), data, tlast=beat == 5)
+    last = time_now + 6
+
+    # PRB 0 starts in word 307 of bank 1
+    for index in range(blockers):
+        s.beat(last + 1 + index, tuser_data(20, 0, 0, 0), hashed_word(seed, 60 + index), tlast=True)
+    return last
+
+
 def final_reads(s, addresses=None, at=None):
     addresses = addresses or [model.ERRORS, model.SLOT_DROPS, model.FRAME_DROPS,
                               model.TRIGGER_REFUSALS, model.UNDERRUNS, model.SYMBOLS, model.STATUS]
@@ -485,8 +509,8 @@ def ingress_review():
     end13 = staggered(s, check + 15000, 13, [0, 2, 4, 6], 24, 0x6013)
     s.trigger(end13 + transform + 200, 13, 1000)
 
-    # A broken symbol leaves seven dirty entries of one bank, so the symbol
-    # that starts at once takes the last entry; once for each bank
+    # A broken symbol leaves seven dirty entries of one bank, and the symbol
+    # that starts at once takes two entries more; once for each bank
     time_now = end13 + 100
     for flooded, whole in ((0, 1), (2, 4)):
         bank = whole // 4
@@ -495,6 +519,14 @@ def ingress_review():
         _, last = s.deliver(time_now, whole, 0b0001, first, 10, 0x6100 + whole)
         check = last + 3 * transform + 600
         s.trigger(check, whole, 77)
+        time_now = check + 5000
+
+    # The last entry taken twice, so that the second time it still holds the
+    # first symbol's word when it loads its own
+    for symbols, prb, seed in (((6, 7, 8), 139, 0x6200), ((9, 10, 11), 147, 0x6210)):
+        last = last_entry(s, time_now, symbols, prb, seed)
+        check = last + 3 * transform + 600
+        s.trigger(check, symbols[2], 11)
         time_now = check + 5000
     final_reads(s)
     s.end(s.axi_time)
@@ -767,6 +799,23 @@ def stream_rules():
     _, last22 = s.deliver(time_now + 9, 22, FULL, 0, 10, 0xA022, flags=FLAG_INTERLEAVE)
     check = last22 + 28000 // BUTTERFLIES + 200
     s.trigger(check, 22, 300)
+
+    # Idle cycles between the last two beats of a symbol, which share a word.
+    # That word takes the fourth buffer entry while the symbol's first word
+    # and both words of the symbol before are still held, and the drain must
+    # wait for the second beat. PRBs start on lane 0 at this N_RB.
+    s.write(model.N_RB, 100, at=check + 3600)
+    time_now = s.axi_time + 40
+    for beat in range(6):
+        s.beat(time_now + beat, tuser_data(23, 1, 20, beat),
+               data_word(0xA023, 1, 20, beat, 1, 0) << 32 | data_word(0xA023, 1, 20, beat, 0, 0),
+               tlast=beat == 5)
+    for beat, offset in enumerate((6, 7, 8, 9, 10, 13)):
+        s.beat(time_now + offset, tuser_data(24, 2, 30, beat),
+               data_word(0xA024, 2, 30, beat, 1, 0) << 32 | data_word(0xA024, 2, 30, beat, 0, 0),
+               tlast=beat == 5)
+    check = time_now + 13 + 2 * (28000 // BUTTERFLIES) + 400
+    s.trigger(check, 24, 40)
     final_reads(s, at=check + 3600)
     s.end(s.axi_time)
     return s
