@@ -403,11 +403,18 @@ each enable set are listed below.
 Gate           Region                                Enable set while
 ============== ===================================== ===================================================
 cg_tap_in      tap input stage (about 90 flops)      CONTROL.ARM is set or a fill is open
-cg_ingress     rest of u_tap, u_weight, u_fill       the input stage holds a valid beat, a fill is open
-                                                     or draining, or a weight record is half assembled
+cg_ingress     rest of u_tap, u_weight, u_fill       the input stage holds a valid beat, a beat or
+                                                     write-back is in flight, a buffer entry is still
+                                                     aging, a drain is queued, or a weight record is
+                                                     half assembled
 cg_fft         u_fft                                 a transform is queued or running
 cg_play        u_play behind its trigger front end   a playout runs or a trigger is in flight
 ============== ===================================== ===================================================
+
+An open fill keeps no clock of its own. Between the PRB groups of a sparse
+symbol the region's state is held, and the next beat opens the gate again
+through the input stage's valid bit. Buffer entries age to saturation before
+the gate closes, so that a stop leaves the buffer as a running clock would.
 
 Each enable is a register on the free clock, ORed with the domain reset, and
 is set from the remaining work of its region, never from a port. It is set one

@@ -533,6 +533,16 @@ module fill_accumulate
   // --------------------------------------------------------------------------
 
   logic pipeline_busy;
+  logic entry_settling;
+
+  // Entries age until they saturate, so that the buffer state at a clock
+  // stop equals that of a free-running clock.
+  always_comb begin
+    entry_settling = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_settling |= entry_valid[i] & (entry_age[i] != 3'd7);
+    end
+  end
 
   always_comb begin
     pipeline_busy = 1'b0;
@@ -545,7 +555,8 @@ module fill_accumulate
   end
 
   assign fill_busy = look_valid | look_drop | open_valid | end_pending | fill_end | drain_done
-                     | rd_en | wr_en | (drain_count != 2'd0) | (|entry_dirty) | pipeline_busy;
+                     | rd_en | wr_en | (drain_count != 2'd0) | (|entry_dirty) | pipeline_busy
+                     | entry_settling;
 
   // --------------------------------------------------------------------------
   // Assertions

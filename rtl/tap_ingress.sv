@@ -307,7 +307,8 @@ module tap_ingress
   logic region_active;
   logic ingress_run;
 
-  assign region_active = in_valid | beat_valid | beat_drop | bank_write | held | fill_open
+  // An open fill alone keeps no clock: between beats its state is held.
+  assign region_active = in_valid | beat_valid | beat_drop | bank_write | held
                          | weight_busy | fill_busy;
 
   always_ff @(posedge clk) begin
