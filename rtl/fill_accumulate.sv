@@ -554,7 +554,7 @@ module fill_accumulate
     end
   end
 
-  assign fill_busy = look_valid | look_drop | open_valid | end_pending | fill_end | drain_done
+  assign fill_busy = look_valid | look_drop | end_pending | fill_end | drain_done
                      | rd_en | wr_en | (drain_count != 2'd0) | (|entry_dirty) | pipeline_busy
                      | entry_settling;
 
