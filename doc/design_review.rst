@@ -128,7 +128,7 @@ The cases of the second review are listed below.
      - A capture from symbol 13 with T = 38,000, allowed because symbol 14 lasts 38,460 cycles, still read symbol 14 when symbol 17 arrived.
      - high
      - T runs from 28,000 / ``BUTTERFLIES`` + 32 to 37,906 cycles for all symbols.
-     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0 (window_low, window_wrap). Passed. A capture of five symbols from symbol 13 is not run.
+     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27 with every symbol delivered at the start of its window (window_low, window_wrap). Passed with one cycle to spare, since the playout reaches symbol 15 one cycle before the first beat of symbol 17 (tests/cases/README.rst, section 5).
    * - SR-6
      - A core reset while armed left the arming state undefined, and resuming armed would weight the next slot with records lost during the reset.
      - medium
@@ -165,11 +165,26 @@ case found by reasoning.
      - The idle run spent about half its power in the clock tree, much of it feeding the ring's leaf gates and macros while every slot is free.
      - A root gate (cg_ring) stops the ring while no slot is in use.
      - Idle power run (make power).
+   * - CH-5
+     - Partial load drew 79.2% of full-load power, because an open fill alone kept ``cg_ingress`` open for 95% of each symbol period, however sparse the beats.
+     - The ingress enable follows beats, records, write-backs, queued drains and aging buffer entries, so the region stops between the PRB groups of a fill.
+     - Partial-load power run (make power); all twelve testbench runs, whose sparse symbols stop and restart the region in mid-fill.
 
 4 Open points
 =============
 
-The points below were found by reasoning and are not covered by a test.
+The points below were found by reasoning or by probes of the testbench, and
+are not covered by a test.
+
+- At T = 37,906, a capture from offset 0 of symbol 13 or 27 moves on to
+  symbol X+2 exactly at A(X+3), because the sample cadence is not a whole
+  number of cycles. The window runs deliver symbol X+4 from A(X+3) + 1 and
+  pass, and with the trigger two cycles later they underrun. A first beat at
+  A(X+3), which the pacing rule allows, is not run, so the bound may have no
+  cycle to spare.
+- The reference model treats a trigger outside the window as free and
+  cannot look back past a symbol that the playout has already entered, so it
+  does not refuse a capture whose outcome the specification leaves open.
 
 - The transform's map query in stage 1 does not see a map update that is
   still pending from the fill's last write. This holds only while a slot

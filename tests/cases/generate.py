@@ -610,36 +610,52 @@ def disarm_review():
     return s
 
 
-def window_run(name, chain, symbols, late, first_seed, captures):
+def window_run(name, chain, parts, first_seed, captures):
     """Full-load symbols on the air-time grid with early or late deliveries.
 
-    captures holds (symbol, offset, delay, length) in time order."""
+    parts holds (symbols, late) in grid order, and the symbols between two
+    parts pass without a delivery. captures holds (symbol, offset, delay,
+    length) in time order, each on the first grid time of its symbol that puts
+    the trigger after the capture before it."""
     s = Scenario(name, BUTTERFLIES)
     setup(s, chain)
-    first = symbols[0]
+    first = parts[0][0][0]
     boundary = arm_sequence(s, s.axi_time, chain, first, [first_seed, first_seed + 1],
                             weight_symbols=(0, 14))
     air = boundary - 1
-    airs = {}
-    for index, symbol in enumerate(symbols):
-        previous_air = air
-        air += period((symbol - 1) % 28)
-        airs[symbol] = air
-        start = air - FULL_BEATS + 1 if symbol in late else previous_air + 1
-        if index == 0 and symbol in late:
-            raise ValueError("the first symbol starts on its boundary beat")
-        s.deliver(start, symbol, FULL, 0, 273, first_seed + 0x100 + symbol, flags=FLAG_INTERLEAVE)
+    grid = []
+    passing = (first - 1) % 28
+    for part, (symbols, late) in enumerate(parts):
+        for symbol in symbols:
+            while passing != (symbol - 1) % 28:
+                air += period(passing)
+                passing = (passing + 1) % 28
+            previous_air = air
+            air += period(passing)
+            passing = symbol
+            grid.append((symbol, air))
+            start = air - FULL_BEATS + 1 if symbol in late else previous_air + 1
+            if len(grid) == 1 and symbol in late:
+                raise ValueError("the first symbol starts on its boundary beat")
+            s.deliver(start, symbol, FULL, 0, 273, first_seed + 0x100 * (part + 1) + symbol,
+                      flags=FLAG_INTERLEAVE)
     last_end = 0
     for symbol, offset, delay, length in captures:
-        entry_air = airs[symbol]
         steps = math.ceil(offset * 53125 / 6144)
+        entry_air = next(grid_air for grid_symbol, grid_air in grid
+                         if grid_symbol == symbol and grid_air + delay + steps > last_end)
         s.write(model.CAPTURE_LENGTH, length, at=max(last_end + 20, entry_air + delay + steps - 400))
         entry = s.window_trigger(entry_air, symbol, offset, delay)
         last_end = entry["time"] + 9 + cadence_offset(length)
     s.read(model.SLOT_DROPS, at=last_end + 100)
     final_reads(s)
-    s.end(max(s.axi_time, airs[symbols[-1]] + 14200))
+    s.end(max(s.axi_time, grid[-1][1] + 14200))
     return s
+
+
+def chain_length(first, count):
+    """Samples of count whole symbols from symbol first."""
+    return sum(symbol_length((first + index) % 28) for index in range(count))
 
 
 def window_low():
@@ -649,23 +665,33 @@ def window_low():
     # just before A(16), with symbol 17 delivered early
     last14 = symbol_length(14) - 1
     late14 = math.floor(75812 - last14 * 53125 / 6144)
+    # Five symbols from 13 at the late end of T, all delivered at once. The
+    # playout reaches 15 at A(16) and 16 at A(17), one cycle before the first
+    # beats of 17 and 18, which take the slots of 14 and 15.
     return window_run(
-        "window_low", 0, [11, 12, 13, 14, 15, 16, 17], {12, 15, 16}, 0x8000,
+        "window_low", 0,
+        [([11, 12, 13, 14, 15, 16, 17], {12, 15, 16}),
+         ([13, 14, 15, 16, 17, 18, 19], set())], 0x8000,
         [(11, 0, low, symbol_length(11) + 300),
          (12, 288, high, symbol_length(12) - 288 + symbol_length(13) + 300),
          (14, last14, late14, 300),
-         (15, symbol_length(15) - 1, low - 1, 300)])
+         (15, symbol_length(15) - 1, low - 1, 300),
+         (13, 0, high, chain_length(13, 5) + 300)])
 
 
 def window_wrap():
     low = 28000 // BUTTERFLIES + 32
     high = 37906
+    # Five symbols from 27 across the long symbol 0, all delivered at once
     return window_run(
-        "window_wrap", 1, [27, 0, 1, 2, 3, 4, 5, 6], {1, 3}, 0x9000,
+        "window_wrap", 1,
+        [([27, 0, 1, 2, 3, 4, 5, 6], {1, 3}),
+         ([27, 0, 1, 2, 3, 4, 5], set())], 0x9000,
         [(27, symbol_length(27) - 1, high, 300),
          (1, 0, 20000, 4000),
          (3, 0, high + 1, symbol_length(3) + 200),
-         (5, 2000, low, symbol_length(5) - 2000 + 300)])
+         (5, 2000, low, symbol_length(5) - 2000 + 300),
+         (27, 0, high, chain_length(27, 5) + 300)])
 
 
 def stream_rules():
