@@ -6,9 +6,10 @@ Hanley-REF integration notes
 =======
 
 Hanley-REF is one flat hard block, ``hanley_ref``, on ASAP7, with nine SRAM
-macros and a planned core of about 284 by 189 um (an estimate from the
-specification, section 12.1). The SoC has one instance. It takes a copy of
-the fronthaul stream at the west edge and plays out the reference waveform of
+macros. Its die is 299.376 by 200.880 um (60,139 um2), with a core of
+295.056 by 196.560 um (specification, section 12.1). The SoC has one
+instance. It takes a copy of the fronthaul stream at the west edge and plays
+out the reference waveform of
 the transmit chain selected in CONTROL.CHAIN at the east edge, starting from a
 trigger of the observation capture. The control port, the clocks, the resets
 and the scan ports are on the south edge. The ports, stream formats and
@@ -34,10 +35,11 @@ clock in phase with it. The block is closed with 28 ps of setup and 8 ps of
 hold uncertainty, and any skew between the two clock pins adds to the paths
 between the domains.
 
-The block balances its control tree to its core tree. The insertion delay of
-the core tree is planned at about 315 ps against a limit of 350 ps, which is
-an estimate until the first clock-tree run. The delivered Liberty models
-carry the measured value.
+The block balances its control tree to its core tree. In the routed layout
+the core tree reaches its registers 219 to 269 ps after the core_clk pin and
+the control tree 226 to 237 ps after the ctrl_clk pin, at the slow corner
+(flow report of the final stage), against a limit of 350 ps. The delivered
+Liberty models carry these latencies.
 
 3 Resets
 ========

@@ -39,8 +39,9 @@ u_ctrl     ctrl   AXI4-Lite slave, registers, phase table, twiddle staging,    4
 wrappers   both   clock gates, reset synchronizers, SRAM wrappers              500
 ========== ====== ============================================================ ===========
 
-The cell counts are estimates from the architecture. No synthesis run has
-produced figures for this document yet.
+The cell counts are estimates from the architecture. Flat synthesis of the
+RTL gives 55,692 cells, 14,345 of them registers, and keeps unit names on
+registers alone, so the estimates are not replaced unit by unit.
 
 1.1 Data flow
 -------------
@@ -302,8 +303,8 @@ symbol of a capture, and a capture can cross any symbol boundary, so T must
 stay below the shortest period, 37,907 cycles. The first plan bounded T by
 the period of X+1, which is 38,460 cycles when X+1 is symbol 0 or 14. A
 capture from symbol 13 with T = 38,000 is then still reading symbol 14 at
-A(16), symbol 17 finds no slot when it arrives early, and the capture
-underruns. T therefore runs from 14,000 * 2 / ``BUTTERFLIES`` + 32 up to
+A(16), symbol 17 takes the slot of symbol 16 when it arrives early, because
+16 is then neither read nor needed next, and the capture underruns. T therefore runs from 14,000 * 2 / ``BUTTERFLIES`` + 32 up to
 37,906 cycles for all symbols. The same bound keeps X in HOLD until the
 trigger arrives, because the trigger comes before A(X+2).
 
@@ -521,9 +522,9 @@ delay cells whose count is tracked against the cell budget.
 12 Sizes and margins
 ====================
 
-No synthesis, layout or power run has produced figures yet. Each figure
-below is either derived from the requirements or marked as an estimate from
-the architecture, and the run records will replace the estimates. The
+Each figure below is either derived from the requirements or marked as an
+estimate from the architecture. Measured figures are given where a run has
+replaced an estimate, with the run record that holds them. The
 transform time is derived in section 5.1, the trigger-to-sample latency in
 section 6.2 and the trigger window in section 6.3.
 
@@ -535,8 +536,17 @@ six ring macros and three 256x128 macros cover 16,758 and 4,213 um2, together
 20,971 um2. With about 7,000 um2 of standard cells (an estimate) the placed
 area is about 27,970 um2, which at 52% utilization gives a core of about
 53,790 um2. An aspect ratio of 1.5:1 then gives a width of
-sqrt(1.5 * 53,790) = 284 um and a height of 189 um. The outline is computed
-again from the synthesized area before it is frozen.
+sqrt(1.5 * 53,790) = 284 um and a height of 189 um.
+
+The floorplan script computes the outline from the synthesized netlist in the
+same way. For the frozen RTL, synthesis gives 9,227.6 um2 of standard cells,
+which with the macros makes 30,199.0 um2, so 52% utilization asks for a core
+of 58,075 um2. The width sqrt(1.5 * 58,075) = 295.2 um snaps to the 0.432 um
+site and M5 pitch as 295.056 um, and the height of 196.7 um snaps to the
+2.16 um row and M4 pitch as 196.560 um. The core is then 57,996 um2 at 52.1%
+utilization. With a margin of 2.16 um on each side, the die is 299.376 by
+200.880 um, or 60,139 um2. The macro columns keep their distances from the
+west and east edges, so the central channel takes the extra 11 um.
 
 12.2 Symbol periods and cadence
 -------------------------------
