@@ -41,6 +41,12 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells of the weakest size on the long wires to the macros' data pins
+# broke the slew limit after extraction, so the limits are repaired again
+# with the delay cells free to be resized, and hold after that.
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
