@@ -217,7 +217,7 @@ checks: check-vt check-clock check-scan check-reset-x check-util power
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: power check-vt check-clock check-scan check-reset-x check-util check-fails figures
+.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -265,6 +265,16 @@ power: $(CHECKS)/cells.v
 	python3 flow/power_shares.py --netlist $(POWER_NETLIST) --database $(POWER_DB) \
 	    $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load)) > $(POWER_DIR)/report.txt; \
 	    status=$$?; cat $(POWER_DIR)/report.txt; exit $$status
+
+# Clock-cell power below each root gate, for one load of the last power run
+CLOCK_LOAD ?= partial_load
+
+clock-regions:
+	test -f $(POWER_DIR)/$(CLOCK_LOAD)/window.saif || { echo "clock-regions: no activity of $(CLOCK_LOAD)"; exit 1; }
+	$(call layout_check,flow/clock_regions.tcl,POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(POWER_DIR)/$(CLOCK_LOAD)/window.saif,\
+	    $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt) || { tail -5 $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt; exit 1; }
+	grep -E '^cg_' $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt
 
 # SLVT share of the newest layout
 VT_DEF ?= $(LATEST)/$(DESIGN).def
