@@ -40,7 +40,7 @@ wrappers   both   clock gates, reset synchronizers, SRAM wrappers              5
 ========== ====== ============================================================ ===========
 
 The cell counts are estimates from the architecture. Flat synthesis of the
-RTL gives 55,692 cells, 14,345 of them registers, and keeps unit names on
+RTL gives 55,542 cells, 14,345 of them registers, and keeps unit names on
 registers alone, so the estimates are not replaced unit by unit.
 
 1.1 Data flow

@@ -18,10 +18,29 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 07  M6 at 10% (04-routing)       routing      +46.8     0        +4.6      1         0      32,841
 08  Layout B (05-layout-signoff) final        +89.3     0        +5.1      8         0      33,252
 09  Layout C (05-layout-signoff) final        +56.5     0        +2.5      6         0      33,281
+10  Ingress gate 1 (06-power)    final        +77.9     0        +5.7      4         -      33,194
+11  Ingress gate 2 (07-closure)  final        +39.8     0        +6.7      4         -      33,377
+12  Pin strips (07-closure)      routing      +39.6     0        +5.6      10        0      -
+13  Slew after hold (07-closure) final        +40.2     0        +7.3      5         0      33,377
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
 and overflow counts the gcell edges over their adjusted capacity after
 repair at global routing. Run 08 is on the netlist synthesized at 06:53 UTC
 (55,742 cells), run 09 on that of 07:26 UTC (55,592 cells, commit 55be5f4),
-and runs 04 to 07 on that of run 02.
+and runs 04 to 07 on that of run 02. Runs 10 to 13 are on the RTL of
+commits 7764b24 (run 10) and a0c9f8d (runs 11 to 13). Run 11 stopped in the
+final stage on five slew violations, and run 12 was a trial of global
+placement alone that was not kept. DRC counts the markers of rules that
+the sign-off command judges, from run 13 on.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a0c9f8d. The power run of run 13 met both
+limits and the whole sign-off of that layout called for no RTL change (run
+records 06 and 07). From 52% starting utilization, the floorplan gives a
+core of 295.056 by 196.560 um in a die of 299.376 by 200.880 um (60,139 um2),
+derived in section 12.1 of the specification. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.

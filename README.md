@@ -1,0 +1,140 @@
+# Hanley-REF
+
+Hanley-REF is the transmit-monitor reference reconstructor of a 5G radio-unit
+SoC. It takes the frequency-domain layers from a copy of the fronthaul stream,
+weights them with the beam weights of the selected transmit chain, adds the
+layers, runs a 4,096-point inverse FFT and plays the symbol out with its
+cyclic prefix and phase compensation, from a capture trigger, as the reference
+for the transmit-monitor correlator. It is one flat block, `hanley_ref`, on
+ASAP7 at 1.0625 GHz, with nine SRAM macros and 55,533 synthesized cells.
+
+![Layout of hanley_ref: SRAM columns and clock tree](doc/layout.png)
+
+The picture is `build/final/hanley_ref.png` of `make picture` (signal wires,
+supplies and fill hidden). From the west: the weight banks WB0 and WB1, ring
+macros R0A and R0B, the transform's twiddle table TW against the north edge,
+and the ring macros R1 and R2 back to back. Tap pins are on the west edge,
+trigger and reference pins on the east, control, clocks and scan on the south.
+
+## Targets and results
+
+The figures below come from the layout of run 13 (RTL of commit a0c9f8d,
+flow of commit b464a98), measured by the whole sign-off run of
+runs/07-closure.rst (`make signoff SIGNOFF_ARGS=--record`, figures in
+`runs/signoff.csv`) or by the project's own checks where sign-off does not
+measure the target (`make checks`, run record 06 for power).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.0 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +21.3 ps SS, +7.0 ps FF | sign-off slack |
+| Cells | about 50,000 | 55,533 synthesized, 74,418 placed | sign-off size, placement |
+| Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
+| Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
+| SLVT share of cells | <= 28% | 10.5% | `make check-vt` |
+| Core clock skew | <= 80 ps | 51.1 ps (sign-off: 47.5 ps) | `make check-clock`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 276.5 ps max, 236 ps mean | `make check-clock`, sign-off clocks |
+| Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
+| Idle standard-cell power | <= 15% of full load | 10.5% | `make power` |
+| Partial-load standard-cell power | <= 75% of full load | 67.0% | `make power` |
+| Static IR drop per rail | <= 3% | 1.14% | sign-off ir |
+| Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
+| Control outputs after reset, four-state | none unknown | none (RTL and netlist) | `make check-reset-x` |
+| Line and branch coverage | >= 90% | 99.7%, 99.7% | sign-off coverage |
+| Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
+| Outline at 52% starting utilization | 1.5:1 | 295.056 x 196.560 um core, 57.6% placed | sign-off placement |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
+
+Full-load power of the block is 66.7 mW at the typical corner, of which the
+nine macros take 50.9 mW by their Liberty views and `[power.macro_mw]`.
+
+## Closed and open
+
+The RTL is frozen at commit a0c9f8d (runs/07-closure.rst): the last
+reports, the power runs of run record 06 among them, call for no further RTL
+change, and an RTL change now needs a reason from a report, a review or a
+failing test, named in its commit. The outline that 52% starting
+utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
+299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
+specification.
+
+Sign-off: the whole run on the layout of run 13 (RTL a0c9f8d) passed 27 of
+its checks and failed the rtl check, which could not pair the transform's
+schedule and retire pipelines by name. With those registers listed under
+`[[retimed]]` (commit 84b7b7b) the rtl check passed alone. A whole run with
+that configuration has not yet completed, so the block is not yet recorded
+as SIGNOFF PASS. No check of the sign-off command fails on the current
+configuration, so `signoff/pending` lists only the project's own open row,
+the global-routing overflow below. The project's own checks all pass
+(`make checks`, `make check-fails`).
+
+Open points, each written down where it is tracked:
+
+- Global routing ends with 5 gcell edges one track over their adjusted
+  capacity, all with free tracks, beside the west pin edge of R1B and in the
+  channel below it. Detailed routing leaves no violation. Half-density
+  strips at the pin edges made it worse and were not kept (run record 07).
+- Three mutants of the last draw survive. Each is reasoned to be
+  unobservable at the ports and was not seen to act in instrumented runs,
+  but none is proved (tests/cases/README.rst).
+- The 37,906-cycle end of the trigger window holds with one cycle to spare
+  in the five-symbol captures, and a first beat exactly at the window's
+  opening is not run; the reference model does not refuse such open cases
+  (open points of doc/design_review.rst).
+- The hold repair adds about 9,900 delay cells, most of them on shift paths
+  and at the macros' data inputs; the cause of the last 1,900, added after
+  the final repair of the limits at global routing, was not studied.
+- The kit has no antenna rules, so antennas are unchecked. The macros have
+  typical timing views only, so paths through them are estimates at SS and
+  FF. The kit has no LVS deck: sign-off traces the GDS's metal and vias to
+  the cells' pins.
+- The four-state reset check runs without the RTL's assertions, which fire
+  on unknown state before the reset synchronizers act (tools/README.rst).
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off groups of the sources (lock, design, testbench,
+coverage, mutants), synthesis and the layout through detailed placement,
+the floorplan and clock-gating checks together with the inputs that they
+must refuse, equivalence of the placed netlist with the RTL, and the early
+sign-off of the placed design. It took 13 minutes on eight threads from an empty build folder.
+
+The other targets are listed below.
+
+| Target | Result |
+|---|---|
+| `make final picture` | clock tree, routing, fill, GDS merge and layout picture, in `build/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make checks` | the project's own checks: SLVT share, clock skew and insertion, scan shift, four-state reset, utilization, power shares |
+| `make check-fails` | each own check on an input that it must refuse |
+| `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 30 s) |
+
+Every stage writes its database to `build/STAGE/`, and make rebuilds a stage
+when one of its committed inputs changes. `build` may be a link to a folder
+outside the checkout.
+
+## Tools
+
+The sign-off is the machine's `signoff` command, which the project needs
+installed; only its verdict SIGNOFF PASS counts as signed off. The synthesis,
+layout, simulation and equivalence tools, their versions and the step that
+each runs are listed in `tools/README.rst`, which also holds the only files
+that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
+(pictures) and KLayout (GDS merge) are the open tools used.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins |
+| `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
+| `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
+| `doc/integration.rst` | integration notes: clocks, resets, timing views, floorplan |
+| `runs/README.rst` | table of runs and a record of each run that decided something |
+| `tests/cases/README.rst` | testbench cases and the reference model |
+| `signoff/pending` | sign-off items that are open, with their figures |
