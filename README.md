@@ -101,7 +101,8 @@ It runs the sign-off groups of the sources (lock, design, testbench,
 coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, and the early
-sign-off of the placed design. It took 13 minutes on eight threads from an empty build folder.
+sign-off of the placed design. From an empty build folder it took 13 to
+18 minutes on eight threads.
 
 The other targets are listed below.
 
@@ -111,6 +112,8 @@ The other targets are listed below.
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make checks` | the project's own checks: SLVT share, clock skew and insertion, scan shift, four-state reset, utilization, power shares |
+| `make power` | power of the full-load, idle and partial-load runs on the final netlist (about 32 minutes) |
+| `make clock-regions` | clock-cell power below each root gate, from the last power run |
 | `make check-fails` | each own check on an input that it must refuse |
 | `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 30 s) |
 
