@@ -79,7 +79,22 @@ random cycles instead of a proof. Declaring the two pipelines with a packed
 unit dimension would let both readers name them alike; that RTL change was
 not tried.
 
-The main figures of the run are listed below.
+The whole sign-off was then run again on the same layout with that
+configuration (commit 84b7b7b, ``make signoff SIGNOFF_ARGS=--record``, 82
+minutes on ten jobs), and every check passed or had nothing to judge:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 550 s
+   PASS  rtl          7 of 7 items passed, 4393 s
+           note: not a full proof: 578 of 45296 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 4470 s
+   PASS  mutants      2 of 2 items passed, 4564 s
+   PASS  gatesim      24 of 24 items passed, 4903 s
+   SIGNOFF PASS hanley_ref: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of the run, equal to those of the first run, are listed
+below.
 
 ============================== ====================== ==================
 Figure                         Sign-off               Flow (final stage)

@@ -20,8 +20,8 @@ trigger and reference pins on the east, control, clocks and scan on the south.
 
 The figures below come from the layout of run 13 (RTL of commit a0c9f8d,
 flow of commit b464a98), measured by the whole sign-off run of
-runs/07-closure.rst (`make signoff SIGNOFF_ARGS=--record`, figures in
-`runs/signoff.csv`) or by the project's own checks where sign-off does not
+runs/07-closure.rst (`make signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS,
+figures in `runs/signoff.csv`) or by the project's own checks where sign-off does not
 measure the target (`make checks`, run record 06 for power).
 
 | Target | Limit | Measured | Source |
@@ -58,14 +58,13 @@ utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
 299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
 specification.
 
-Sign-off: the whole run on the layout of run 13 (RTL a0c9f8d) passed 27 of
-its checks and failed the rtl check, which could not pair the transform's
-schedule and retire pipelines by name. With those registers listed under
-`[[retimed]]` (commit 84b7b7b) the rtl check passed alone. A whole run with
-that configuration has not yet completed, so the block is not yet recorded
-as SIGNOFF PASS. No check of the sign-off command fails on the current
-configuration, so `signoff/pending` lists only the project's own open row,
-the global-routing overflow below. The project's own checks all pass
+Sign-off: the whole run on the layout of run 13 (RTL a0c9f8d, configuration
+of commit 84b7b7b) ends SIGNOFF PASS, with every check passed or not
+applicable (runs/07-closure.rst, figures in `runs/signoff.csv`). Its first
+run had failed only the rtl check, which could not pair the transform's
+schedule and retire pipelines by name until they were listed under
+`[[retimed]]`. `signoff/pending` lists only the project's own open row, the
+global-routing overflow below. The project's own checks all pass
 (`make checks`, `make check-fails`).
 
 Open points, each written down where it is tracked:
