@@ -95,7 +95,7 @@ final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 views:   $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl flow/scan_reorder.tcl
 	mkdir -p $(@D)
 	$(call lay_out,cts)
 
@@ -297,7 +297,7 @@ check-clock:
 
 # Shift through each scan chain of the stitched netlist
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/detail_place/$(DESIGN).v)
-SCAN_REPORT  ?= $(BUILD)/global_place/scan_chains.txt
+SCAN_REPORT  ?= $(BUILD)/cts/scan_chains.txt
 SCAN_DIR     ?= $(CHECKS)/scan
 
 check-scan: $(CHECKS)/cells.v
