@@ -493,10 +493,10 @@ module ifft_engine
   // Schedule and twiddle reads
   // --------------------------------------------------------------------------
 
-  butterfly_t [UNITS-1:0] schedule       [1:4];
-  place_t     [UNITS-1:0] retire         [5:8];
-  logic                   schedule_valid [1:8][UNITS];
-  logic                   use_latest     [2:4][UNITS];
+  butterfly_t schedule       [1:4][UNITS];
+  place_t     retire         [5:8][UNITS];
+  logic       schedule_valid [1:8][UNITS];
+  logic       use_latest     [2:4][UNITS];
   logic [7:0] latest_address;
   logic       latest_valid;
   logic       table_read     [2:3];
