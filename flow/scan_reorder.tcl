@@ -100,7 +100,7 @@ proc remove_unloaded {net} {
         set next "NULL"
         if {$driver ne "NULL"} {
             set inst [$driver getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set next [[$inst findITerm A] getNet]
                 odb::dbInst_destroy $inst
             } else {
@@ -131,7 +131,7 @@ dict for {chain flops} $stitched {
     set out_buffer_input ""
     while {$out_buffer_input eq ""} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
             error "scan_out\[$chain\] is not buffered from the last flop of its chain"
         }
         set input [[$driver getInst] findITerm A]
