@@ -125,20 +125,29 @@ dict for {chain flops} $stitched {
     set last_inst  [$block findInst [lindex $flops end 1]]
     set input_net  [[$first_inst findITerm SI] getNet]
 
-    # The scan_out port is fed from the old last flop through buffers.
+    # The scan_out port's buffer is fed from the old last flop through
+    # repair buffers and inverters, which may also feed logic. Only the port
+    # buffer moves, so the path to it must hold an even number of inverters.
     set last_net [[$last_inst findITerm QN] getNet]
-    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set out_buffer_input ""
-    while {$out_buffer_input eq ""} {
+    set port_driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    if {$port_driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$port_driver getInst] getMaster] getName]]} {
+        error "scan_out\[$chain\] has no port buffer"
+    }
+    set out_buffer_input [[$port_driver getInst] findITerm A]
+    set net [$out_buffer_input getNet]
+    set inversions 0
+    while {$net ne $last_net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
             error "scan_out\[$chain\] is not buffered from the last flop of its chain"
         }
-        set input [[$driver getInst] findITerm A]
-        if {[$input getNet] eq $last_net} {
-            set out_buffer_input $input
+        if {[regexp {INV} [[[$driver getInst] getMaster] getName]]} {
+            incr inversions
         }
-        set net [$input getNet]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$inversions % 2} {
+        error "scan_out\[$chain\] is fed from the last flop through an odd number of inverters"
     }
 
     # Parts of one clock each
