@@ -33,13 +33,14 @@ FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place equiv check-floorplan check-floorplan-fails check-gating \
+.PHONY: synth floorplan place equiv equiv-final check-floorplan check-floorplan-fails check-gating \
         check-gating-fails early ci
 
 synth:           $(BUILD)/synth/$(DESIGN).v
 floorplan:       $(BUILD)/floorplan/$(DESIGN).odb
 place:           $(BUILD)/detail_place/$(DESIGN).odb
 equiv:           $(BUILD)/equiv/pass
+equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
@@ -192,6 +193,12 @@ $(BUILD)/equiv/pass: $(BUILD)/detail_place/$(DESIGN).odb $(RTL_FILES) tools/equi
 	$(call prove_equal,$(@D),$(BUILD)/detail_place/$(DESIGN).odb,$(RTL_FILES),$(BUILD)/synth/hints)
 	touch $@
 
+# The same proof on the final layout, after the tree stage's scan regrouping
+# and every repair
+$(BUILD)/equiv_final/pass: $(BUILD)/final/$(DESIGN).odb $(RTL_FILES) tools/equiv.yaml.in tools/equiv_netlist.tcl
+	$(call prove_equal,$(@D),$(BUILD)/final/$(DESIGN).odb,$(RTL_FILES),$(BUILD)/synth/hints)
+	touch $@
+
 early: $(BUILD)/detail_place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def \
 	    --out $(BUILD)/signoff_early
@@ -210,7 +217,7 @@ signoff: final views picture
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The project's own checks, each on the newest layout
-checks: check-vt check-clock check-scan check-reset-x check-util power
+checks: check-vt check-clock check-scan check-reset-x check-util equiv-final power
 	$(MAKE) figures
 
 # ----------------------------------------------------------------------------
