@@ -13,4 +13,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(EQUIV_NETLIST)
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $::env(EQUIV_NETLIST)
