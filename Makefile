@@ -44,7 +44,7 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early
+ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early proofs
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -340,6 +340,13 @@ check-util: check-floorplan
 # Each check above on an input that it must refuse
 check-fails:
 	bash tests/bad_inputs.sh
+	$(MAKE) proofs-fail
 
 figures:
 	python3 flow/collect_figures.py $(CHECKS) --power $(POWER_DIR) > $(CHECKS)/figures.txt; status=$$?; cat $(CHECKS)/figures.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Proofs of the surviving mutants
+# ----------------------------------------------------------------------------
+
+include tests/proofs/proofs.mk

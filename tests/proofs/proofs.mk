@@ -1,0 +1,76 @@
+# ============================================================================
+# proofs.mk    Proofs of the surviving transform mutants
+# ============================================================================
+
+SHELL       := /bin/bash
+BUILD       ?= build
+PROOF_SRC   := tests/proofs
+PROOF_DIR   := $(BUILD)/proofs
+PROOF_TIME  ?= 300
+PROOF_RUN   := $(PROOF_SRC)/run_proof.sh $(PROOF_DIR)
+
+PROOF_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
+                tb/models/ICGx4_ASAP7_75t_SL.sv
+
+RING_FILES := hanley_ref_pkg.sv clock_gate.sv reset_sync.sv ifft_block_counter.sv \
+              complex_multiply.sv ifft_butterfly.sv sram_256x128.sv sram_256x256.sv \
+              fakeram_256x128.sv fakeram7_256x256.sv ICGx4_ASAP7_75t_SL.sv \
+              symbol_ring.sv ifft_engine.sv
+
+RING_BOXES := fakeram_256x128 fakeram7_256x256 ICGx4_ASAP7_75t_SL ifft_butterfly
+
+.PHONY: proofs proofs-fail proofs-prepare
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Yosys refuses the implications in the RTL's own assertions, so the RTL is
+# copied without them, as the mutant draw also reads it.
+proofs-prepare:
+	rm -rf $(PROOF_DIR)/rtl
+	mkdir -p $(PROOF_DIR)/rtl
+	for file in rtl/*.sv; do \
+	    perl -0pe 's/^[ \t]*(?:\w+:[ \t]*)?(?:assert|cover) property\b.*?\);[ \t]*$$//gms' \
+	        $$file > $(PROOF_DIR)/rtl/$$(basename $$file) || exit 1; \
+	done
+	! grep -l 'assert property\|cover property' $(PROOF_DIR)/rtl/*.sv
+	cp $(PROOF_MODELS) $(PROOF_DIR)/rtl/
+	cp $(PROOF_SRC)/*.sv $(PROOF_SRC)/*.sby $(PROOF_SRC)/*.ys $(PROOF_SRC)/ungate.py $(PROOF_DIR)/
+
+# $(call ring_model,BAD): flat ring and engine model on the core clock alone.
+# Registers behind a root gate take the gate enable, which the latch of the
+# gate cell holds through the high phase, so one step is one core cycle.
+define ring_model
+	mkdir -p $(PROOF_DIR)/ring_model_$(1)
+	cd $(PROOF_DIR)/ring_model_$(1) && yosys -q -l model.log -p \
+	    "read_slang -G BAD=$(1) --top ring_engine $(foreach box,$(RING_BOXES),--blackboxed-module $(box)) \
+	     $(addprefix ../rtl/,$(RING_FILES)) ../ring_engine.sv; script ../ring_model.ys"
+	python3 $(PROOF_DIR)/ungate.py $(PROOF_DIR)/ring_model_$(1)/ring_gated.il \
+	    $(PROOF_DIR)/ring_$(1).il ICGx4_ASAP7_75t_SL
+endef
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+proofs: proofs-prepare
+	$(call ring_model,0)
+	$(PROOF_RUN) retire_lane  proof PASS $(PROOF_TIME)
+	$(PROOF_RUN) shift_sample proof PASS $(PROOF_TIME)
+	$(PROOF_RUN) land_lane    proof PASS $(PROOF_TIME)
+	$(PROOF_RUN) ring_engine  proof PASS $(PROOF_TIME)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+proofs-fail: proofs-prepare
+	$(call ring_model,1)
+	$(call ring_model,2)
+	$(PROOF_RUN) retire_lane  unit  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) shift_sample free  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) land_lane    free  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) land_lane    late  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) ring_engine  start FAIL $(PROOF_TIME)
+	$(PROOF_RUN) ring_engine  data  FAIL $(PROOF_TIME)
