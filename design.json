@@ -69,8 +69,8 @@
       "+test=ctrl_reset",
       "+test=ingress_review",
       "+test=disarm_review",
-      "+test=window_low",
-      "+test=window_wrap",
+      "+test=window_edges",
+      "+test=window_late",
       "+test=registers",
       "+test=stream_rules",
       "+test=mixed_traffic"

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/bench/verilator}
 logs=${LOGS:-build/bench}
 runs=(full_load idle partial_load core_reset ctrl_reset ingress_review disarm_review
-      window_low window_wrap registers stream_rules mixed_traffic)
+      window_edges window_late registers stream_rules mixed_traffic)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

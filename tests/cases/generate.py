@@ -658,39 +658,38 @@ def chain_length(first, count):
     return sum(symbol_length((first + index) % 28) for index in range(count))
 
 
-def window_low():
+def window_edges():
     low = 28000 // BUTTERFLIES + 32
     high = 37906
     # The last sample of symbol 14 at the late bound T + 8.6466*o = 75,812,
     # just before A(16), with symbol 17 delivered early
     last14 = symbol_length(14) - 1
     late14 = math.floor(75812 - last14 * 53125 / 6144)
-    # Five symbols from 13 at the late end of T, all delivered at once. The
-    # playout reaches 15 at A(16) and 16 at A(17), one cycle before the first
-    # beats of 17 and 18, which take the slots of 14 and 15.
     return window_run(
-        "window_low", 0,
+        "window_edges", 0,
         [([11, 12, 13, 14, 15, 16, 17], {12, 15, 16}),
-         ([13, 14, 15, 16, 17, 18, 19], set())], 0x8000,
+         ([27, 0, 1, 2, 3, 4, 5, 6], {1, 3})], 0x8000,
         [(11, 0, low, symbol_length(11) + 300),
          (12, 288, high, symbol_length(12) - 288 + symbol_length(13) + 300),
          (14, last14, late14, 300),
          (15, symbol_length(15) - 1, low - 1, 300),
-         (13, 0, high, chain_length(13, 5) + 300)])
-
-
-def window_wrap():
-    low = 28000 // BUTTERFLIES + 32
-    high = 37906
-    # Five symbols from 27 across the long symbol 0, all delivered at once
-    return window_run(
-        "window_wrap", 1,
-        [([27, 0, 1, 2, 3, 4, 5, 6], {1, 3}),
-         ([27, 0, 1, 2, 3, 4, 5], set())], 0x9000,
-        [(27, symbol_length(27) - 1, high, 300),
+         (27, symbol_length(27) - 1, high, 300),
          (1, 0, 20000, 4000),
          (3, 0, high + 1, symbol_length(3) + 200),
-         (5, 2000, low, symbol_length(5) - 2000 + 300),
+         (5, 2000, low, symbol_length(5) - 2000 + 300)])
+
+
+def window_late():
+    high = 37906
+    # Five symbols from 13 at the late end of T, all delivered at once. The
+    # playout reaches 15 at A(16) and 16 at A(17), one cycle before the first
+    # beats of 17 and 18, which take the slots of 14 and 15. Then five from
+    # 27, across the long symbol 0.
+    return window_run(
+        "window_late", 1,
+        [([13, 14, 15, 16, 17, 18, 19], set()),
+         ([27, 0, 1, 2, 3, 4, 5], set())], 0x9000,
+        [(13, 0, high, chain_length(13, 5) + 300),
          (27, 0, high, chain_length(27, 5) + 300)])
 
 
@@ -914,7 +913,7 @@ def mixed_traffic():
 
 
 RUNS = [full_load, idle, partial_load, core_reset, ctrl_reset, ingress_review, disarm_review,
-        window_low, window_wrap, registers, stream_rules,
+        window_edges, window_late, registers, stream_rules,
         mixed_traffic]
 
 
