@@ -22,17 +22,27 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 11  Ingress gate 2 (07-closure)  final        +39.8     0        +6.7      4         -      33,377
 12  Pin strips (07-closure)      routing      +39.6     0        +5.6      10        0      -
 13  Slew after hold (07-closure) final        +40.2     0        +7.3      5         0      33,377
+14  Scan order (08-scan-order)   final        +43.0     0        +7.6      5         0      33,139
+15  Cell padding (08-scan-order) routing      +36.4     0        +7.3      37        0      33,120
+16  Packed units (08-scan-order) final        +35.2     0        +8.4      11        0      32,997
+17  All packed (08-scan-order)   final        +38.4     0        +8.4      8         0      33,108
+18  Column gap (08-scan-order)   routing      +48.5     0        +4.4      11        0      32,987
+19  Mended (08-scan-order)       final        +43.0     0        +7.6      4         0      33,069
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
 and overflow counts the gcell edges over their adjusted capacity after
 repair at global routing. Run 08 is on the netlist synthesized at 06:53 UTC
 (55,742 cells), run 09 on that of 07:26 UTC (55,592 cells, commit 55be5f4),
-and runs 04 to 07 on that of run 02. Runs 10 to 13 are on the RTL of
-commits 7764b24 (run 10) and a0c9f8d (runs 11 to 13). Run 11 stopped in the
-final stage on five slew violations, and run 12 was a trial of global
-placement alone that was not kept. DRC counts the markers of rules that
-the sign-off command judges, from run 13 on.
+and runs 04 to 07 on that of run 02. Runs 10 to 18 are on the RTL of
+commits 7764b24 (run 10) and a0c9f8d (runs 11 to 15, 18 and 19), run 16 on
+that of commit 389c3f7 and run 17 on a copy with both schedule pipelines
+packed, neither of which was kept. Run 11 stopped in the final stage on
+five slew violations. Runs 12, 15 and 18 were trials that stopped after
+routing. Run 14 failed the sign-off's equiv check and was mended in run 19.
+DRC counts the markers of rules that the sign-off command judges for runs 13
+and 19, which were signed off, and the router's violations for the others.
+Run 19 is the layout of the current sign-off.
 
 RTL freeze
 ==========
@@ -44,3 +54,8 @@ core of 295.056 by 196.560 um in a die of 299.376 by 200.880 um (60,139 um2),
 derived in section 12.1 of the specification. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Commit 389c3f7 changed the declarations of the transform's schedule
+pipelines, for the reason that it names, and commit 5d0faaf returned them
+to the frozen text (run record 08). The RTL of run 19 is that of commit
+a0c9f8d.
