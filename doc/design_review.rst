@@ -48,17 +48,17 @@ The findings of the first review are listed below.
      - With X late and X+1 early, X+1 reached HOLD 18,500 cycles after its last beat, and a trigger counted from that beat was refused.
      - high
      - The window is stated on the air-time grid, from A(X). A QUEUED state keeps transforms in ``tap_tlast`` order.
-     - Triggers at both ends of T and one cycle outside, early and late deliveries, offsets 0, 288, 2,000 and the last sample, across symbols 13/14 and 27/0 (window_low, window_wrap). Passed.
+     - Triggers at both ends of T and one cycle outside, early and late deliveries, offsets 0, 288, 2,000 and the last sample, across symbols 13/14 and 27/0 (window_edges). Passed.
    * - DR-05
      - With X late, X+1 early and no playout, the slot of X was freed when X+1 finished, and a trigger for X inside its window was refused.
      - high
      - Written-word maps replace the clear pass. A slot is taken only by a new symbol, FREE first, then the oldest HOLD slot that the playout neither reads nor needs next.
-     - Late X, early X+1 and a trigger for X at the late end of its window (window_low, window_wrap). Passed.
+     - Late X, early X+1 and a trigger for X at the late end of its window (window_edges). Passed.
    * - DR-06
      - A 4,000-sample capture from symbol 1 stopped inside symbol 2 and kept its slots, and symbol 4 was dropped.
      - high
      - A capture that stops for any reason releases its slots as ordinary HOLD slots.
-     - That capture, then a trigger on symbol 5, with SLOT_DROPS at 0 (window_wrap). Passed.
+     - That capture, then a trigger on symbol 5, with SLOT_DROPS at 0 (window_edges). Passed.
    * - DR-07
      - A core reset in mid-symbol let the next burst open a new fill, and a lost ``tap_tlast`` merged symbols 5 and 6.
      - high
@@ -128,7 +128,7 @@ The cases of the second review are listed below.
      - A capture from symbol 13 with T = 38,000, allowed because symbol 14 lasts 38,460 cycles, still read symbol 14 when symbol 17 arrived.
      - high
      - T runs from 28,000 / ``BUTTERFLIES`` + 32 to 37,906 cycles for all symbols.
-     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27 with every symbol delivered at the start of its window (window_low, window_wrap). Passed with one cycle to spare, since the playout reaches symbol 15 one cycle before the first beat of symbol 17 (tests/cases/README.rst, section 5).
+     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27 with every symbol delivered at the start of its window (window_edges, window_late). Passed with one cycle to spare, since the playout reaches symbol 15 one cycle before the first beat of symbol 17 (tests/cases/README.rst, section 5).
    * - SR-6
      - A core reset while armed left the arming state undefined, and resuming armed would weight the next slot with records lost during the reset.
      - medium
@@ -152,7 +152,7 @@ case found by reasoning.
    * - CH-1
      - A trigger for the last 64 samples of symbol 0 or 14 at the late end of T came after A(X+2), where X+3 may take the slot of X.
      - The window also requires T + 8.6466*o of at most 75,812 cycles.
-     - window_low captures the last sample of symbol 14 at that bound. Passed.
+     - window_edges captures the last sample of symbol 14 at that bound. Passed.
    * - CH-2
      - A half 0 of another chain displaced the held half 0 of the selected chain, so interleaved records lost weights.
      - Weight beats of other chains are ignored.

@@ -175,8 +175,10 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, whose
 lengths differ by at most 10 flops to match the compression channels of the
 SoC. They shift at 100 MHz on both clocks with ``scan_en`` high. The clock
 gates pass the clock in shift, and lockup latches are placed where a chain
-changes clock. The chains are stitched after placement, and their lengths are
-given in the run records of the layout. In functional mode ``scan_en`` must
+changes clock. The chains are stitched by place after the first placement and
+regrouped by clock leaf net once the tree is built, so their order within a
+chain is known only from the layout. Their lengths are given in the run
+records of the layout. In functional mode ``scan_en`` must
 be low, and ``scan_out`` is not used.
 
 The flops of the two reset synchronizers are not in the chains, so the reset

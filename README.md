@@ -18,35 +18,38 @@ trigger and reference pins on the east, control, clocks and scan on the south.
 
 ## Targets and results
 
-The figures below come from the layout of run 13 (RTL of commit a0c9f8d,
-flow of commit b464a98), measured by the whole sign-off run of
-runs/07-closure.rst (`make signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS,
-figures in `runs/signoff.csv`) or by the project's own checks where sign-off does not
-measure the target (`make checks`, run record 06 for power).
+The figures below come from the layout of run 19 (RTL of commit a0c9f8d,
+flow of commit 60520da, testbench of commit 6dfd7e0), measured by the whole
+sign-off run of runs/08-scan-order.rst (`make signoff SIGNOFF_ARGS=--record`,
+SIGNOFF PASS, figures in `runs/signoff.csv`) or by the project's own checks
+on the same layout where sign-off does not measure the target (`make checks`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.0 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +21.3 ps SS, +7.0 ps FF | sign-off slack |
-| Cells | about 50,000 | 55,533 synthesized, 74,418 placed | sign-off size, placement |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +47.8 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +17.7 ps SS, +7.0 ps FF | sign-off slack |
+| Cells | about 50,000 | 55,533 synthesized, 70,178 placed | sign-off size, placement |
 | Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
 | Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
-| SLVT share of cells | <= 28% | 10.5% | `make check-vt` |
-| Core clock skew | <= 80 ps | 51.1 ps (sign-off: 47.5 ps) | `make check-clock`, sign-off clocks |
-| Core clock insertion delay | <= 350 ps | 276.5 ps max, 236 ps mean | `make check-clock`, sign-off clocks |
+| SLVT share of cells | <= 28% | 10.8% | `make check-vt` |
+| Core clock skew | <= 80 ps | 48.7 ps (sign-off: 46.4 ps) | `make check-clock`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 276.5 ps max, 235.7 ps mean | `make check-clock`, sign-off clocks |
 | Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
 | Idle standard-cell power | <= 15% of full load | 10.5% | `make power` |
-| Partial-load standard-cell power | <= 75% of full load | 67.0% | `make power` |
-| Static IR drop per rail | <= 3% | 1.14% | sign-off ir |
+| Partial-load standard-cell power | <= 75% of full load | 66.9% | `make power` |
+| Static IR drop per rail | <= 3% | 1.09% | sign-off ir |
 | Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
 | Control outputs after reset, four-state | none unknown | none (RTL and netlist) | `make check-reset-x` |
 | Line and branch coverage | >= 90% | 99.7%, 99.7% | sign-off coverage |
 | Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| Outline at 52% starting utilization | 1.5:1 | 295.056 x 196.560 um core, 57.6% placed | sign-off placement |
+| Outline at 52% starting utilization | 1.5:1 | 295.056 x 196.560 um core, 57.0% placed | sign-off placement |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
+| Final netlist equal to the RTL | proved | proved | `make equiv-final`, sign-off equiv and rtl |
 
-Full-load power of the block is 66.7 mW at the typical corner, of which the
-nine macros take 50.9 mW by their Liberty views and `[power.macro_mw]`.
+Full-load power of the block is 66.6 mW at the typical corner, of which the
+nine macros take 50.9 mW by their Liberty views and `[power.macro_mw]`. The
+routed block holds 6,115 hold delay cells, against 9,877 before the scan
+chains were regrouped by clock leaf net (runs/08-scan-order.rst).
 
 ## Closed and open
 
@@ -58,31 +61,39 @@ utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
 299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
 specification.
 
-Sign-off: the whole run on the layout of run 13 (RTL a0c9f8d, configuration
-of commit 84b7b7b) ends SIGNOFF PASS, with every check passed or not
-applicable (runs/07-closure.rst, figures in `runs/signoff.csv`). Its first
-run had failed only the rtl check, which could not pair the transform's
-schedule and retire pipelines by name until they were listed under
-`[[retimed]]`. `signoff/pending` lists only the project's own open row, the
-global-routing overflow below. The project's own checks all pass
-(`make checks`, `make check-fails`).
+Sign-off: the whole run on the layout of run 19 (RTL a0c9f8d, commit
+6dfd7e0) ends SIGNOFF PASS, with every check passed or not applicable
+(runs/08-scan-order.rst, figures in `runs/signoff.csv`). The rtl check pairs
+the transform's schedule and retire pipelines only through `[[retimed]]`,
+and rests 578 of 45,296 compare points on random cycles. A first run on
+this layout failed gatesim, because one gate-level start of a window run
+took over its 20 minutes, and the window runs were regrouped. `signoff/pending`
+lists only the project's own open row, the global-routing overflow below.
+The project's own checks all pass (`make checks`, `make check-fails`), and
+the three mutants that survive the sign-off's draw are proved unable to
+change an output (`make proofs`, tests/proofs/README.rst).
 
 Open points, each written down where it is tracked:
 
-- Global routing ends with 5 gcell edges one track over their adjusted
-  capacity, all with free tracks, beside the west pin edge of R1B and in the
-  channel below it. Detailed routing leaves no violation. Half-density
-  strips at the pin edges made it worse and were not kept (run record 07).
-- Three mutants of the last draw survive. Each is reasoned to be
-  unobservable at the ports and was not seen to act in instrumented runs,
-  but none is proved (tests/cases/README.rst).
+- Global routing ends with 4 gcell edges one track over their adjusted
+  capacity, all with free tracks, at the pin edge of the R1 column (the
+  south-west corner of R1B, the channel below it and the gap between R1A
+  and R1B). Detailed routing leaves no violation. Strips, padding and a
+  wider gap between the macros of a column moved the edges or made more,
+  and were not kept (run records 07 and 08).
+- The proofs of the three surviving mutants leave the other blocks and the
+  macros free, model the root clock gates as register enables, and join
+  the ring proof to the engine proofs by an argument (tests/proofs/README.rst).
+- Packing the schedule pipelines so that the rtl check pairs them by name
+  made that check report differences that the equivalence job and the
+  testbench do not show, so they stay under `[[retimed]]` (run record 08).
 - The 37,906-cycle end of the trigger window holds with one cycle to spare
   in the five-symbol captures, and a first beat exactly at the window's
   opening is not run; the reference model does not refuse such open cases
   (open points of doc/design_review.rst).
-- The hold repair adds about 9,900 delay cells, most of them on shift paths
-  and at the macros' data inputs; the cause of the last 1,900, added after
-  the final repair of the limits at global routing, was not studied.
+- The window-bound trials with later triggers were made on the runs before
+  they were regrouped and were not repeated on window_late
+  (tests/cases/README.rst).
 - The kit has no antenna rules, so antennas are unchecked. The macros have
   typical timing views only, so paths through them are estimates at SS and
   FF. The kit has no LVS deck: sign-off traces the GDS's metal and vias to
@@ -99,8 +110,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off groups of the sources (lock, design, testbench,
 coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
-must refuse, equivalence of the placed netlist with the RTL, and the early
-sign-off of the placed design. From an empty build folder it took 13 to
+must refuse, equivalence of the placed netlist with the RTL, the early
+sign-off of the placed design and the proofs of the surviving mutants. From an empty build folder it took 13 to
 18 minutes on eight threads.
 
 The other targets are listed below.
@@ -110,11 +121,12 @@ The other targets are listed below.
 | `make final picture` | clock tree, routing, fill, GDS merge and layout picture, in `build/` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make checks` | the project's own checks: SLVT share, clock skew and insertion, scan shift, four-state reset, utilization, power shares |
+| `make checks` | the project's own checks: SLVT share, clock skew and insertion, scan shift, four-state reset, utilization, equivalence of the final layout, power shares |
+| `make proofs` | proofs of the three mutants that survive the sign-off's draw (`make proofs-fail` runs their bad inputs) |
 | `make power` | power of the full-load, idle and partial-load runs on the final netlist (about 32 minutes) |
 | `make clock-regions` | clock-cell power below each root gate, from the last power run |
-| `make check-fails` | each own check on an input that it must refuse |
-| `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 30 s) |
+| `make check-fails` | each own check, and each proof, on an input that it must refuse |
+| `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 25 s) |
 
 Every stage writes its database to `build/STAGE/`, and make rebuilds a stage
 when one of its committed inputs changes. `build` may be a link to a folder
