@@ -111,8 +111,9 @@ It runs the sign-off groups of the sources (lock, design, testbench,
 coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed design and the proofs of the surviving mutants. From an empty build folder it took 13 to
-18 minutes on eight threads.
+sign-off of the placed design and the proofs of the surviving mutants.
+From an empty build folder in a clean clone it took 8 minutes on eight
+threads at commit 6dfd7e0.
 
 The other targets are listed below.
 
