@@ -44,7 +44,7 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early proofs
+ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early proofs window-trials
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -350,3 +350,9 @@ figures:
 # ----------------------------------------------------------------------------
 
 include tests/proofs/proofs.mk
+
+# ----------------------------------------------------------------------------
+# Later-trigger trials of the window run
+# ----------------------------------------------------------------------------
+
+include tests/cases/trials.mk

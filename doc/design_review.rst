@@ -179,7 +179,9 @@ are not covered by a test.
 - At T = 37,906, a capture from offset 0 of symbol 13 or 27 moves on to
   symbol X+2 exactly at A(X+3), because the sample cadence is not a whole
   number of cycles. The window runs deliver symbol X+4 from A(X+3) + 1 and
-  pass, and with the trigger two cycles later they underrun. A first beat at
+  pass, and with the trigger two cycles later they underrun
+  (``make window-trials``, which also shows the model refusing those
+  variants as open). A first beat at
   A(X+3), which the pacing rule allows, is not run, so the bound may have no
   cycle to spare.
 - The reference model treats a trigger outside the window as free and

@@ -679,8 +679,11 @@ def window_edges():
          (5, 2000, low, symbol_length(5) - 2000 + 300)])
 
 
+# Trigger delays of the window_late captures by first symbol
+LATE_DELAYS = {13: 37906, 27: 37906}
+
+
 def window_late():
-    high = 37906
     # Five symbols from 13 at the late end of T, all delivered at once. The
     # playout reaches 15 at A(16) and 16 at A(17), one cycle before the first
     # beats of 17 and 18, which take the slots of 14 and 15. Then five from
@@ -689,8 +692,8 @@ def window_late():
         "window_late", 1,
         [([13, 14, 15, 16, 17, 18, 19], set()),
          ([27, 0, 1, 2, 3, 4, 5], set())], 0x9000,
-        [(13, 0, high, chain_length(13, 5) + 300),
-         (27, 0, high, chain_length(27, 5) + 300)])
+        [(13, 0, LATE_DELAYS[13], chain_length(13, 5) + 300),
+         (27, 0, LATE_DELAYS[27], chain_length(27, 5) + 300)])
 
 
 def stream_rules():
@@ -924,8 +927,15 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
     parser.add_argument("--butterflies", type=int, default=2, help="BUTTERFLIES of the design")
     parser.add_argument("--out", default=FOLDER, help="folder for the files")
+    parser.add_argument("--late-delay", action="append", default=[], metavar="SYMBOL=CYCLES",
+                        help="trigger delay of the window_late capture from SYMBOL (13 or 27)")
     arguments = parser.parse_args()
     BUTTERFLIES = arguments.butterflies
+    for setting in arguments.late_delay:
+        symbol, _, cycles = setting.partition("=")
+        if not (symbol.isdigit() and int(symbol) in LATE_DELAYS and cycles.isdigit()):
+            parser.error(f"--late-delay {setting}: expected 13=CYCLES or 27=CYCLES")
+        LATE_DELAYS[int(symbol)] = int(cycles)
     os.makedirs(arguments.out, exist_ok=True)
     write_tables(arguments.out)
     for build in RUNS:

@@ -90,10 +90,10 @@ Open points, each written down where it is tracked:
 - The 37,906-cycle end of the trigger window holds with one cycle to spare
   in the five-symbol captures, and a first beat exactly at the window's
   opening is not run; the reference model does not refuse such open cases
-  (open points of doc/design_review.rst).
-- The window-bound trials with later triggers were made on the runs before
-  they were regrouped and were not repeated on window_late
-  (tests/cases/README.rst).
+  (open points of doc/design_review.rst). `make window-trials` reruns
+  window_late with later triggers: one cycle later both captures pass, two
+  cycles later each underruns, and the model refuses those variants as open
+  (tests/cases/README.rst, section 5).
 - The kit has no antenna rules, so antennas are unchecked. The macros have
   typical timing views only, so paths through them are estimates at SS and
   FF. The kit has no LVS deck: sign-off traces the GDS's metal and vias to
@@ -111,7 +111,8 @@ It runs the sign-off groups of the sources (lock, design, testbench,
 coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed design and the proofs of the surviving mutants.
+sign-off of the placed design, the proofs of the surviving mutants and the
+later-trigger trials of the window run.
 From an empty build folder in a clean clone it took 8 minutes on eight
 threads at commit 6dfd7e0.
 
@@ -127,6 +128,7 @@ The other targets are listed below.
 | `make power` | power of the full-load, idle and partial-load runs on the final netlist (about 32 minutes) |
 | `make clock-regions` | clock-cell power below each root gate, from the last power run |
 | `make check-fails` | each own check, and each proof, on an input that it must refuse |
+| `make window-trials` | window_late with later triggers, against a table of expected outcomes (about 40 s) |
 | `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 25 s) |
 
 Every stage writes its database to `build/STAGE/`, and make rebuilds a stage
