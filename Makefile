@@ -217,14 +217,14 @@ signoff: final views picture
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The project's own checks, each on the newest layout
-checks: check-vt check-clock check-scan check-reset-x check-util equiv-final power
+checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power
 	$(MAKE) figures
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-fails figures
+.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-overflow check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -336,6 +336,19 @@ check-reset-x: $(CHECKS)/cells.v
 check-util: check-floorplan
 	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
 	    $(BUILD)/check_floorplan/report.txt | grep FIGURE
+
+# Global-route overflow before and after the repairs of the route stage
+ROUTE_LOG ?= $(BUILD)/route/route.log
+
+check-overflow:
+	test -f $(ROUTE_LOG) || { echo "check-overflow: no $(ROUTE_LOG)"; exit 1; }
+	status=0; \
+	for step in global_route repair; do \
+	    edges=$$(sed -nE "s/^Overflow after $${step/_/ }: ([0-9]+) gcell edges$$/\1/p" $(ROUTE_LOG) | tail -n 1); \
+	    if [ -z "$$edges" ]; then echo "FAIL: no overflow count after $$step in $(ROUTE_LOG)"; status=1; continue; fi; \
+	    echo "FIGURE overflow_after_$$step $$edges gcell edges"; \
+	    [ "$$edges" -eq 0 ] || { echo "FAIL: overflow after $$step"; status=1; }; \
+	done; exit $$status
 
 # Each check above on an input that it must refuse
 check-fails:

@@ -239,7 +239,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

@@ -91,9 +91,10 @@ set tw_width    [expr {double([[$macro(TW) getMaster] getWidth]) / $dbu}]
 # macros' 84 um are whole M4 pitches, so every macro pin stays on track.
 # The lowest pin of an upper macro is too near the macro below for the
 # router if the two abut, so they stand macro_column_gap apart, which is
-# nine M4 pitches.
+# nine M4 pitches. R1B and R2B stand ring_channel below R1A and R2A instead.
 set upper_y [expr {$core_uy - $ring_height}]
 set lower_y [expr {$upper_y - $ring_height - $macro_column_gap}]
+set wall_y  [expr {$upper_y - $ring_height - $ring_channel}]
 
 set wb_x [expr {$core_lx + $wb_column_x}]
 set r0_x [expr {$core_lx + $r0_column_x}]
@@ -109,9 +110,9 @@ set placement [list \
     R0B $r0_x $lower_y MY \
     TW  $tw_x $upper_y R0 \
     R1A $r1_x $upper_y R0 \
-    R1B $r1_x $lower_y R0 \
+    R1B $r1_x $wall_y  R0 \
     R2A $r2_x $upper_y MY \
-    R2B $r2_x $lower_y MY]
+    R2B $r2_x $wall_y  MY]
 foreach {tag x y orientation} $placement {
     place_macro -macro_name [$macro($tag) getName] -location [list $x $y] \
         -orientation $orientation -exact

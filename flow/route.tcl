@@ -15,6 +15,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report_dir $build_dir/route
 
+# The router writes a congestion report only where it finds overflow, so an
+# old one is removed first. Each route also counts its gcell edges over
+# their adjusted capacity from the router's own grid.
+file delete $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
+
+proc overflow_edges {} {
+    set grid    [[ord::get_db_block] getGCellGrid]
+    set columns [llength [$grid getGridX]]
+    set rows    [llength [$grid getGridY]]
+    set edges   0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        for {set row 0} {$row < $rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                if {[$grid getUsage $layer $column $row] > [$grid getCapacity $layer $column $row]} {
+                    incr edges
+                }
+            }
+        }
+    }
+    return $edges
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -25,6 +50,7 @@ set report_dir $build_dir/route
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_global_routing_layer_adjustment M6 $over_macro_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+puts "Overflow after global route: [overflow_edges] gcell edges"
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -52,6 +78,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+puts "Overflow after repair: [overflow_edges] gcell edges"
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

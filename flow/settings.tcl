@@ -58,6 +58,10 @@ set wb_column_x       45.0
 set r0_column_x       70.0
 set r2_column_east    43.0
 set macro_column_gap  0.432
+# R1 and R2 stand back to back as one wall, over which M6 is the only
+# horizontal signal layer. Their A and B macros stand ring_channel apart, so
+# that wires can also cross the wall at mid-height.
+set ring_channel      8.64
 
 # Keep-out around every macro, and rows of less than tap_min_row, which
 # would get no tap
@@ -121,11 +125,12 @@ set clock_wire_layer  M5
 set root_gates        {cg_tap_in cg_ingress cg_fft cg_play cg_ring}
 
 # Macros are clocked macro_clock_lead ps before the registers' mean, by a
-# buffer on a tree net with a pin within macro_clock_reach um of them. The
+# buffer on a tree net with a pin within macro_clock_reach um of them. From
+# the upper macros the early tree nets lie 80 to 120 um away. The
 # buffer, its input wire and the macro's 25 fF clock pin took 40 to 70 ps
 # over the net's own arrival on the first tree, hence macro_buffer_delay.
 set macro_clock_lead   40
-set macro_clock_reach  80
+set macro_clock_reach  120
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_buffer_delay 55
 set macro_wire_delay   0.1
@@ -146,6 +151,12 @@ set max_skew          80
 
 set setup_margin      10
 set hold_margin       5
+# Hold at thousands of endpoints falls by some picoseconds once global routes
+# replace the placement's wire estimates, and the delay cells that routing
+# then adds are fitted into a placement that is already routed. The tree
+# stage repairs to a wider margin, so that more of them stand before the
+# first global route.
+set tree_hold_margin  10
 # Share of each slew limit, in percent, kept for extraction after routing
 set slew_margin       10
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

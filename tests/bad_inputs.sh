@@ -94,6 +94,17 @@ else
   missing power "no power results in $power"
 fi
 
+# ----------------------------------------------------------------------------
+# Overflow: the route log with four gcell edges over after repair
+# ----------------------------------------------------------------------------
+
+if [ -f "$build/route/route.log" ]; then
+  sed -E 's/^(Overflow after repair: )[0-9]+ /\14 /' "$build/route/route.log" > "$bad/route.log"
+  expect overflow 'FAIL: overflow after repair' make -s check-overflow ROUTE_LOG="$bad/route.log"
+else
+  missing overflow "no route log"
+fi
+
 # check-util only reads the floorplan check's report, and no bad input of
 # its own is made for the utilization limit there.
 echo "util: no bad input, the utilization limit is the floorplan check's"
