@@ -36,10 +36,10 @@ hold uncertainty, and any skew between the two clock pins adds to the paths
 between the domains.
 
 The block balances its control tree to its core tree. In the routed layout
-the core tree reaches its registers 219 to 269 ps after the core_clk pin and
-the control tree 226 to 237 ps after the ctrl_clk pin, at the slow corner
-(flow report of the final stage), against a limit of 350 ps. The delivered
-Liberty models carry these latencies.
+of run 30 the core tree reaches its registers 210 to 263 ps after the
+core_clk pin and the control tree 232 to 240 ps after the ctrl_clk pin, at
+the slow corner (flow report of the final stage), against a limit of
+350 ps. The delivered Liberty models carry these latencies.
 
 3 Resets
 ========

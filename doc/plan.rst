@@ -482,7 +482,10 @@ x (um)          Contents
 
 A column of two macros is 168 um tall, which leaves about 21 um of the core
 height for routing past it. Columns that stand back to back abut or keep a
-blocked gap, because rows narrower than 14 um get no taps. u_ctrl and the
+blocked gap, because rows narrower than 14 um get no taps. Over R1 and R2,
+which stand back to back, M6 is the only horizontal signal layer, so their A
+and B macros stand 8.64 um apart and give the wires between the centre and
+the east a second channel across them (run record 09). u_ctrl and the
 clock, reset, control and scan pins lie along the south edge below the central
 channel, with ``core_clk`` at the middle of the south edge.
 

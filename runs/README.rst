@@ -28,6 +28,17 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 17  All packed (08-scan-order)   final        +38.4     0        +8.4      8         0      33,108
 18  Column gap (08-scan-order)   routing      +48.5     0        +4.4      11        0      32,987
 19  Mended (08-scan-order)       final        +43.0     0        +7.6      4         0      33,069
+20  North channel (09)           routing      +53.3     0        +6.9      3         0      33,080
+21  Columns 8.64 um lower (09)   routing      +35.1     0        +7.9      3         0      33,007
+22  Columns 15.12 um lower (09)  routing      +53.2     0        +7.5      11        0      33,073
+23  Second full route (09)       routing      +43.2     0        +6.7      6         0      33,069
+24  Wall channel (09)            routing      +38.9     0        +7.6      4         0      33,138
+25  Tap buffer at net (09)       routing      +50.7     0        +6.3      3         0      33,131
+26  Taps within 120 um (09)      routing      +40.2     0        +7.6      8         0      33,093
+27  Channel and taps (09)        routing      +75.4     0        +6.3      5         0      33,064
+28  Tree hold margin (09)        routing      +40.4     0        +9.5      9         0      33,111
+29  Few-cell setup repair (09)   routing      +64.5     0        +6.1      4         0      33,015
+30  Channel (09-wall-channel)    final        +46.9     0        +9.6      0         0      33,056
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -40,9 +51,12 @@ that of commit 389c3f7 and run 17 on a copy with both schedule pipelines
 packed, neither of which was kept. Run 11 stopped in the final stage on
 five slew violations. Runs 12, 15 and 18 were trials that stopped after
 routing. Run 14 failed the sign-off's equiv check and was mended in run 19.
-DRC counts the markers of rules that the sign-off command judges for runs 13
-and 19, which were signed off, and the router's violations for the others.
-Run 19 is the layout of the current sign-off.
+DRC counts the markers of rules that the sign-off command judges for runs
+13, 19 and 30, which were signed off, and the router's violations for the
+others.
+Runs 20 to 30 are on the RTL of commit a0c9f8d, and runs 20 to 29 were
+trials that stopped after routing. Run 30 is the layout of the current
+sign-off.
 
 RTL freeze
 ==========
