@@ -157,7 +157,8 @@ $(BUILD)/check_floorplan/pass: $(BUILD)/detail_place/$(DESIGN).odb flow/check_fl
 	grep -E '^(PASS|Floorplan check)' $(@D)/report.txt
 	touch $@
 
-# The check must refuse a layout whose R1A macro is turned to R180 (S).
+# The check must refuse a layout whose R1A macro is turned to R180 (S), and
+# one whose die is 0.432 um taller than the frozen outline.
 check-floorplan-fails: $(BUILD)/detail_place/$(DESIGN).odb flow/check_floorplan.tcl
 	mkdir -p $(BUILD)/check_floorplan
 	sed -E 's/^( +- [^ ]*[Rr]1[Aa][^ ]* fakeram[^ ]* \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 S ;/' \
@@ -168,6 +169,13 @@ check-floorplan-fails: $(BUILD)/detail_place/$(DESIGN).odb flow/check_floorplan.
 	    echo "check-floorplan passed a turned macro"; exit 1; fi
 	grep -E '^FAIL' $(BUILD)/check_floorplan/turned.txt
 	grep -q 'FAIL: macro .*[Rr]1[Aa].* is R180' $(BUILD)/check_floorplan/turned.txt
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 201312 ) ;/' \
+	    $(BUILD)/detail_place/$(DESIGN).def > $(BUILD)/check_floorplan/taller.def
+	grep -q '^DIEAREA ( 0 0 ) ( [0-9]* 201312 ) ;' $(BUILD)/check_floorplan/taller.def \
+	    || { echo "taller.def has no taller die"; exit 1; }
+	if $(call check_layout,$(BUILD)/check_floorplan/taller.def,$(BUILD)/check_floorplan/taller.txt); then \
+	    echo "check-floorplan passed a die off the frozen outline"; exit 1; fi
+	grep -q 'FAIL: die_height 201.312 um, frozen outline 200.880 um' $(BUILD)/check_floorplan/taller.txt
 
 $(BUILD)/check_gating/pass: $(BUILD)/detail_place/$(DESIGN).odb flow/check_gating.tcl
 	mkdir -p $(@D)
@@ -207,14 +215,19 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, both modes at every corner, on the final layout.
+# The whole sign-off, both modes at every corner, on the final layout, and
+# then the project's own checks on the same layout. Both always run, and the
+# target fails when either fails.
 # SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff checks
 
 signoff: final views picture
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || { echo "signoff: the sign-off command failed"; status=1; }; \
+	$(MAKE) -k checks || { echo "signoff: an own check failed"; status=1; }; \
+	exit $$status
 
 # The project's own checks, each on the newest layout
 checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power

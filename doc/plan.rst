@@ -541,8 +541,10 @@ area is about 27,970 um2, which at 52% utilization gives a core of about
 53,790 um2. An aspect ratio of 1.5:1 then gives a width of
 sqrt(1.5 * 53,790) = 284 um and a height of 189 um.
 
-The floorplan script computes the outline from the synthesized netlist in the
-same way. For the frozen RTL, synthesis gives 9,227.6 um2 of standard cells,
+The outline was computed from the synthesized netlist in the same way, and
+is now fixed in the layout settings, so that a change of synthesis settings
+leaves it in place. The floorplan check fails on a die or core that differs
+from it. For the frozen RTL, synthesis gives 9,227.6 um2 of standard cells,
 which with the macros makes 30,199.0 um2, so 52% utilization asks for a core
 of 58,075 um2. The width sqrt(1.5 * 58,075) = 295.2 um snaps to the 0.432 um
 site and M5 pitch as 295.056 um, and the height of 196.7 um snaps to the

@@ -25,6 +25,17 @@ proc um {value} {
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
+# The frozen outline of the settings, to the database unit
+set frozen [list core_width $core_width [um [$core dx]] core_height $core_height [um [$core dy]] \
+                 die_width $die_width [um [$die dx]] die_height $die_height [um [$die dy]] \
+                 core_x $core_margin [um [$core xMin]] core_y $core_margin [um [$core yMin]] \
+                 die_x 0 [um [$die xMin]] die_y 0 [um [$die yMin]]]
+foreach {name goal placed} $frozen {
+    if {abs($placed - $goal) > 0.5 / $dbu} {
+        lappend faults [format "%s %.3f um, frozen outline %.3f um" $name $placed $goal]
+    }
+}
+
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set ratio [expr {$core_width / $core_height}]

@@ -17,10 +17,9 @@ set dbu   [$block getDefUnits]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells and the macros at target_util, with
-# the long side horizontal: area = (cells + macros) / target_util, width =
-# sqrt(aspect * area), height = width / aspect. Width snaps to the site and
-# M5 pitch (0.432 um), height to the row and M4 pitch (2.16 um).
+# The frozen outline of the settings. The synthesized area is reported
+# against it, since section 12.1 of the specification derives the outline
+# from the frozen RTL at target_util.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,10 +31,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $target_util}]
-set core_width  [expr {0.432 * round(sqrt($core_area * $aspect) / 0.432)}]
-set core_height [expr {2.16 * round($core_width / $aspect / 2.16)}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
           $cell_area $macro_area $core_width $core_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

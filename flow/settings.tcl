@@ -52,6 +52,14 @@ set max_place_util    0.65
 set aspect            1.5
 set core_margin       2.16
 
+# Frozen outline, in um, derived from the frozen RTL's synthesized area in
+# section 12.1 of the specification. It no longer follows synthesis, so a
+# change of synthesis settings leaves the floorplan in place.
+set core_width        295.056
+set core_height       196.560
+set die_width         299.376
+set die_height        200.880
+
 # Macro columns: west edges of WB and R0 from the core's west edge, and the
 # east edge of R2 from the core's east edge, in um
 set wb_column_x       45.0

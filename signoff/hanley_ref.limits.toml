@@ -117,3 +117,9 @@ max    = 10
 figure = "trigger_latency_spread_cycles"
 value  = "bench_max_trigger_latency_cycles - bench_min_trigger_latency_cycles"
 max    = 0
+
+# frozen outline: 52% starting utilization of the frozen RTL at 1.5:1,
+# core 295.056 x 196.560 um with a 2.16 um margin, die 299.376 x 200.880 um
+[[goal]]
+figure = "die_area_um2"
+max    = 60139
