@@ -224,7 +224,7 @@ checks: check-vt check-clock check-scan check-reset-x check-util check-overflow 
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-overflow check-fails figures
+.PHONY: power clock-regions check-vt check-clock hold-classes check-scan check-reset-x check-util check-overflow check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -301,6 +301,19 @@ check-clock:
 	$(call layout_check,flow/check_clock.tcl,CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)),\
 	    $(CLOCK_DIR)/report.txt) || { grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|FAIL)|rror' $(CLOCK_DIR)/report.txt; exit 1; }
 	grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|PASS)' $(CLOCK_DIR)/report.txt
+
+# Hold delay cells of the newest layout by the class of endpoint they serve,
+# and by the stage that added them
+HOLD_DB       ?= $(LATEST)/$(DESIGN).odb
+HOLD_SPEF     ?= $(basename $(HOLD_DB)).spef
+HOLD_TREE_DEF ?= $(BUILD)/cts/$(DESIGN).def
+HOLD_DIR      ?= $(CHECKS)/hold
+
+hold-classes:
+	mkdir -p $(HOLD_DIR)
+	$(call layout_check,flow/hold_classes.tcl,HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_TREE_DEF=$(HOLD_TREE_DEF),\
+	    $(HOLD_DIR)/report.txt) || { grep -E '^(Hold|Unclassed|FAIL)|rror' $(HOLD_DIR)/report.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO)' $(HOLD_DIR)/report.txt
 
 # Shift through each scan chain of the stitched netlist
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/detail_place/$(DESIGN).v)

@@ -83,6 +83,27 @@ fi
 expect clock 'FAIL: core_clk has no clock tree' make -s check-clock CLOCK_DB=$build/detail_place/hanley_ref.odb CLOCK_DIR="$bad/clock"
 
 # ----------------------------------------------------------------------------
+# Hold classes: a delay cell cut from its loads, and a layout without SPEF
+# ----------------------------------------------------------------------------
+
+hold_def=$(ls $build/{final,route}/hanley_ref.def 2>/dev/null | head -1)
+if [ -n "$hold_def" ] && [ -f "${hold_def%.def}.spef" ]; then
+  cell=$(awk '/^COMPONENTS/ { inside = 1 } inside && $3 ~ /^HB[0-9]xp67_/ { print $2; exit }' "$hold_def")
+  sed "/^NETS/,/^END NETS/ s/ ( $cell Y )//" "$hold_def" > "$bad/cut.def"
+  if [ -n "$cell" ] && ! cmp -s "$hold_def" "$bad/cut.def"; then
+    expect hold_cut "FAIL: 1 of [0-9]+ delay cells without a class" make -s hold-classes HOLD_DB="$bad/cut.def" \
+      HOLD_SPEF="${hold_def%.def}.spef" HOLD_DIR="$bad/hold_cut"
+  else
+    missing hold_cut "no delay cell output found in $hold_def"
+  fi
+  expect hold_spef 'FAIL: no file for HOLD_SPEF' make -s hold-classes HOLD_DB="${hold_def%.def}.odb" \
+    HOLD_SPEF="$bad/none.spef" HOLD_DIR="$bad/hold_spef"
+else
+  missing hold_cut "no routed DEF with its SPEF"
+  missing hold_spef "no routed DEF with its SPEF"
+fi
+
+# ----------------------------------------------------------------------------
 # Power: the full-load run given as the idle one
 # ----------------------------------------------------------------------------
 
