@@ -118,8 +118,19 @@ build_power_harness = rm -rf $(2) && poppy verilate --cc --exe --build --timing 
 # $(call run_power_harness,DIR,RUN,OUT): one run, activity over its power window
 run_power_harness = $(1)/power_harness +test=$(2) +period_ns=0.941 +activity=$(3)/activity > $(3)/sim.log 2>&1
 
+# $(call build_shift_harness,FILES,DIR): the shift testbench on a netlist,
+# compiled under the power harness's model name so that its main serves both
+build_shift_harness = rm -rf $(2) && poppy verilate --cc --exe --build --timing --trace-saif \
+    --trace-underscore -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module shift_power_harness --prefix Vpower_harness -f $(1) tests/power/power_harness.cpp \
+    --Mdir $(2) -o shift_harness > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(call run_shift_harness,DIR,OUT): the shift, activity over its window
+run_shift_harness = $(1)/shift_harness +activity=$(2)/activity > $(2)/sim.log 2>&1
+
 # $(call layout_check,SCRIPT,ENVIRONMENT,LOG): an OpenROAD script of the checks
 layout_check = $(2) BUILD_DIR=$(BUILD) laypnr -exit $(1) > $(3) 2>&1
 
 # Place of the design in the simulator's activity files
-POWER_SCOPE = TOP/power_harness/bench/dut
+POWER_SCOPE       = TOP/power_harness/bench/dut
+SHIFT_POWER_SCOPE = TOP/shift_power_harness/bench/dut
