@@ -224,7 +224,7 @@ checks: check-vt check-clock check-scan check-reset-x check-util check-overflow 
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-overflow check-fails figures
+.PHONY: power clock-regions shift-power scan-enable power-report pin-table check-vt check-clock check-scan check-reset-x check-util check-overflow check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -282,6 +282,52 @@ clock-regions:
 	    POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(POWER_DIR)/$(CLOCK_LOAD)/window.saif,\
 	    $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt) || { tail -5 $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt; exit 1; }
 	grep -E '^cg_' $(POWER_DIR)/$(CLOCK_LOAD)/clock_regions.txt
+
+# Power in scan shift at 100 MHz, over 1,000 cycles of the shift testbench
+SHIFT_POWER_DIR ?= $(CHECKS)/shift_power
+
+shift-power: $(CHECKS)/cells.v
+	for file in $(POWER_NETLIST) $(POWER_DB); do test -f $$file || { echo "shift-power: no $$file"; exit 1; }; done
+	rm -rf $(SHIFT_POWER_DIR) && mkdir -p $(SHIFT_POWER_DIR)
+	printf '%s\n' $(GATE_MODELS) $(POWER_NETLIST) tests/scan/scan_shift_tb.sv tests/scan/shift_power_harness.sv \
+	    > $(SHIFT_POWER_DIR)/files.f
+	$(call build_shift_harness,$(SHIFT_POWER_DIR)/files.f,$(SHIFT_POWER_DIR)/bench)
+	$(call run_shift_harness,$(SHIFT_POWER_DIR)/bench,$(SHIFT_POWER_DIR)) || { tail -20 $(SHIFT_POWER_DIR)/sim.log; exit 1; }
+	python3 tests/power/saif_window.py $(SHIFT_POWER_DIR)/activity.start.saif $(SHIFT_POWER_DIR)/activity.end.saif \
+	    $(SHIFT_POWER_DIR)/window.saif
+	$(call layout_check,flow/power.tcl,POWER_DB=$(POWER_DB) POWER_CLOCKS=$(POWER_CLOCKS) POWER_SDC=$(SHIFT_SDC) \
+	    $(if $(POWER_SPEF),POWER_SPEF=$(POWER_SPEF)) POWER_SCOPE=$(SHIFT_POWER_SCOPE) \
+	    POWER_ACTIVITY=$(SHIFT_POWER_DIR)/window.saif POWER_REPORT=$(SHIFT_POWER_DIR)/power.txt,\
+	    $(SHIFT_POWER_DIR)/power.log) || { tail -5 $(SHIFT_POWER_DIR)/power.log; exit 1; }
+	python3 flow/shift_power.py $(SHIFT_POWER_DIR) --netlist $(POWER_NETLIST) > $(SHIFT_POWER_DIR)/report.txt; \
+	    status=$$?; cat $(SHIFT_POWER_DIR)/report.txt; exit $$status
+
+# Timing of scan_en at the shift clock, which neither mode's constraints time
+SCAN_EN_DIR ?= $(CHECKS)/scan_enable
+
+scan-enable:
+	test -f $(BUILD)/final/$(DESIGN).spef || { echo "scan-enable: no final layout"; exit 1; }
+	mkdir -p $(SCAN_EN_DIR)
+	$(call layout_check,flow/scan_enable.tcl,SCAN_EN_DB=$(BUILD)/final/$(DESIGN).odb \
+	    SCAN_EN_SPEF=$(BUILD)/final/$(DESIGN).spef,$(SCAN_EN_DIR)/report.txt) \
+	    || { tail -5 $(SCAN_EN_DIR)/report.txt; exit 1; }
+	grep -E '^(scan_en:|FIGURE)' $(SCAN_EN_DIR)/report.txt
+
+# Power tables of the documents, from the last power and shift-power runs.
+# LAYOUT_RUN names the run that made the layout, for the tables' text.
+power-report:
+	test -n "$(LAYOUT_RUN)" || { echo "power-report: name the layout's run, as LAYOUT_RUN=NUMBER"; exit 1; }
+	for load in $(POWER_LOADS); do $(MAKE) -s clock-regions CLOCK_LOAD=$$load || exit 1; done
+	python3 flow/power_report.py --power $(POWER_DIR) --shift $(SHIFT_POWER_DIR) --netlist $(POWER_NETLIST) \
+	    --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --layout-run $(LAYOUT_RUN) \
+	    doc/power.rst doc/integration.rst
+
+# Pin and scan chain tables of the integration notes, from the final layout
+# and the last scan check
+pin-table:
+	test -n "$(LAYOUT_RUN)" || { echo "pin-table: name the layout's run, as LAYOUT_RUN=NUMBER"; exit 1; }
+	python3 flow/pin_table.py --def $(BUILD)/final/$(DESIGN).def --chains $(SCAN_REPORT) \
+	    --shift-log $(SCAN_DIR)/sim.log --layout-run $(LAYOUT_RUN) doc/integration.rst
 
 # SLVT share of the newest layout
 VT_DEF ?= $(LATEST)/$(DESIGN).def

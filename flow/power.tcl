@@ -24,7 +24,13 @@ foreach lib [concat $typical_libs $macro_libs] {
 }
 
 read_db $::env(POWER_DB)
-read_sdc $func_sdc
+
+# Functional constraints unless a mode's own are given
+set power_sdc $func_sdc
+if {[info exists ::env(POWER_SDC)]} {
+    set power_sdc $::env(POWER_SDC)
+}
+read_sdc $power_sdc
 source $platform_dir/setRC.tcl
 
 # Parasitics from placement until a routed design brings its own

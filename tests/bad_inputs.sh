@@ -95,6 +95,54 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Shift power: a shift run in which chain 5 did not shift cleanly
+# ----------------------------------------------------------------------------
+
+shift=${SHIFT_POWER_DIR:-$build/checks/shift_power}
+if [ -f "$shift/sim.log" ] && [ -f "$shift/power.txt" ]; then
+  mkdir -p "$bad/shift_power"
+  cp "$shift/power.txt" "$bad/shift_power/"
+  sed -E 's/^chain 5 length [0-9]+$/chain 5: no length up to 1792 delivers the pattern/;
+          s/^(scan shift: [0-9]+ cycles), 0 chains/\1, 1 chains/' "$shift/sim.log" > "$bad/shift_power/sim.log"
+  expect shift-power 'FAIL: 1 chains without a clean shift' \
+    python3 flow/shift_power.py "$bad/shift_power" --netlist unknown
+else
+  missing shift-power "no shift power results in $shift"
+fi
+
+# ----------------------------------------------------------------------------
+# Power tables: a clock-region report without cg_fft
+# ----------------------------------------------------------------------------
+
+if [ -f "$power/partial_load/clock_regions.txt" ] && [ -f "$shift/power.txt" ]; then
+  for load in full_load idle partial_load; do
+    mkdir -p "$bad/power_report/$load"
+    cp "$power/$load/power.txt" "$power/$load/sim.log" "$power/$load/clock_regions.txt" "$bad/power_report/$load/"
+  done
+  sed -i '/^cg_fft /d' "$bad/power_report/partial_load/clock_regions.txt"
+  cp doc/power.rst "$bad/power_report/power.rst"
+  expect power-report 'no line for cg_fft' python3 flow/power_report.py --power "$bad/power_report" --shift "$shift" \
+    --netlist unknown --spef unknown --sdc constraints/hanley_ref.func.sdc \
+    --shift-sdc constraints/hanley_ref.shift.sdc --layout-run 0 "$bad/power_report/power.rst"
+else
+  missing power-report "no clock-region or shift power results"
+fi
+
+# ----------------------------------------------------------------------------
+# Pin tables: a final layout with one signal pin taken out
+# ----------------------------------------------------------------------------
+
+if [ -f "$build/final/hanley_ref.def" ] && [ -f "$build/checks/scan/sim.log" ]; then
+  awk '/^(UNITS|DIEAREA)/ { print } /^PINS/ { pins = 1 } pins { print } /^END PINS/ { exit }' \
+    "$build/final/hanley_ref.def" | sed '/^    - scan_en /,/;$/d' > "$bad/pins.def"
+  cp doc/integration.rst "$bad/integration.rst"
+  expect pin-table 'PINS declares [0-9]+ pins, [0-9]+ were read' python3 flow/pin_table.py --def "$bad/pins.def" \
+    --chains "$build/cts/scan_chains.txt" --shift-log "$build/checks/scan/sim.log" --layout-run 0 "$bad/integration.rst"
+else
+  missing pin-table "no final layout or scan check log"
+fi
+
+# ----------------------------------------------------------------------------
 # Overflow: the route log with four gcell edges over after repair
 # ----------------------------------------------------------------------------
 
