@@ -157,13 +157,15 @@ full_cells = loads["full_load"]["groups"]["Cells"][3]
 
 tables = {}
 
+shares = sorted(f"{100 * run['share']:.1f}%" for run in loads.values())
+annotation = f"{shares[0]} of" if shares[0] == shares[-1] else f"at least {shares[0]} of"
+
 tables["conditions"] = table(
     ["Item", "Value"],
     [["Layout", f"run {args.layout_run}"],
      ["Netlist", f"``{args.netlist}``"],
      ["Parasitics", f"``{args.spef}``"],
-     ["Activity", "testbench runs on the netlist, annotated on "
-                  f"{100 * min(run['share'] for run in loads.values()):.1f}% of pins or more"],
+     ["Activity", f"testbench runs on the netlist, {annotation} pins annotated in each"],
      ["Core clock", f"{period_ns:.3f} ns, propagated"]])
 
 rows = []
