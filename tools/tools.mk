@@ -42,12 +42,13 @@ define lay_out
 	grep -E '^(Outline|Scan|Checks|Clock tree|Control tree|worst slack|tns)' $(BUILD)/$(1)/$(1).log || true
 endef
 
-# $(call write_view,CORNER): flow/views.tcl with one corner's Liberty alone
+# $(call write_view,CORNER[,MODE]): flow/views.tcl with one corner's Liberty
+# alone, for the timing model or for the constraints of one mode
 define write_view
-	BUILD_DIR=$(BUILD) VIEW_CORNER=$(1) FLOW_HOOK=tools/hooks/views.tcl \
-	    laypnr --no-guess --run-record $(BUILD)/views/run_$(1).json -exit flow/views.tcl \
-	    > $(BUILD)/views/views_$(1).log 2>&1 \
-	    || { grep -E 'ERROR|Error|Check failed' $(BUILD)/views/views_$(1).log | tail -40; exit 1; }
+	BUILD_DIR=$(BUILD) VIEW_CORNER=$(1) $(if $(2),VIEW_MODE=$(2)) FLOW_HOOK=tools/hooks/views.tcl \
+	    laypnr --no-guess --run-record $(BUILD)/views/run_$(or $(2),$(1)).json -exit flow/views.tcl \
+	    > $(BUILD)/views/views_$(or $(2),$(1)).log 2>&1 \
+	    || { grep -E 'ERROR|Error|Check failed' $(BUILD)/views/views_$(or $(2),$(1)).log | tail -40; exit 1; }
 endef
 
 # $(call check_layout,DEF,REPORT): one command, which fails with the check
