@@ -88,7 +88,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_
 
 .PHONY: cts route final views picture
 
-VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.lef _ss.lib _ff.lib .sdc .v .spef)
+VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .func.sdc .shift.sdc .v .spef)
 
 cts:     $(BUILD)/cts/$(DESIGN).odb
 route:   $(BUILD)/route/$(DESIGN).odb
@@ -130,18 +130,25 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	    || { tail -20 $(@D)/picture.log; exit 1; }
 
-$(BUILD)/views/$(DESIGN)_ss.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+# Each timing model and each mode's constraints come from a run of their own.
+VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FLOW_TCL) flow/views.tcl
+
+$(BUILD)/views/$(DESIGN)_ss.lib: $(VIEW_INPUTS) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call write_view,slow)
 
-$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+$(BUILD)/views/$(DESIGN)_ff.lib: $(VIEW_INPUTS) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call write_view,fast)
 
-# The slow-corner run also writes the abstract and the constraints.
-$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/views/$(DESIGN)_ss.lib
+# The slow-corner run also writes the abstract.
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_ss.lib
 
-$(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef: $(BUILD)/views/%: $(BUILD)/final/%
+$(BUILD)/views/$(DESIGN).%.sdc: $(VIEW_INPUTS) constraints/$(DESIGN).%.sdc
+	mkdir -p $(@D)
+	$(call write_view,slow,$*)
+
+$(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef: $(BUILD)/views/%: $(BUILD)/final/%
 	mkdir -p $(@D)
 	cp $< $@
 
