@@ -223,15 +223,18 @@ SIGNOFF_ARGS ?=
 signoff: final views picture
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The project's own checks, each on the newest layout
-checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power
+# The project's own checks, each on the newest layout. The views check
+# runs once the views are built, since it fails on a missing view.
+checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power views
+	$(MAKE) check-views
 	$(MAKE) figures
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-overflow check-fails figures
+.PHONY: power clock-regions check-vt check-clock check-scan check-reset-x check-util check-overflow check-views \
+        check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -356,6 +359,27 @@ check-overflow:
 	    echo "FIGURE overflow_after_$$step $$edges gcell edges"; \
 	    [ "$$edges" -eq 0 ] || { echo "FAIL: overflow after $$step"; status=1; }; \
 	done; exit $$status
+
+# Hand-off views against the block's ports and pins, and the timing models
+# against flat timing of the final layout at their own corner, with ideal
+# port edges and with edges of 40 ps
+VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_REPORT ?= $(CHECKS)/views/report.txt
+FLAT_REPORTS := $(foreach corner,slow fast,$(foreach slew,0 40,$(CHECKS)/views/flat_$(corner)_$(slew).txt))
+
+$(CHECKS)/views/flat_%.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FUNC_SDC) \
+                            $(FLOW_TCL) flow/check_views.tcl
+	mkdir -p $(@D)
+	$(call layout_check,flow/check_views.tcl,VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	    FLAT_SLEW=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(@D)/flat_$*.part,$(@D)/flat_$*.log) \
+	    || { tail -20 $(@D)/flat_$*.log; exit 1; }
+	mv $(@D)/flat_$*.part $@
+
+check-views: $(FLAT_REPORTS)
+	mkdir -p $(dir $(VIEWS_REPORT))
+	python3 flow/check_views.py --views $(VIEWS_DIR) --flat $(FLAT_REPORTS) \
+	    --layout $(BUILD)/final/$(DESIGN).def > $(VIEWS_REPORT); \
+	    status=$$?; cat $(VIEWS_REPORT); exit $$status
 
 # Each check above on an input that it must refuse
 check-fails:

@@ -86,6 +86,10 @@ match = re.search(r"utilization ([\d.]+)%", text or "")
 rows.append(("Placed utilization", "floorplan check", match.group(1) if match else None, "%",
              verdict(text, r"^PASS", r"^FAIL"), source(text, r"^Floorplan check of (\S+):")))
 
+text = read(os.path.join(args.checks, "views", "report.txt"))
+rows.append(("Timing views against flat timing", "3 ps", figure(text, "views_deviation_ps"), " ps",
+             verdict(text, r"^Views check: PASS", r"^Views check: FAIL"), source(text, r"^Views check of (\S+),")))
+
 width = max(len(row[0]) for row in rows)
 print(f"{'Target':<{width}}  {'Limit':<17} {'Measured':>12}  {'Check':<8} Run")
 for name, limit, value, unit, state, run in rows:

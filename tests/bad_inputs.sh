@@ -105,6 +105,40 @@ else
   missing overflow "no route log"
 fi
 
+# ----------------------------------------------------------------------------
+# Views: a missing FF model, a setup arc 10 ps off, M9 blocked over the
+# supply pins
+# ----------------------------------------------------------------------------
+
+views=$build/views
+if [ -f "$views/hanley_ref_ss.lib" ] && [ -f "$views/hanley_ref.lef" ]; then
+  for case in missing setup blocked; do
+    mkdir -p "$bad/views_$case"
+    for file in "$views"/hanley_ref*; do
+      ln -sf "$(realpath "$file")" "$bad/views_$case/"
+    done
+  done
+  rm "$bad/views_missing/hanley_ref_ff.lib"
+  expect views_missing 'FAIL: Liberty FF view .* is missing' \
+    make -s check-views VIEWS_DIR="$bad/views_missing" VIEWS_REPORT="$bad/views_missing.txt"
+
+  rm "$bad/views_setup/hanley_ref_ss.lib"
+  awk '!done && /timing_type : setup_rising;/ { shift = 1 }
+       shift && /values\("/ { match($0, /-?[0-9.]+/); $0 = substr($0, 1, RSTART - 1) (substr($0, RSTART, RLENGTH) + 10) substr($0, RSTART + RLENGTH); shift = 0; done = 1 }
+       { print }' "$views/hanley_ref_ss.lib" > "$bad/views_setup/hanley_ref_ss.lib"
+  expect views_setup 'FAIL: hanley_ref_ss.lib: check .* setup .* at 0 ps' \
+    make -s check-views VIEWS_DIR="$bad/views_setup" VIEWS_REPORT="$bad/views_setup.txt"
+
+  rm "$bad/views_blocked/hanley_ref.lef"
+  awk '/^  OBS/ { blocked = 1 }
+       blocked && /^  END/ { print "    LAYER M9 ;"; print "     RECT  0 0 299.376 200.88 ;"; blocked = 0 }
+       { print }' "$views/hanley_ref.lef" > "$bad/views_blocked/hanley_ref.lef"
+  expect views_blocked 'FAIL: LEF obstruction on M9 covers a supply pin' \
+    make -s check-views VIEWS_DIR="$bad/views_blocked" VIEWS_REPORT="$bad/views_blocked.txt"
+else
+  missing views "no views in $views"
+fi
+
 # check-util only reads the floorplan check's report, and no bad input of
 # its own is made for the utilization limit there.
 echo "util: no bad input, the utilization limit is the floorplan check's"
