@@ -188,22 +188,147 @@ chains, and the block contains no memory self-test.
 10 Hand-off views
 =================
 
-The Makefile builds the views below from the routed block. None has been built
-yet.
+``make views`` builds the views below from the final database of the routed
+block. They are build products, rebuilt with the layout, and are not kept in
+the repository.
 
-=============== ===========================================================
-View            Content
-=============== ===========================================================
-GDS             layout of the block, merged with the cell and macro layouts
-LEF             abstract with outline, pins by edge, routing blockages on M1
-                to M7 and supply pins on M9
-Liberty, SS     timing model at SS, 0.63 V, 100 C
-Liberty, FF     timing model at the fast corner
-netlist         routed Verilog netlist with clock tree and scan chains
-SPEF            parasitics extracted from the routed block
-SDC             constraints of the functional and shift modes
-=============== ===========================================================
+=============== ========================= =====================================================
+View            File in ``build/views/``  Content
+=============== ========================= =====================================================
+GDS             ``hanley_ref.gds``        layout of the block, merged with the standard-cell
+                                          layouts (the kit has no layout of the fakeram macros,
+                                          which stay empty cells)
+LEF             ``hanley_ref.lef``        abstract with outline, pins, obstructions and supply
+                                          pins
+Liberty, SS     ``hanley_ref_ss.lib``     timing model at SS, 0.63 V, 100 C
+Liberty, FF     ``hanley_ref_ff.lib``     timing model at FF, 0.77 V, 0 C
+netlist         ``hanley_ref.v``          routed netlist with clock tree and scan chains,
+                                          without taps, fill and decaps
+SPEF            ``hanley_ref.spef``       parasitics extracted from the routed block
+SDC             ``hanley_ref.func.sdc``,  constraints of the functional and the shift mode
+                ``hanley_ref.shift.sdc``
+=============== ========================= =====================================================
 
-Because the macros have a typical-only timing view, any Liberty figure for a
-path through a macro is an estimate. The README gives the targets against the
-measured results, and the run records give the figures behind them.
+Each timing model and each mode's constraints come from a layout-tool run of
+their own, with one corner's libraries loaded. The SDC views are the committed
+constraints of each mode as that run reads them, with every port delay
+counted from the register at the mean clock arrival named as its reference
+pin, so they can be read without the scripts that the committed files
+source.
+
+10.1 Abstract
+-------------
+
+The pins lie on the edges that the specification gives (section 11.2), on
+the layers below.
+
+=========== ======================================== ======
+Edge        Interfaces                               Layer
+=========== ======================================== ======
+west        tap                                      M4
+east        trigger, reference stream                M4
+south       control, clocks, resets, scan            M5
+=========== ======================================== ======
+
+Obstructions cover M1 to M8 over the whole outline. M9 carries only the
+supply pins, in run 30 14 straps each of VDD and VSS, 1.6 um wide, and has no
+obstruction, so the straps of the top can land on them. The abstract writer
+blocks every layer that the block uses, M9 included, and the view run takes
+the M9 obstruction out again.
+
+10.2 Timing models
+------------------
+
+Each model holds one cell, ``hanley_ref``, with the arcs below. Tables are
+indexed by the edge rates at the pins and, for outputs, by the load.
+
+=================== ============================================================
+Pin                 Arcs
+=================== ============================================================
+data inputs         setup and hold against the clock pin that captures them
+outputs             clock-to-output from the launching clock pin, late and
+                    early (the early arcs are the groups with an ``sdf_cond``)
+``core_clk``,       shortest and longest clock-tree path, minimum period and
+``ctrl_clk``        minimum pulse width
+=================== ============================================================
+
+The models are written from the functional constraints without the input
+driving cell, because the model would otherwise count that cell into every
+arc. The top's own drivers then set the edge rates at the pins. Each model
+is written with its corner alone loaded, because with both corners loaded the
+fast model takes the slow clock-to-output and hides hold misses at the top.
+
+The setup and hold checks contain the block's derates (5% on cells and nets,
+10% on the macros). The clock-to-output arcs are nominal, and the top's cell
+derate applies to them as to any other cell. The comparison in section 10.3
+scales them by the block's own 5%, as a top with the same derates will.
+
+The clock-to-output arcs include the insertion delay of the block's own clock
+tree. A timer that reads the model with propagated clocks adds nothing to it,
+but with ideal clocks it takes the block's tree as ideal too and leaves that
+delay out (259 ps for ``core_clk`` in the SS model of run 30). The figures of
+the models therefore hold only once the top propagates its clocks. In a top of one instance timed by OpenSTA with
+propagated clocks and a 5% cell derate, the SS model gave the setup and hold
+of ``axil_arvalid`` within 0.01 ps of flat timing and the clock-to-output of
+``ref_valid`` within 0.2 ps. This was a single trial on run 30's
+database and is not part of ``make check-views``.
+
+The models describe the functional mode, with ``scan_en`` low. The shift mode
+has no model, and a top that times shift flat uses the netlist, the SPEF and
+the shift-mode SDC. The reset pins carry a setup arc and no hold arc, because
+the block bounds them by one core period and sets no hold check (section 3).
+The model counts that bound against the arrival of the capture clock.
+
+10.3 Margin against flat timing
+-------------------------------
+
+``make check-views`` (in ``make checks``) compares each model with flat
+timing of the final database and its SPEF, with the same corner alone
+loaded, at ideal port edges and at 40 ps edges, with the 4 fF port load. The
+setup and hold of every input and the early and late clock-to-output of every
+output must lie within 3 ps of flat timing, and an arc on one side only fails
+the check. The margin covers two effects. The model is read between the
+points of its tables (the 4 fF load lies between points at 2.88 fF and
+11.52 fF or 23.04 fF), and the top derates a clock-to-output arc as a whole
+where flat timing derates each cell and net. At 3 ps the margin is under half
+of the hold uncertainty (section 2), within which the top times.
+
+The check also requires that the LEF pins are exactly the netlist's ports, on
+the edges and layers of section 10.1, that M1 to M7 are obstructed over the
+outline and that no obstruction covers a supply pin on M9. Each SDC view
+must create both clocks and hold ``scan_en`` at the value of its mode, and
+each library comment must mark the macro paths as estimates. The check fails
+on a missing view, a line that it cannot parse or a missing section, and
+``tests/bad_inputs.sh`` gives it a missing FF model, a setup arc moved by
+10 ps and a blocked M9, each of which it refuses.
+
+On the database of run 30 the largest deviations were those below. A
+negative figure means that the model gives the earlier arrival or the smaller
+check.
+
+=========== ======== ========= ========= ================ ================
+Model       Edges    Setup     Hold      Clock-to-output  Clock-to-output
+                                         late             early
+=========== ======== ========= ========= ================ ================
+SS          ideal    +0.05 ps  -0.01 ps  -1.36 ps         -1.76 ps
+SS          40 ps    -0.66 ps  -0.01 ps  -1.37 ps         -1.75 ps
+FF          ideal    +0.03 ps  +0.01 ps  -0.46 ps         -0.74 ps
+FF          40 ps    -0.68 ps  -0.01 ps  -0.46 ps         -0.73 ps
+=========== ======== ========= ========= ================ ================
+
+Each model holds 1,130 compared arcs, of which 762 are checks and 368
+clock-to-output arcs.
+
+10.4 Macro estimate
+-------------------
+
+The fakeram macros have a typical timing view only, which the block times at
+both corners with a 10% derate. Any model figure of a path through a macro is
+therefore an estimate, and the comment of each Liberty library says so. In
+the flat timing of run 30's database no path from an input or to an output
+passes a macro (a query of the layout tool, not part of ``make
+check-views``), so the estimate concerns the figures that come from internal
+paths, such as the minimum period.
+
+The README gives the targets against the measured results, and the run
+records give the figures behind them.
