@@ -336,7 +336,7 @@ def parse_flat(path):
         if ended:
             raise ViewError(f"{name}: unparsed line {number}: text after the end")
         try:
-            if words[0] in ("corner",) and len(words) == 2:
+            if words[0] == "corner" and len(words) == 2:
                 flat[words[0]] = words[1]
             elif words[0] in ("input_transition_ps", "output_load_ff") and len(words) == 2:
                 flat[words[0]] = float(words[1])
@@ -355,6 +355,8 @@ def parse_flat(path):
     for key in ("corner", "input_transition_ps", "output_load_ff", "derate"):
         if key not in flat:
             raise ViewError(f"{name}: no {key} line")
+    if set(flat["derate"]) != {"early", "late"}:
+        raise ViewError(f"{name}: no early and late cell derate")
     if not ended:
         raise ViewError(f"{name}: no end line, the flat timing run stopped early")
     return flat
@@ -620,6 +622,7 @@ def main():
     print(f"{'Liberty':<18} {'Edge':>6}  {'Arc':<24} {'Deviation':>10}")
     for name, slew, kind, deviation in table:
         print(f"{name:<18} {slew:>4g} ps  {kind:<24} {deviation:>+7.2f} ps")
+    print("Not compared with flat timing: " + ", ".join(sorted(NOT_COMPARED)))
     worst = max((abs(row[3]) for row in table), default=None)
     if worst is None:
         report.fail("no arc was compared")
