@@ -287,7 +287,8 @@ timing of the final database and its SPEF, with the same corner alone
 loaded, at ideal port edges and at 40 ps edges, with the 4 fF port load. The
 setup and hold of every input and the early and late clock-to-output of every
 output must lie within 3 ps of flat timing, and an arc on one side only fails
-the check. The margin covers two effects. The model is read between the
+the check. The clock-tree paths, minimum period and pulse widths of the clock
+pins are not compared. The margin covers two effects. The model is read between the
 points of its tables (the 4 fF load lies between points at 2.88 fF and
 11.52 fF or 23.04 fF), and the top derates a clock-to-output arc as a whole
 where flat timing derates each cell and net. At 3 ps the margin is under half
