@@ -88,7 +88,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_
 
 .PHONY: cts route final views picture
 
-VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.lef _ss.lib _ff.lib .sdc .v .spef)
+VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .func.sdc .shift.sdc .v .spef)
 
 cts:     $(BUILD)/cts/$(DESIGN).odb
 route:   $(BUILD)/route/$(DESIGN).odb
@@ -130,18 +130,25 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	    || { tail -20 $(@D)/picture.log; exit 1; }
 
-$(BUILD)/views/$(DESIGN)_ss.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+# Each timing model and each mode's constraints come from a run of their own.
+VIEW_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FLOW_TCL) flow/views.tcl
+
+$(BUILD)/views/$(DESIGN)_ss.lib: $(VIEW_INPUTS) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call write_view,slow)
 
-$(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW_TCL) flow/views.tcl
+$(BUILD)/views/$(DESIGN)_ff.lib: $(VIEW_INPUTS) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(call write_view,fast)
 
-# The slow-corner run also writes the abstract and the constraints.
-$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/views/$(DESIGN)_ss.lib
+# The slow-corner run also writes the abstract.
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/$(DESIGN)_ss.lib
 
-$(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef: $(BUILD)/views/%: $(BUILD)/final/%
+$(BUILD)/views/$(DESIGN).%.sdc: $(VIEW_INPUTS) constraints/$(DESIGN).%.sdc
+	mkdir -p $(@D)
+	$(call write_view,slow,$*)
+
+$(BUILD)/views/$(DESIGN).gds $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef: $(BUILD)/views/%: $(BUILD)/final/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -229,8 +236,10 @@ signoff: final views picture
 	$(MAKE) -k checks || { echo "signoff: an own check failed"; status=1; }; \
 	exit $$status
 
-# The project's own checks, each on the newest layout
-checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power
+# The project's own checks, each on the newest layout. The views check
+# runs once the views are built, since it fails on a missing view.
+checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power views
+	$(MAKE) check-views
 	$(MAKE) figures
 
 # ----------------------------------------------------------------------------
@@ -238,7 +247,7 @@ checks: check-vt check-clock check-scan check-reset-x check-util check-overflow 
 # ----------------------------------------------------------------------------
 
 .PHONY: power clock-regions shift-power scan-enable power-report pin-table check-vt check-clock hold-classes \
-        check-scan check-reset-x check-util check-overflow check-fails figures
+        check-scan check-reset-x check-util check-overflow check-views check-fails figures
 
 CHECKS := $(BUILD)/checks
 
@@ -422,6 +431,27 @@ check-overflow:
 	    echo "FIGURE overflow_after_$$step $$edges gcell edges"; \
 	    [ "$$edges" -eq 0 ] || { echo "FAIL: overflow after $$step"; status=1; }; \
 	done; exit $$status
+
+# Hand-off views against the block's ports and pins, and the timing models
+# against flat timing of the final layout at their own corner, with ideal
+# port edges and with edges of 40 ps
+VIEWS_DIR    ?= $(BUILD)/views
+VIEWS_REPORT ?= $(CHECKS)/views/report.txt
+FLAT_REPORTS := $(foreach corner,slow fast,$(foreach slew,0 40,$(CHECKS)/views/flat_$(corner)_$(slew).txt))
+
+$(CHECKS)/views/flat_%.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(FUNC_SDC) \
+                            $(FLOW_TCL) flow/check_views.tcl
+	mkdir -p $(@D)
+	$(call layout_check,flow/check_views.tcl,VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+	    FLAT_SLEW=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(@D)/flat_$*.part,$(@D)/flat_$*.log) \
+	    || { tail -20 $(@D)/flat_$*.log; exit 1; }
+	mv $(@D)/flat_$*.part $@
+
+check-views: $(FLAT_REPORTS)
+	mkdir -p $(dir $(VIEWS_REPORT))
+	python3 flow/check_views.py --views $(VIEWS_DIR) --flat $(FLAT_REPORTS) \
+	    --layout $(BUILD)/final/$(DESIGN).def > $(VIEWS_REPORT); \
+	    status=$$?; cat $(VIEWS_REPORT); exit $$status
 
 # Each check above on an input that it must refuse
 check-fails:
