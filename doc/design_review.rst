@@ -128,7 +128,7 @@ The cases of the second review are listed below.
      - A capture from symbol 13 with T = 38,000, allowed because symbol 14 lasts 38,460 cycles, still read symbol 14 when symbol 17 arrived.
      - high
      - T runs from 28,000 / ``BUTTERFLIES`` + 32 to 37,906 cycles for all symbols.
-     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27 with every symbol delivered at the start of its window (window_edges, window_late). Passed with one cycle to spare, since the playout reaches symbol 15 one cycle before the first beat of symbol 17 (tests/cases/README.rst, section 5).
+     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27, with the first beats of symbols 17 and 3 at the opening of their windows, A(16) and A(2) (window_edges, window_late). Passed with no cycle to spare: the playout reaches symbol 15 in the cycle of the first beat of symbol 17, and with T = 37,907 the capture underruns (``make window-trials``, Testbench cases, section 5).
    * - SR-6
      - A core reset while armed left the arming state undefined, and resuming armed would weight the next slot with records lost during the reset.
      - medium
@@ -176,14 +176,6 @@ case found by reasoning.
 The points below were found by reasoning or by probes of the testbench, and
 are not covered by a test.
 
-- At T = 37,906, a capture from offset 0 of symbol 13 or 27 moves on to
-  symbol X+2 exactly at A(X+3), because the sample cadence is not a whole
-  number of cycles. The window runs deliver symbol X+4 from A(X+3) + 1 and
-  pass, and with the trigger two cycles later they underrun
-  (``make window-trials``, which also shows the model refusing those
-  variants as open). A first beat at
-  A(X+3), which the pacing rule allows, is not run, so the bound may have no
-  cycle to spare.
 - The reference model treats a trigger outside the window as free and
   cannot look back past a symbol that the playout has already entered, so it
   does not refuse a capture whose outcome the specification leaves open.

@@ -308,6 +308,13 @@ A(16), symbol 17 takes the slot of symbol 16 when it arrives early, because
 37,906 cycles for all symbols. The same bound keeps X in HOLD until the
 trigger arrives, because the trigger comes before A(X+2).
 
+The bound leaves no cycle to spare. Because the cadence rounds up, a capture
+from offset 0 of symbol 13 or 27 with T = 37,906 reads the first sample of
+X+2 at A(X+3), which is the earliest cycle for the first beat of X+4. A first
+beat in the cycle in which the playout reads the first sample of a symbol
+must therefore find the playout reading that symbol. The design meets this,
+and with T = 37,907 that capture underruns (window_late and its trials).
+
 7 Clocks and resets
 ===================
 

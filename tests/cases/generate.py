@@ -610,13 +610,15 @@ def disarm_review():
     return s
 
 
-def window_run(name, chain, parts, first_seed, captures):
+def window_run(name, chain, parts, first_seed, captures, opening=()):
     """Full-load symbols on the air-time grid with early or late deliveries.
 
     parts holds (symbols, late) in grid order, and the symbols between two
-    parts pass without a delivery. captures holds (symbol, offset, delay,
-    length) in time order, each on the first grid time of its symbol that puts
-    the trigger after the capture before it."""
+    parts pass without a delivery. Early symbols start one cycle after the
+    opening of their delivery window, and those in opening exactly at it.
+    captures holds (symbol, offset, delay, length) in time order, each on the
+    first grid time of its symbol that puts the trigger after the capture
+    before it."""
     s = Scenario(name, BUTTERFLIES)
     setup(s, chain)
     first = parts[0][0][0]
@@ -634,8 +636,13 @@ def window_run(name, chain, parts, first_seed, captures):
             air += period(passing)
             passing = symbol
             grid.append((symbol, air))
-            start = air - FULL_BEATS + 1 if symbol in late else previous_air + 1
-            if len(grid) == 1 and symbol in late:
+            if symbol in late:
+                start = air - FULL_BEATS + 1
+            elif symbol in opening:
+                start = previous_air
+            else:
+                start = previous_air + 1
+            if len(grid) == 1 and (symbol in late or symbol in opening):
                 raise ValueError("the first symbol starts on its boundary beat")
             s.deliver(start, symbol, FULL, 0, 273, first_seed + 0x100 * (part + 1) + symbol,
                       flags=FLAG_INTERLEAVE)
@@ -684,16 +691,17 @@ LATE_DELAYS = {13: 37906, 27: 37906}
 
 
 def window_late():
-    # Five symbols from 13 at the late end of T, all delivered at once. The
-    # playout reaches 15 at A(16) and 16 at A(17), one cycle before the first
-    # beats of 17 and 18, which take the slots of 14 and 15. Then five from
-    # 27, across the long symbol 0.
+    # Five symbols from 13 at the late end of T, all delivered early. The
+    # playout reaches 15 at A(16), in the cycle of the first beat of 17,
+    # which opens its window there and must take the slot of 14. Then five
+    # from 27, across the long symbol 0, with symbol 3 at A(2).
     return window_run(
         "window_late", 1,
         [([13, 14, 15, 16, 17, 18, 19], set()),
          ([27, 0, 1, 2, 3, 4, 5], set())], 0x9000,
         [(13, 0, LATE_DELAYS[13], chain_length(13, 5) + 300),
-         (27, 0, LATE_DELAYS[27], chain_length(27, 5) + 300)])
+         (27, 0, LATE_DELAYS[27], chain_length(27, 5) + 300)],
+        opening={17, 3})
 
 
 def stream_rules():

@@ -16,14 +16,13 @@ bound=37906
 trials=(
   # Trial      From 13  From 27  Model                Ports                Bench
   "committed   37906    37906    22284,22284 0 0 0    22284,22284 0 0 0    pass"
-  "later_1     37907    37907    22284,22284 0 0 0    22284,22284 0 0 0    pass"
-  "later_2_13  37908    37906    refused              13216,22284 8 1 0    fail"
-  "later_2_27  37906    37908    refused              22284,13216 8 1 0    fail"
+  "later_1_13  37907    37906    refused              13216,22284 8 1 0    fail"
+  "later_1_27  37906    37907    refused              22284,13216 8 1 0    fail"
   "late_38460  38460    37906    13216,22284 8 1 0    13216,22284 8 1 0    pass"
 )
 declare -A refusal=(
-  [later_2_13]="slot choice for symbol 17 at 165909 is open"
-  [later_2_27]="slot choice for symbol 3 at 697160 is open"
+  [later_1_13]="slot choice for symbol 17 at 165908 is open"
+  [later_1_27]="slot choice for symbol 3 at 697159 is open"
 )
 
 # ----------------------------------------------------------------------------
