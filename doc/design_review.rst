@@ -169,16 +169,16 @@ case found by reasoning.
      - Partial load drew 79.2% of full-load power, because an open fill alone kept ``cg_ingress`` open for 95% of each symbol period, however sparse the beats.
      - The ingress enable follows beats, records, write-backs, queued drains and aging buffer entries, so the region stops between the PRB groups of a fill.
      - Partial-load power run (make power); all twelve testbench runs, whose sparse symbols stop and restart the region in mid-fill.
+   * - CH-6
+     - The reference model could not look back past a symbol that the playout had entered, and accepted captures whose outcome rests on the block changing symbol within one cycle (T = 38,460 from symbol 13, and T = 37,907 from symbol 3 with symbol 6 one cycle later).
+     - The model follows each capture's plan from its trigger and refuses such captures as open. Inside the window the plan at the beat decides.
+     - ``make window-trials``, which fails unless the model refuses the trials at T = 37,907 and 38,460. Passed.
 
 4 Open points
 =============
 
 The points below were found by reasoning or by probes of the testbench, and
 are not covered by a test.
-
-- The reference model treats a trigger outside the window as free and
-  cannot look back past a symbol that the playout has already entered, so it
-  does not refuse a capture whose outcome the specification leaves open.
 
 - The transform's map query in stage 1 does not see a map update that is
   still pending from the fill's last write. This holds only while a slot

@@ -131,10 +131,13 @@ class Capture:
         return following if following < self.length else None
 
     def reading(self, t):
-        """Symbols that the playout reads and needs next at time t, as planned."""
+        """Symbols that the playout reads and needs next at time t, as planned.
+
+        The plan is followed from the trigger, so that a time before the
+        symbol that the playout has entered is answered too."""
         if not self.active or t < self.trigger or t > self.end:
             return set()
-        symbol, boundary = self.segment_symbol, self.boundary
+        symbol, boundary = self.symbol, self.next_boundary(self.symbol, 0)
         while boundary is not None and self.read_time(boundary) <= t:
             symbol = (symbol + 1) % 28
             boundary = self.next_boundary(symbol, boundary)
@@ -326,8 +329,13 @@ class Block:
     def allocate(self, t, symbol):
         capture = self.capture
         choices = set()
+        # Inside the window the capture's symbols stay held, so the plan at
+        # the beat decides. Otherwise the playout may change symbol up to
+        # PIPELINE cycles either side of its plan.
+        in_window = capture is not None and capture.active and capture.in_window
+        moments = (t,) if in_window else (t - PIPELINE, t, t + PIPELINE)
         for guess in (False, True):
-            for moment in (t - PIPELINE, t, t + PIPELINE):
+            for moment in moments:
                 protected = capture.reading(moment) if capture is not None else set()
                 choices.add(self.allocation(t, protected, guess))
             if capture is not None and capture.active and t >= capture.trigger:

@@ -675,7 +675,7 @@ def window_edges():
     return window_run(
         "window_edges", 0,
         [([11, 12, 13, 14, 15, 16, 17], {12, 15, 16}),
-         ([27, 0, 1, 2, 3, 4, 5, 6], {1, 3})], 0x8000,
+         ([27, 0, 1, 2, 3, 4, 5, 6], {1, 3, 6})], 0x8000,
         [(11, 0, low, symbol_length(11) + 300),
          (12, 288, high, symbol_length(12) - 288 + symbol_length(13) + 300),
          (14, last14, late14, 300),

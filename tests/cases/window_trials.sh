@@ -18,11 +18,13 @@ trials=(
   "committed   37906    37906    22284,22284 0 0 0    22284,22284 0 0 0    pass"
   "later_1_13  37907    37906    refused              13216,22284 8 1 0    fail"
   "later_1_27  37906    37907    refused              22284,13216 8 1 0    fail"
-  "late_38460  38460    37906    13216,22284 8 1 0    13216,22284 8 1 0    pass"
+  "late_38460  38460    37906    refused              13216,22284 8 1 0    fail"
+  "late_38000  38000    37906    13216,22284 8 1 0    13216,22284 8 1 0    pass"
 )
 declare -A refusal=(
   [later_1_13]="slot choice for symbol 17 at 165908 is open"
   [later_1_27]="slot choice for symbol 3 at 697159 is open"
+  [late_38460]="slot choice for symbol 16 at 128002 is open"
 )
 
 # ----------------------------------------------------------------------------
