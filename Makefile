@@ -254,7 +254,8 @@ power: $(CHECKS)/cells.v
 	for file in $(POWER_NETLIST) $(POWER_DB); do test -f $$file || { echo "power: no $$file"; exit 1; }; done
 	mkdir -p $(POWER_DIR)
 	printf '%s\n' rtl/$(DESIGN)_pkg.sv $(GATE_MODELS) $(POWER_NETLIST) \
-	    $(filter-out tb/models/%,$(shell cat tb/bench.f)) tests/power/power_harness.sv > $(POWER_DIR)/files.f
+	    $(filter-out tb/models/% tb/ring_entry_check.sv,$(shell cat tb/bench.f)) tests/power/power_harness.sv \
+	    > $(POWER_DIR)/files.f
 	$(call build_power_harness,$(POWER_DIR)/files.f,$(POWER_DIR)/bench)
 	for load in $(POWER_LOADS); do \
 	    rm -rf $(POWER_DIR)/$$load && mkdir -p $(POWER_DIR)/$$load; \

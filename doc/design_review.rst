@@ -173,6 +173,10 @@ case found by reasoning.
      - The reference model could not look back past a symbol that the playout had entered, and accepted captures whose outcome rests on the block changing symbol within one cycle (T = 38,460 from symbol 13, and T = 37,907 from symbol 3 with symbol 6 one cycle later).
      - The model follows each capture's plan from its trigger and refuses such captures as open. Inside the window the plan at the beat decides.
      - ``make window-trials``, which fails unless the model refuses the trials at T = 37,907 and 38,460. Passed.
+   * - CH-7
+     - The transform's stage-1 map query does not see a map merge that is still pending from the fill's last write, and no assertion checked that a slot enters XFORM late enough.
+     - None needed. The first query reads the map four cycles after entry and a write is merged two cycles after its request, so entry may come up to two cycles before the last write (specification, section 4.3). In the testbench runs the entry comes at least three cycles after it.
+     - ``tb/ring_entry_check.sv``, bound into the design in the runs of ``tb/run_bench.sh``, asserts the rule and both cycle counts. ``make check-fails`` runs it on a ring that skips DRAIN. Passed.
 
 4 Open points
 =============
@@ -180,11 +184,6 @@ case found by reasoning.
 The points below were found by reasoning or by probes of the testbench, and
 are not covered by a test.
 
-- The transform's map query in stage 1 does not see a map update that is
-  still pending from the fill's last write. This holds only while a slot
-  never enters XFORM within two cycles of its last fill write, which the
-  drain of seven cycles and the two-cycle start are expected to ensure. No
-  assertion checks it.
 - The ingress share behind DR-08 was quoted as 21%, but the cell-cycle figures
   of the estimate (87 million ingress of 444 million) give 19.6%, and partial
   load about 82% of full load. The power runs replace the estimate.

@@ -188,6 +188,13 @@ one cycle when the slot is taken. A word that is not marked reads as zero to
 the fill and to transform stage 1. A slot therefore needs no clear pass and
 can stay in HOLD until a new symbol needs it.
 
+A fill write is merged into the map of its slot two cycles after the fill
+requests it, and the transform does not see a merge that is still pending.
+Its first stage-1 map query reads the map four cycles after the slot enters
+XFORM (start pulse, engine start, word request, map address). A slot may
+therefore enter XFORM at most two cycles before the last fill write of its
+symbol. DRAIN keeps the entry after that write.
+
 A new symbol takes a FREE slot, or else the oldest HOLD slot that the playout
 is neither reading nor needs next. A symbol that finds neither is dropped
 whole and counted in SLOT_DROPS. When a capture ends for any reason, its slots

@@ -8,3 +8,4 @@ tb/trigger_source.sv
 tb/control_master.sv
 tb/reference_monitor.sv
 tb/hanley_ref_tb.sv
+tb/ring_entry_check.sv

@@ -31,7 +31,7 @@ status=0
 for run in "${runs[@]}"; do
   log=$logs/$run.log
   start=$(date +%s.%N)
-  timeout 600 "$build/hanley_ref_tb" "+test=$run" ${CASES:+"+cases=$CASES"} +period_ns=0.941 > "$log" 2>&1 || true
+  timeout 600 "$build/hanley_ref_tb" "+test=$run" ${CASES:+"+cases=$CASES"} ${BENCH_ARGS:-} +period_ns=0.941 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then

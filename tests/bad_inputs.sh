@@ -77,6 +77,24 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Ring entry: slots skip DRAIN and enter XFORM before the fill's last writes
+# ----------------------------------------------------------------------------
+
+# The ring's own fill-role assertion fires on the same writes, so the run
+# goes on past the first failure to reach the entry check.
+mkdir -p "$bad/ring_rtl"
+cp rtl/*.sv "$bad/ring_rtl/"
+perl -0 -i -pe 's/(SLOT_FILL: begin\n\s+if \(fill_end && \(fill_end_slot == 2.\(k\)\)\) begin\n\s+state_next\[k\] = )SLOT_DRAIN;/${1}SLOT_QUEUED;/' \
+  "$bad/ring_rtl/symbol_ring.sv"
+if ! cmp -s rtl/symbol_ring.sv "$bad/ring_rtl/symbol_ring.sv"; then
+  expect ring_entry 'entry_after_write: ring check: slot [0-2] takes a fill write' bash -c \
+    'RTL=$0/ring_rtl BUILD=$0/ring_bench/verilator LOGS=$0/ring_bench BENCH_ARGS=+verilator+error+limit+100 \
+       tb/run_bench.sh core_reset; status=$?; cat $0/ring_bench/core_reset.log; exit $status' "$bad"
+else
+  missing ring_entry "the move from FILL to DRAIN was not found in rtl/symbol_ring.sv"
+fi
+
+# ----------------------------------------------------------------------------
 # Clock: the placed design, before any tree
 # ----------------------------------------------------------------------------
 
