@@ -102,11 +102,13 @@ make_cell_models = CELL_MODELS=$(1) yosys -q -c tests/gates/cell_models.tcl > $(
 shift_simulation = poppy sim -f $(1) --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) \
     --timescale 1ns/1ps -nospecify > $(2) 2>&1
 
-# $(call reset_simulation,FILES,LOG): four-state run from unknown state.
-# The RTL's assertions are left out, because they fire at the first edges,
-# before the reset synchronizers put out a known reset.
+# $(call reset_simulation,FILES,LOG): four-state run from unknown state, with
+# the RTL's assertions, which hold off until their domain's reset is known 0
 reset_simulation = poppy sim -f $(1) --top reset_x_tb --seed 1 --threads $(CHECK_THREADS) \
-    --timescale 1ns/1ps -nospecify --no-assert > $(2) 2>&1
+    --timescale 1ns/1ps -nospecify > $(2) 2>&1
+
+# Line of the simulator's log for each failed assertion
+SIM_ASSERTION_FAILED = \[ProcAssertFail\]
 
 # $(call build_power_harness,FILES,DIR): the testbench on a netlist, compiled,
 # with activity files
