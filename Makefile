@@ -316,7 +316,8 @@ check-scan: $(CHECKS)/cells.v
 	python3 tests/scan/check_chains.py $(SCAN_DIR)/sim.log $(SCAN_REPORT) $(SCAN_NETLIST) > $(SCAN_DIR)/report.txt; \
 	    status=$$?; cat $(SCAN_DIR)/report.txt; exit $$status
 
-# Control outputs after both resets, from unknown state
+# Control outputs after both resets, from unknown state, with the RTL's
+# assertions
 RESET_RTL     ?= $(RTL_FILES)
 RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 RESET_DIR     ?= $(CHECKS)/reset_x
@@ -331,6 +332,7 @@ check-reset-x: $(CHECKS)/cells.v
 	    $(call reset_simulation,$(RESET_DIR)/$$view.f,$(RESET_DIR)/$$view.log) || status=1; \
 	    grep -q '^reset check:' $(RESET_DIR)/$$view.log || status=1; \
 	    echo "$$view: $$(grep -E '^(reset check|unknown)' $(RESET_DIR)/$$view.log || tail -3 $(RESET_DIR)/$$view.log)"; \
+	    echo "$$view: $$(grep -c '$(SIM_ASSERTION_FAILED)' $(RESET_DIR)/$$view.log) assertion failures"; \
 	done; exit $$status
 
 # Placed utilization, from the floorplan check, which holds its limits

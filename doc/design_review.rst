@@ -108,7 +108,7 @@ The cases of the second review are listed below.
      - A core reset cleared the enable of ``cg_fft`` first, and the engine kept its mid-transform state, from which the next transform started.
      - high
      - Each root-gate enable, and that of the tap input stage, is ORed with the synchronous reset of its domain, so every region leaves reset idle.
-     - Core reset alone with a capture, a transform and a fill running, next symbol bit-exact (core_reset); no control output unknown after reset (make check-reset-x). Passed.
+     - Core reset alone with a capture, a transform and a fill running, next symbol bit-exact (core_reset); no control output unknown after reset, with the RTL's assertions on (make check-reset-x). Passed.
    * - SR-2
      - After a disarm, HOLD slots and transforms that finished later stayed in HOLD, and a trigger after re-arming played a symbol from before the disarm.
      - high

@@ -77,6 +77,25 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Reset: ref_valid keeps its value through reset, which an RTL assertion sees
+# ----------------------------------------------------------------------------
+
+sed 's/^\( *\)ref_valid <= 1.b0;/\1ref_valid <= ref_valid;/' rtl/playout.sv > "$bad/rtl/playout.sv"
+if ! cmp -s rtl/playout.sv "$bad/rtl/playout.sv"; then
+  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  expect reset_core 'unknown ref_valid' make -s check-reset-x RESET_RTL="${sources/rtl\/playout.sv/$bad/rtl/playout.sv}" \
+    RESET_DIR="$bad/reset_core"
+  if grep -qE '^rtl: [1-9][0-9]* assertion failures' "$bad/reset_core.log"; then
+    echo "reset_core: $(grep -E '^rtl: [0-9]+ assertion failures' "$bad/reset_core.log")"
+  else
+    echo "reset_core: no RTL assertion failed on the unknown ref_valid"
+    accepted=$((accepted + 1))
+  fi
+else
+  missing reset_core "the reset of ref_valid was not found in rtl/playout.sv"
+fi
+
+# ----------------------------------------------------------------------------
 # Ring entry: slots skip DRAIN and enter XFORM before the fill's last writes
 # ----------------------------------------------------------------------------
 
