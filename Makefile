@@ -277,7 +277,8 @@ power: $(CHECKS)/cells.v
 	for file in $(POWER_NETLIST) $(POWER_DB); do test -f $$file || { echo "power: no $$file"; exit 1; }; done
 	mkdir -p $(POWER_DIR)
 	printf '%s\n' rtl/$(DESIGN)_pkg.sv $(GATE_MODELS) $(POWER_NETLIST) \
-	    $(filter-out tb/models/%,$(shell cat tb/bench.f)) tests/power/power_harness.sv > $(POWER_DIR)/files.f
+	    $(filter-out tb/models/% tb/ring_entry_check.sv,$(shell cat tb/bench.f)) tests/power/power_harness.sv \
+	    > $(POWER_DIR)/files.f
 	$(call build_power_harness,$(POWER_DIR)/files.f,$(POWER_DIR)/bench)
 	for load in $(POWER_LOADS); do \
 	    rm -rf $(POWER_DIR)/$$load && mkdir -p $(POWER_DIR)/$$load; \
@@ -397,7 +398,8 @@ check-scan: $(CHECKS)/cells.v
 	python3 tests/scan/check_chains.py $(SCAN_DIR)/sim.log $(SCAN_REPORT) $(SCAN_NETLIST) > $(SCAN_DIR)/report.txt; \
 	    status=$$?; cat $(SCAN_DIR)/report.txt; exit $$status
 
-# Control outputs after both resets, from unknown state
+# Control outputs after both resets, from unknown state, with the RTL's
+# assertions
 RESET_RTL     ?= $(RTL_FILES)
 RESET_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 RESET_DIR     ?= $(CHECKS)/reset_x
@@ -412,6 +414,7 @@ check-reset-x: $(CHECKS)/cells.v
 	    $(call reset_simulation,$(RESET_DIR)/$$view.f,$(RESET_DIR)/$$view.log) || status=1; \
 	    grep -q '^reset check:' $(RESET_DIR)/$$view.log || status=1; \
 	    echo "$$view: $$(grep -E '^(reset check|unknown)' $(RESET_DIR)/$$view.log || tail -3 $(RESET_DIR)/$$view.log)"; \
+	    echo "$$view: $$(grep -c '$(SIM_ASSERTION_FAILED)' $(RESET_DIR)/$$view.log) assertion failures"; \
 	done; exit $$status
 
 # Placed utilization, from the floorplan check, which holds its limits

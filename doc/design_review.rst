@@ -108,7 +108,7 @@ The cases of the second review are listed below.
      - A core reset cleared the enable of ``cg_fft`` first, and the engine kept its mid-transform state, from which the next transform started.
      - high
      - Each root-gate enable, and that of the tap input stage, is ORed with the synchronous reset of its domain, so every region leaves reset idle.
-     - Core reset alone with a capture, a transform and a fill running, next symbol bit-exact (core_reset); no control output unknown after reset (make check-reset-x). Passed.
+     - Core reset alone with a capture, a transform and a fill running, next symbol bit-exact (core_reset); no control output unknown after reset, with the RTL's assertions on (make check-reset-x). Passed.
    * - SR-2
      - After a disarm, HOLD slots and transforms that finished later stayed in HOLD, and a trigger after re-arming played a symbol from before the disarm.
      - high
@@ -128,7 +128,7 @@ The cases of the second review are listed below.
      - A capture from symbol 13 with T = 38,000, allowed because symbol 14 lasts 38,460 cycles, still read symbol 14 when symbol 17 arrived.
      - high
      - T runs from 28,000 / ``BUTTERFLIES`` + 32 to 37,906 cycles for all symbols.
-     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27 with every symbol delivered at the start of its window (window_edges, window_late). Passed with one cycle to spare, since the playout reaches symbol 15 one cycle before the first beat of symbol 17 (tests/cases/README.rst, section 5).
+     - Captures at T = 37,906 across symbols 12 to 14 and 27 to 0, and of five symbols and 300 samples from symbols 13 and 27, with the first beats of symbols 17 and 3 at the opening of their windows, A(16) and A(2) (window_edges, window_late). Passed with no cycle to spare: the playout reaches symbol 15 in the cycle of the first beat of symbol 17, and with T = 37,907 the capture underruns (``make window-trials``, Testbench cases, section 5).
    * - SR-6
      - A core reset while armed left the arming state undefined, and resuming armed would weight the next slot with records lost during the reset.
      - medium
@@ -169,6 +169,14 @@ case found by reasoning.
      - Partial load drew 79.2% of full-load power, because an open fill alone kept ``cg_ingress`` open for 95% of each symbol period, however sparse the beats.
      - The ingress enable follows beats, records, write-backs, queued drains and aging buffer entries, so the region stops between the PRB groups of a fill.
      - Partial-load power run (make power); all twelve testbench runs, whose sparse symbols stop and restart the region in mid-fill.
+   * - CH-6
+     - The reference model could not look back past a symbol that the playout had entered, and accepted captures whose outcome rests on the block changing symbol within one cycle (T = 38,460 from symbol 13, and T = 37,907 from symbol 3 with symbol 6 one cycle later).
+     - The model follows each capture's plan from its trigger and refuses such captures as open. Inside the window the plan at the beat decides.
+     - ``make window-trials``, which fails unless the model refuses the trials at T = 37,907 and 38,460. Passed.
+   * - CH-7
+     - The transform's stage-1 map query does not see a map merge that is still pending from the fill's last write, and no assertion checked that a slot enters XFORM late enough.
+     - None needed. The first query reads the map four cycles after entry and a write is merged two cycles after its request, so entry may come up to two cycles before the last write (specification, section 4.3). In the testbench runs the entry comes at least three cycles after it.
+     - ``tb/ring_entry_check.sv``, bound into the design in the runs of ``tb/run_bench.sh``, asserts the rule and both cycle counts. ``make check-fails`` runs it on a ring that skips DRAIN. Passed.
 
 4 Open points
 =============
@@ -176,23 +184,6 @@ case found by reasoning.
 The points below were found by reasoning or by probes of the testbench, and
 are not covered by a test.
 
-- At T = 37,906, a capture from offset 0 of symbol 13 or 27 moves on to
-  symbol X+2 exactly at A(X+3), because the sample cadence is not a whole
-  number of cycles. The window runs deliver symbol X+4 from A(X+3) + 1 and
-  pass, and with the trigger two cycles later they underrun
-  (``make window-trials``, which also shows the model refusing those
-  variants as open). A first beat at
-  A(X+3), which the pacing rule allows, is not run, so the bound may have no
-  cycle to spare.
-- The reference model treats a trigger outside the window as free and
-  cannot look back past a symbol that the playout has already entered, so it
-  does not refuse a capture whose outcome the specification leaves open.
-
-- The transform's map query in stage 1 does not see a map update that is
-  still pending from the fill's last write. This holds only while a slot
-  never enters XFORM within two cycles of its last fill write, which the
-  drain of seven cycles and the two-cycle start are expected to ensure. No
-  assertion checks it.
 - The ingress share behind DR-08 was quoted as 21%, but the cell-cycle figures
   of the estimate (87 million ingress of 444 million) give 19.6%, and partial
   load about 82% of full load. The power runs replace the estimate.

@@ -188,6 +188,13 @@ one cycle when the slot is taken. A word that is not marked reads as zero to
 the fill and to transform stage 1. A slot therefore needs no clear pass and
 can stay in HOLD until a new symbol needs it.
 
+A fill write is merged into the map of its slot two cycles after the fill
+requests it, and the transform does not see a merge that is still pending.
+Its first stage-1 map query reads the map four cycles after the slot enters
+XFORM (start pulse, engine start, word request, map address). A slot may
+therefore enter XFORM at most two cycles before the last fill write of its
+symbol. DRAIN keeps the entry after that write.
+
 A new symbol takes a FREE slot, or else the oldest HOLD slot that the playout
 is neither reading nor needs next. A symbol that finds neither is dropped
 whole and counted in SLOT_DROPS. When a capture ends for any reason, its slots
@@ -307,6 +314,13 @@ A(16), symbol 17 takes the slot of symbol 16 when it arrives early, because
 16 is then neither read nor needed next, and the capture underruns. T therefore runs from 14,000 * 2 / ``BUTTERFLIES`` + 32 up to
 37,906 cycles for all symbols. The same bound keeps X in HOLD until the
 trigger arrives, because the trigger comes before A(X+2).
+
+The bound leaves no cycle to spare. Because the cadence rounds up, a capture
+from offset 0 of symbol 13 or 27 with T = 37,906 reads the first sample of
+X+2 at A(X+3), which is the earliest cycle for the first beat of X+4. A first
+beat in the cycle in which the playout reads the first sample of a symbol
+must therefore find the playout reading that symbol. The design meets this,
+and with T = 37,907 that capture underruns (window_late and its trials).
 
 7 Clocks and resets
 ===================

@@ -77,6 +77,43 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Reset: ref_valid keeps its value through reset, which an RTL assertion sees
+# ----------------------------------------------------------------------------
+
+sed 's/^\( *\)ref_valid <= 1.b0;/\1ref_valid <= ref_valid;/' rtl/playout.sv > "$bad/rtl/playout.sv"
+if ! cmp -s rtl/playout.sv "$bad/rtl/playout.sv"; then
+  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  expect reset_core 'unknown ref_valid' make -s check-reset-x RESET_RTL="${sources/rtl\/playout.sv/$bad/rtl/playout.sv}" \
+    RESET_DIR="$bad/reset_core"
+  if grep -qE '^rtl: [1-9][0-9]* assertion failures' "$bad/reset_core.log"; then
+    echo "reset_core: $(grep -E '^rtl: [0-9]+ assertion failures' "$bad/reset_core.log")"
+  else
+    echo "reset_core: no RTL assertion failed on the unknown ref_valid"
+    accepted=$((accepted + 1))
+  fi
+else
+  missing reset_core "the reset of ref_valid was not found in rtl/playout.sv"
+fi
+
+# ----------------------------------------------------------------------------
+# Ring entry: slots skip DRAIN and enter XFORM before the fill's last writes
+# ----------------------------------------------------------------------------
+
+# The ring's own fill-role assertion fires on the same writes, so the run
+# goes on past the first failure to reach the entry check.
+mkdir -p "$bad/ring_rtl"
+cp rtl/*.sv "$bad/ring_rtl/"
+perl -0 -i -pe 's/(SLOT_FILL: begin\n\s+if \(fill_end && \(fill_end_slot == 2.\(k\)\)\) begin\n\s+state_next\[k\] = )SLOT_DRAIN;/${1}SLOT_QUEUED;/' \
+  "$bad/ring_rtl/symbol_ring.sv"
+if ! cmp -s rtl/symbol_ring.sv "$bad/ring_rtl/symbol_ring.sv"; then
+  expect ring_entry 'entry_after_write: ring check: slot [0-2] takes a fill write' bash -c \
+    'RTL=$0/ring_rtl BUILD=$0/ring_bench/verilator LOGS=$0/ring_bench BENCH_ARGS=+verilator+error+limit+100 \
+       tb/run_bench.sh core_reset; status=$?; cat $0/ring_bench/core_reset.log; exit $status' "$bad"
+else
+  missing ring_entry "the move from FILL to DRAIN was not found in rtl/symbol_ring.sv"
+fi
+
+# ----------------------------------------------------------------------------
 # Clock: the placed design, before any tree
 # ----------------------------------------------------------------------------
 
