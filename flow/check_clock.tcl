@@ -99,6 +99,9 @@ foreach clock {core_clk ctrl_clk} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set kind [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "macros" : "registers"}]
         lappend late($clock,$kind) [rise_arrival $pin $clock]
+        if {$kind eq "macros"} {
+            dict set macro_arrival [$inst getName] [lindex $late($clock,$kind) end]
+        }
     }
     if {[llength $late($clock,registers)] == 0} {
         lappend faults "$clock reaches no register"
@@ -129,6 +132,21 @@ foreach clock {core_clk ctrl_clk} {
                   [llength $late($clock,macros)] [tcl::mathfunc::min {*}$late($clock,macros)] \
                   [tcl::mathfunc::max {*}$late($clock,macros)]]
     }
+}
+
+# Each macro against its clock target, the registers' mean less the lead
+if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
+    set target [expr {$mean(core_clk) - $macro_clock_lead}]
+    dict for {name arrival} $macro_arrival {
+        puts [format "Macro clock %-24s %7.1f ps, target %.1f ps, %+.1f ps" $name $arrival $target \
+                  [expr {$arrival - $target}]]
+        if {abs($arrival - $target) > $macro_clock_limit} {
+            lappend faults [format "macro %s clocked %+.1f ps from its target, beyond %.0f ps" \
+                                $name [expr {$arrival - $target}] $macro_clock_limit]
+        }
+    }
+    puts [format "FIGURE macro_clock_offset_ps %.1f" [tcl::mathfunc::max {*}[lmap arrival [dict values $macro_arrival] \
+              {expr {abs($arrival - $target)}}]]]
 }
 
 if {[info exists latest(core_clk)]} {

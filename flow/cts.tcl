@@ -103,10 +103,31 @@ puts [format "Control tree: %d buffers at the root, mean arrival %.1f ps against
 
 # A macro's inputs need 50 ps of hold, which its flops' clock-to-output
 # nearly covers if the macro is clocked that much before them. Each macro
-# gets a clock buffer of its own at its clock pin, fed from the net of its
-# tree whose slow-corner arrival, with the buffer and the wire to it, lies
-# nearest to the registers' mean less macro_clock_lead. Nets behind the leaf
-# clock gates are never taken, and a net feeds one macro at most.
+# gets a buffered branch of its own, tapped from its root gate's output (the
+# clock port for TW) or from a net of the tree above the leaf gates. The tap
+# is the one whose foreseen arrival, macro_branch_base plus
+# macro_branch_rate per um of branch, comes nearest below the registers'
+# mean less macro_clock_lead. Delay buffers then bring the branch's measured
+# arrival to within macro_branch_tolerance of that target. A branch runs
+# straight from its tap to a column beside the macro's pin edge and along
+# it to the clock pin, never across a macro, with a buffer every
+# macro_branch_step um. Unbuffered taps took 30 ps more than foreseen on
+# the long wires to the upper macros.
+proc slow_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "No arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Nets of the tree from a root net down to the leaf gates
 proc tree_nets {net} {
     set nets {}
     set front [list $net]
@@ -128,82 +149,158 @@ proc tree_nets {net} {
     return $nets
 }
 
-proc slow_arrival {pin clock} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "No arrival of $clock at [get_full_name $pin]"
+# Whether a horizontal or vertical segment crosses a macro and its halo
+proc crosses_macro {x1 y1 x2 y2} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box lx ly ux uy
+        if {max($x1, $x2) > $lx && min($x1, $x2) < $ux && max($y1, $y2) > $ly && min($y1, $y2) < $uy} {
+            return 1
+        }
     }
-    return [expr {($early + $late) / 2}]
+    return 0
 }
 
-set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
-set reach [expr {round($macro_clock_reach * $dbu)}]
-set used_nets {}
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
+                                  [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}]]
+    }
+}
+
+set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead + $macro_route_shift}]
+set step         [expr {round($macro_branch_step * $dbu)}]
 
 dict for {name root} $macro_roots {
-    set pin [[$block findInst $name] findITerm clk]
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     if {!$found} {
         error "Clock pin of macro $name has no shape"
     }
 
-    # Distance of each net of the tree from the clock pin
-    set distances {}
-    foreach net [tree_nets [$block findNet $root]] {
-        if {[$net getFirstOutput] eq "NULL" || [string match macro_clock* [$net getName]]} {
+    # Column beside the pin edge, outside the halo
+    set box [$inst getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set column_x [expr {[$box xMin] - $halo - round($macro_branch_offset * $dbu)}]
+    } else {
+        set column_x [expr {[$box xMax] + $halo + round($macro_branch_offset * $dbu)}]
+    }
+
+    # Taps: the root's driver, or its port, and every pin of the tree's nets
+    set root_net [$block findNet $root]
+    set taps {}
+    foreach net [tree_nets $root_net] {
+        if {[string match macro_clock* [$net getName]]} {
             continue
         }
-        set nearest ""
+        set points {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
-            if {$found && ($nearest eq "" || abs($x - $pin_x) + abs($y - $pin_y) < $nearest)} {
-                set nearest [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$found} {
+                lappend points [list $x $y [sta_pin $iterm]]
             }
         }
-        if {$nearest ne ""} {
-            lappend distances [list $net $nearest]
+        foreach bterm [$net getBTerms] {
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend points [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax] ""]
+        }
+        foreach point $points {
+            lassign $point x y sta
+            if {[crosses_macro $x $y $column_x $y] || [crosses_macro $column_x $y $column_x $pin_y]} {
+                continue
+            }
+            set start    [expr {$sta eq "" ? 0.0 : [slow_arrival $sta core_clk]}]
+            set length   [expr {abs($column_x - $x) + abs($pin_y - $y)}]
+            set foreseen [expr {$start + $macro_branch_base + $macro_branch_rate * $length / $dbu}]
+            lappend taps [list $net $x $y $length $foreseen]
         }
     }
-    if {![llength $distances]} {
-        error "The tree under $root has no placed net for macro $name"
+    if {![llength $taps]} {
+        error "No tap of the tree under $root reaches macro $name without crossing a macro"
     }
 
-    # A macro far from every leaf, such as TW at the north edge, takes the
-    # nets within reach of the nearest free one.
-    set distances [lsort -integer -index 1 $distances]
-    set limit [expr {max($reach, [lindex $distances 0 1] + $reach / 4)}]
+    # Latest tap that is foreseen no later than the target, else the earliest
     set best ""
-    foreach entry $distances {
-        lassign $entry net distance
-        if {[$net getName] in $used_nets} {
+    foreach tap $taps {
+        set foreseen [lindex $tap 4]
+        if {$best eq ""} {
+            set best $tap
             continue
         }
-        if {$distance > $limit && $best ne ""} {
-            break
-        }
-        set driver  [$net getFirstOutput]
-        set arrival [slow_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] core_clk]
-        set wire    [expr {$macro_wire_delay * $distance / $dbu}]
-        set miss    [expr {abs($arrival + $wire + $macro_buffer_delay - $macro_target)}]
-        if {$best eq "" || $miss < $best_miss} {
-            set best $net
-            set best_miss $miss
-            set best_arrival [expr {$arrival + $wire + $macro_buffer_delay}]
+        set best_foreseen [lindex $best 4]
+        if {($foreseen <= $macro_target && ($best_foreseen > $macro_target || $foreseen > $best_foreseen)) ||
+            ($foreseen > $macro_target && $best_foreseen > $macro_target && $foreseen < $best_foreseen)} {
+            set best $tap
         }
     }
-    if {$best eq ""} {
-        error "No free net of the tree under $root for macro $name"
-    }
-    lappend used_nets [$best getName]
+    lassign $best tap_net tap_x tap_y length foreseen
 
-    $pin connect $best
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name macro_clock -net_name macro_clock
-    puts [format "Macro clock: %s from %s, foreseen at %.1f ps against %.1f ps" \
-              $name [$best getName] $best_arrival $macro_target]
+    # Buffer sites from the clock pin back to the tap, one every step, and a
+    # small buffer at the tap, which keeps the branch's wire off the tree net
+    set across [expr {abs($column_x - $tap_x)}]
+    set sites {}
+    for {set along $length} {$along == $length || $along > $step / 2} {set along [expr {$along - $step}]} {
+        if {$along <= $across} {
+            set x [expr {$tap_x + ($column_x > $tap_x ? $along : -$along)}]
+            set y $tap_y
+        } else {
+            set x $column_x
+            set y [expr {$tap_y + ($pin_y > $tap_y ? 1 : -1) * ($along - $across)}]
+        }
+        lappend sites [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    lappend sites [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+
+    $pin connect $tap_net
+    set load $pin
+    foreach site $sites {
+        set cell [expr {$site eq [lindex $sites end] ? $macro_root_buffer : $macro_clock_buffer}]
+        insert_buffer -buffer_cell $cell -load_pins [sta_pin $load] -location $site \
+            -buffer_name macro_clock -net_name macro_clock
+        set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    }
+
+    # Delay buffers ahead of the last branch buffer, where they drive one
+    # buffer input and not the macro's 25 fF pin, while a whole one fits
+    # before the target. The size of the last buffer covers the rest.
+    set last [[[$pin getNet] getFirstOutput] getInst]
+    estimate_parasitics -placement
+    set arrival [slow_arrival [get_pins $name/clk] core_clk]
+    set pads 0
+    set pad_delay $macro_pad_delay
+    while {$macro_target - $arrival > max($macro_branch_tolerance, $pad_delay)} {
+        insert_buffer -buffer_cell $macro_pad_buffer -load_pins [get_pins [$last getName]/A] \
+            -location [lindex $sites 0] -buffer_name macro_clock -net_name macro_clock
+        estimate_parasitics -placement
+        set before  $arrival
+        set arrival [slow_arrival [get_pins $name/clk] core_clk]
+        set pad_delay [expr {$arrival - $before}]
+        incr pads
+    }
+
+    # The buffer at the clock pin drives 25 fF, so its size moves the
+    # arrival by a few ps a step. The size nearest the target is kept.
+    set best_master [[$last getMaster] getName]
+    set best_miss   [expr {abs($arrival - $macro_target)}]
+    foreach master $macro_pin_buffers {
+        replace_cell [$last getName] $master
+        estimate_parasitics -placement
+        set miss [expr {abs([slow_arrival [get_pins $name/clk] core_clk] - $macro_target)}]
+        if {$miss < $best_miss} {
+            set best_master $master
+            set best_miss   $miss
+        }
+    }
+    replace_cell [$last getName] $best_master
+    estimate_parasitics -placement
+    set arrival [slow_arrival [get_pins $name/clk] core_clk]
+    puts [format "Macro clock: %s tapped at %s, branch of %d buffers over %.0f um, %d delay buffers and %s at the pin, foreseen at %.1f ps, at %.1f ps against %.1f ps" \
+              $name [$tap_net getName] [llength $sites] [expr {double($length) / $dbu}] $pads $best_master \
+              $foreseen $arrival $macro_target]
 }
 detailed_placement
 
@@ -239,7 +336,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

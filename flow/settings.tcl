@@ -133,15 +133,28 @@ set clock_wire_layer  M5
 set root_gates        {cg_tap_in cg_ingress cg_fft cg_play cg_ring}
 
 # Macros are clocked macro_clock_lead ps before the registers' mean, by a
-# buffer on a tree net with a pin within macro_clock_reach um of them. From
-# the upper macros the early tree nets lie 80 to 120 um away. The
-# buffer, its input wire and the macro's 25 fF clock pin took 40 to 70 ps
-# over the net's own arrival on the first tree, hence macro_buffer_delay.
-set macro_clock_lead   40
-set macro_clock_reach  120
-set macro_clock_buffer BUFx8_ASAP7_75t_SL
-set macro_buffer_delay 55
-set macro_wire_delay   0.1
+# buffered branch of their own from a tap of their tree. A branch of
+# BUFx12f every 75 um, with a BUFx4 at its tap, took 0.43 ps a um and 41 ps
+# more on the trial layout (run 31).
+set macro_clock_lead       40
+set macro_clock_buffer     BUFx12f_ASAP7_75t_SL
+set macro_root_buffer      BUFx8_ASAP7_75t_SL
+set macro_pad_buffer       BUFx4_ASAP7_75t_SL
+set macro_branch_step      75
+# Columns of the branches stand this far outside the halo, clear of the pin
+# fields' own wires
+set macro_branch_offset    6
+set macro_branch_rate      0.43
+set macro_branch_base      41
+set macro_branch_tolerance 5
+# The registers' mean arrival rose by 5 ps from the tree stage's estimate to
+# extraction (runs 39 to 41), while the branches kept theirs, so the
+# branches aim that much later.
+set macro_route_shift      5
+set macro_pad_delay        22
+set macro_pin_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# Largest offset from the target after routing, checked by make check-clock
+set macro_clock_limit      10
 
 # Delay buffers at the root of the control tree are added until it ends
 # less than ctrl_buffer_delay ps before the core tree. Each added 15 to
@@ -158,13 +171,11 @@ set max_skew          80
 # ----------------------------------------------------------------------------
 
 set setup_margin      10
-set hold_margin       5
-# Hold at thousands of endpoints falls by some picoseconds once global routes
-# replace the placement's wire estimates, and the delay cells that routing
-# then adds are fitted into a placement that is already routed. The tree
-# stage repairs to a wider margin, so that more of them stand before the
-# first global route.
-set tree_hold_margin  10
+# Both stages repair hold on placement's wire estimates, which lie within 2%
+# of extraction on the tree's nets, where global routes price them 13 to 22%
+# higher. Extraction still takes a few ps from some data paths: at 5 ps
+# after the route stage the routed block kept 1.8 ps (run 41).
+set hold_margin       10
 # Share of each slew limit, in percent, kept for extraction after routing
 set slew_margin       10
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
