@@ -64,14 +64,26 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+# Setup meets its margin before this repair. Without -few_cells the repair
+# sizes thousands of cells on paths that met, most of them to faster
+# threshold voltages, and hold repair then pads their short paths.
+repair_timing -setup -setup_margin $setup_margin -few_cells
+
+# Global routes price the tree's nets at more capacitance and resistance
+# than extraction does (13% and 22% over the clock nets of run 30), which
+# takes 7 ps from the average hold slack, and extraction gives it back.
+# Placement's estimate of the clock nets lies within 2% of extraction, so
+# hold is repaired on it.
+estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold cells of the weakest size on the long wires to the macros' data pins
 # broke the slew limit after extraction, so the limits are repaired again
 # with the delay cells free to be resized, and hold after that.
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
