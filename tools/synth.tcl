@@ -89,3 +89,72 @@ report_cell_usage           > $out_dir/cells.rpt
 report_design_area          > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record       $out_dir/registers.tsv
+
+# ----------------------------------------------------------------------------
+# Pipeline register names
+# ----------------------------------------------------------------------------
+
+# Synthesis names the bits of the schedule and retire pipelines, arrays of
+# structs, by stage, unit and field bit (retire[5][0][8]). The sign-off RTL
+# reader flattens each stage into one word with unit 0 in its high bits
+# (retire[5][17]), and numbers the units of schedule_valid the same way, so
+# these cells are renamed to its form. The register record and the ladders of
+# the hints keep the source names beside the new ones.
+
+set arrays {schedule retire schedule_valid}
+set netlist_file $out_dir/hanley_ref.v
+set channel [open $netlist_file]
+set netlist [read $channel]
+close $channel
+
+set found [dict create]
+foreach {cell name indexes} [regexp -all -inline \
+        {u_fft\.([a-z_]+)((?:\[[0-9]+\]){2,3})\$} $netlist] {
+    if {$name in $arrays} {
+        dict set found $cell [list $name {*}[regexp -all -inline {[0-9]+} $indexes]]
+    }
+}
+
+# Units and field width of each array, from the kept bits
+foreach name $arrays {
+    dict set units $name 0
+    dict set width $name 1
+    dict set stages $name {}
+}
+dict for {cell place} $found {
+    lassign $place name stage unit bit
+    if {$bit eq ""} { set bit 0 }
+    dict set units $name [expr {max([dict get $units $name], $unit + 1)}]
+    dict set width $name [expr {max([dict get $width $name], $bit + 1)}]
+    if {$stage ni [dict get $stages $name]} { dict lappend stages $name $stage }
+}
+
+# Every bit must be there, or the flat index would shift.
+foreach name $arrays {
+    set bits 0
+    dict for {cell place} $found { if {[lindex $place 0] eq $name} { incr bits } }
+    set expected [expr {[llength [dict get $stages $name]] * [dict get $units $name] * [dict get $width $name]}]
+    if {$bits == 0 || $bits != $expected} {
+        error "u_fft.$name: $bits register bits, $expected expected"
+    }
+}
+
+set renames {}
+dict for {cell place} $found {
+    lassign $place name stage unit bit
+    if {$bit eq ""} { set bit 0 }
+    set flat [expr {([dict get $units $name] - 1 - $unit) * [dict get $width $name] + $bit}]
+    lappend renames $cell "u_fft.$name\[$stage\]\[$flat\]\$"
+}
+
+foreach file [list $netlist_file $out_dir/registers.tsv \
+        $out_dir/hints/ladder.txt $out_dir/stages/ladder.txt] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set channel [open $file.renamed w]
+    puts -nonewline $channel [string map $renames $text]
+    close $channel
+    file rename -force $file.renamed $file
+}
+puts "Renamed [dict size $found] pipeline register bits to the RTL reader's names"
