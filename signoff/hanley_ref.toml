@@ -48,14 +48,6 @@ modes  = ["func"]
 reason = "asynchronous resets, released through their own reset synchronizers"
 
 # ----------------------------------------------------------------------------
-# Renamed registers
-# ----------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_fft.schedule*", "u_fft.retire*"]
-reason    = "synthesis names the transform's schedule and retire pipelines, arrays of structs by stage and unit, by stage, unit and field bit (retire[5][0][0]), where the RTL reader flattens each stage (retire[5][16]), so these registers cannot be paired by name; make equiv proves the placed netlist equal to the RTL with registers free"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
