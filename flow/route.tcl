@@ -80,10 +80,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold cells of the weakest size on the long wires to the macros' data pins
 # broke the slew limit after extraction, so the limits are repaired again
-# with the delay cells free to be resized, and hold after that.
-estimate_parasitics -global_routing
+# with the delay cells free to be resized, and hold after that. New cells'
+# nets have no global route until the incremental route ends, so this
+# repair runs on placement's estimates as well.
 repair_design -slew_margin $slew_margin
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
