@@ -86,12 +86,13 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route final views picture
+.PHONY: cts route eco final views picture
 
 VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .func.sdc .shift.sdc .v .spef)
 
 cts:     $(BUILD)/cts/$(DESIGN).odb
 route:   $(BUILD)/route/$(DESIGN).odb
+eco:     $(BUILD)/eco/$(DESIGN).odb
 final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 views:   $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
@@ -104,8 +105,14 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_TCL) flow/route.
 	mkdir -p $(@D)
 	$(call lay_out,route)
 
+# The ECO stage sizes the macros' clock buffers and repairs hold on the
+# route stage's extraction, and routes its changes.
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_TCL) flow/eco.tcl
+	mkdir -p $(@D)
+	$(call lay_out,eco)
+
 # The final stage writes the DEF, netlist and SPEF with the database.
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_TCL) flow/final.tcl
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(FLOW_TCL) flow/final.tcl
 	mkdir -p $(@D)
 	$(call lay_out,final)
 

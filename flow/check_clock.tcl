@@ -76,15 +76,15 @@ proc tree_cells {port} {
 # Arrivals of the rising edge at every sink
 # ----------------------------------------------------------------------------
 
-# The late arrival of the timer at the slow corner
-proc rise_arrival {pin clock} {
+# Early and late arrival of the timer at the slow corner
+proc rise_arrivals {pin clock} {
     with_output_to_variable text {report_arrival -digits 3 $pin}
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         error "No arrival of $clock at [get_full_name $pin]: $text"
     }
-    return $late
+    return [list $early $late]
 }
 
 foreach clock {core_clk ctrl_clk} {
@@ -94,13 +94,16 @@ foreach clock {core_clk ctrl_clk} {
     }
     foreach kind {registers macros} {
         set late($clock,$kind) {}
+        set middle($clock,$kind) {}
     }
     foreach pin [all_registers -clock $clock -clock_pins] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set kind [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "macros" : "registers"}]
-        lappend late($clock,$kind) [rise_arrival $pin $clock]
+        lassign [rise_arrivals $pin $clock] early_time late_time
+        lappend late($clock,$kind) $late_time
+        lappend middle($clock,$kind) [expr {($early_time + $late_time) / 2}]
         if {$kind eq "macros"} {
-            dict set macro_arrival [$inst getName] [lindex $late($clock,$kind) end]
+            dict set macro_arrival [$inst getName] [lindex $middle($clock,$kind) end]
         }
     }
     if {[llength $late($clock,registers)] == 0} {
@@ -134,9 +137,12 @@ foreach clock {core_clk ctrl_clk} {
     }
 }
 
-# Each macro against its clock target, the registers' mean less the lead
+# Each macro against its clock target, the registers' mean less the lead.
+# Both are taken midway between early and late arrival, as the tree and
+# ECO stages place the macros and as the port budgets count.
 if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
-    set target [expr {$mean(core_clk) - $macro_clock_lead}]
+    set registers $middle(core_clk,registers)
+    set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $macro_clock_lead}]
     dict for {name arrival} $macro_arrival {
         puts [format "Macro clock %-24s %7.1f ps, target %.1f ps, %+.1f ps" $name $arrival $target \
                   [expr {$arrival - $target}]]

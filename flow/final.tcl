@@ -5,7 +5,7 @@
 set lib_corners {slow fast}
 source flow/load.tcl
 
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

@@ -176,6 +176,11 @@ set setup_margin      10
 # higher. Extraction still takes a few ps from some data paths: at 5 ps
 # after the route stage the routed block kept 1.8 ps (run 41).
 set hold_margin       10
+# The ECO stage repairs hold on the route stage's extraction, where the
+# tree and route stages' 10 ps on placement's estimates left 2.6 ps at FF
+# on five shift paths (run 47).
+set eco_hold_margin   8
+set eco_hold_rounds   3
 # Share of each slew limit, in percent, kept for extraction after routing
 set slew_margin       10
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
