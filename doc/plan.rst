@@ -532,9 +532,13 @@ M8, M9      mesh that carries only power, with the block's supply pins
 =========== ===========================================================
 
 The clock tree buffers and clock gates are SLVT (section 12.4). The macros'
-clock pins join the register tree after it is built, to keep the hold buffers
-at the macro inputs to a minimum, and hold at those inputs is repaired with
-delay cells whose count is tracked against the cell budget.
+clock pins stay off the register tree while it is built. Each macro then gets
+a buffered branch of its own from a tap of its tree above the leaf gates, and
+is clocked 40 ps before the registers' mean arrival, so that the flops'
+clock-to-output covers most of the macro's 50 ps input hold. A branch crosses
+no macro and leaves only a buffer input on the tree net that it taps, so that
+the registers below the tap keep their arrival. Hold at the macro inputs is
+repaired with delay cells whose count is tracked against the cell budget.
 
 12 Sizes and margins
 ====================
