@@ -231,7 +231,8 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 
 # The whole sign-off, both modes at every corner, on the final layout, and
 # then the project's own checks on the same layout. Both always run, and the
-# target fails when either fails.
+# target fails when either fails. A failed check keeps make from the recipe
+# of checks, so the views check and the figures then run on their own.
 # SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -240,12 +241,14 @@ SIGNOFF_ARGS ?=
 signoff: final views picture
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || { echo "signoff: the sign-off command failed"; status=1; }; \
-	$(MAKE) -k checks || { echo "signoff: an own check failed"; status=1; }; \
+	$(MAKE) -k checks || { echo "signoff: an own check failed"; status=1; \
+	    $(MAKE) check-views || status=1; $(MAKE) figures || status=1; }; \
 	exit $$status
 
 # The project's own checks, each on the newest layout. The views check
 # runs once the views are built, since it fails on a missing view.
-checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power views
+checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power views \
+        hold-classes
 	$(MAKE) check-views
 	$(MAKE) figures
 
