@@ -39,6 +39,27 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 28  Tree hold margin (09)        routing      +40.4     0        +9.5      9         0      33,111
 29  Few-cell setup repair (09)   routing      +64.5     0        +6.1      4         0      33,015
 30  Channel (09-wall-channel)    final        +46.9     0        +9.6      0         0      33,056
+31  Arrangement base (10)        global route +28.4     -        -8.9      0         -      -
+32  R2 pair at north (10)        global route +32.3     -        -3.0      18        -      -
+33  Write regions (10)           clock tree   -         -        -         -         -      -
+34  Write regions 2 (10)         clock tree   -         -        -         -         -      -
+35  Regions and gates (10)       global route +26.3     -        -30.6     11        -      -
+36  R2 pair lower (10)           global route -4.4      -        -8.5      33        -      -
+37  R2 pair at south (10)        global route -80.3     -        -10.5     220       -      -
+38  Root branches (11)           clock tree   -         -        -         -         -      -
+39  Root tap buffer (11)         clock tree   -         -        -         -         -      -
+40  Tree taps (11)               final        +42.6     0        +9.5      3         0      -
+41  Mirrored macros (11)         routing      -         -        -         18        -      -
+42  Few-cell setup (11)          final        +54.0     0        +9.5      4         0      -
+43  Hold on placement (11)       final        +38.0     0        +1.8      1         0      -
+44  Hold to 10 ps (11)           final        +45.4     0        +6.2      0         0      -
+45  Scan by arrival (11)         final        +37.5     0        +1.6      2         0      -
+46  Channel 12.96 um (11)        routing      -         -        -         15        -      -
+47  Renamed netlist (11)         final        +33.6     0        +2.6      2         0      -
+48  Routability placement (11)   final        +33.6     0        +2.6      2         0      -
+49  Channel mouths (11)          final        +43.1     0        +4.3      4         0      -
+50  ECO by repair (11)           ECO          -         -        -         2         -      -
+51  ECO stage (11)               final        +33.6     0        +8.2      2         0      32,865
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -55,8 +76,14 @@ DRC counts the markers of rules that the sign-off command judges for runs
 13, 19 and 30, which were signed off, and the router's violations for the
 others.
 Runs 20 to 30 are on the RTL of commit a0c9f8d, and runs 20 to 29 were
-trials that stopped after routing. Run 30 is the layout of the current
-sign-off.
+trials that stopped after routing. Runs 31 to 37 were built on four threads
+and judged at their first global route, before any repair, so their hold is
+that of the global routes and their overflow that of the first route. Runs
+38 to 51 are on the same RTL, runs 47 to 51 on the netlist whose pipeline
+registers carry the RTL reader's names. The figures of runs 40 to 51 are
+the flow's after the final stage, with overflow counted after the route
+stage's repairs and DRC as the router's violations. Run 51 is the layout of
+release 1.0, whose sign-off is run record 12.
 
 RTL freeze
 ==========
