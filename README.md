@@ -17,42 +17,64 @@ and the ring macros R1 and R2 back to back, with a channel between their
 upper and lower macros. Tap pins are on the west edge,
 trigger and reference pins on the east, control, clocks and scan on the south.
 
+## Release 1.0
+
+Release 1.0 is commit bedeacc (tag `v1.0`): RTL of commit a0c9f8d, the
+testbench, constraints, flow and sign-off configuration of that commit, and
+the layout of run 51. Its release run, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=14` from an empty build folder in a clean clone of that commit,
+rebuilt synthesis and the layout to GDS, ended SIGNOFF PASS with 28 checks
+passed and the rest not applicable, and ran the project's own checks on the
+same layout (run record 12, figures in `runs/signoff.csv`). Every own check
+passed except the global-routing overflow count, which found 2 gcell edges
+one track over their adjusted capacity and stands in `signoff/pending`. The
+overflow check's failure kept make from the recipe that runs the views
+check and the table of figures, which were then run on the same build
+folder and passed. From commit 5e2c9a2 on, `make signoff` runs them in that
+case too.
+
+The hand-off views are rebuilt from a checkout by `make views` (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
+`make signoff` rebuilds everything that the figures below come from.
+
 ## Targets and results
 
-The figures below come from the layout of run 30 (RTL of commit a0c9f8d,
-flow of commit f076039, testbench of commit 6dfd7e0), measured by the whole
-sign-off run of runs/09-wall-channel.rst (`make signoff SIGNOFF_ARGS=--record`,
-SIGNOFF PASS, figures in `runs/signoff.csv`) or by the project's own checks
-on the same layout where sign-off does not measure the target (`make checks`).
+The figures below come from the release run on the layout of run 51. Sign-off
+measures the first group, and the project's own checks (`make checks`) the
+targets that sign-off does not measure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +54.9 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +23.6 ps SS, +8.8 ps FF | sign-off slack |
-| Cells | about 50,000 | 55,533 synthesized, 69,961 placed | sign-off size, placement |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +41.1 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +21.3 ps SS, +6.1 ps FF | sign-off slack |
+| Cells | about 50,000 | 55,533 synthesized, 66,117 placed | sign-off size, placement |
+| Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.7% placed | sign-off goals, placement |
 | Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
 | Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
-| SLVT share of cells | <= 28% | 11.4% | `make check-vt` |
-| Core clock skew | <= 80 ps | 55.6 ps (sign-off: 54.0 ps) | `make check-clock`, sign-off clocks |
-| Core clock insertion delay | <= 350 ps | 271.2 ps max, 239.4 ps mean | `make check-clock` |
-| Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
-| Idle standard-cell power | <= 15% of full load | 10.1% | `make power` |
-| Partial-load standard-cell power | <= 75% of full load | 66.9% | `make power` |
-| Static IR drop per rail | <= 3% | 1.06% | sign-off ir |
-| Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
-| Control outputs after reset, four-state | none unknown | none (RTL and netlist) | `make check-reset-x` |
+| Static IR drop per rail | <= 3% | 0.75% | sign-off ir |
 | Line and branch coverage | >= 90% | 99.7%, 99.7% | sign-off coverage |
 | Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| Outline at 52% starting utilization | 1.5:1 | 295.056 x 196.560 um core, 57.0% placed | sign-off placement |
-| Global-routing overflow | none | 0 gcell edges, before and after the route stage's repairs | `make check-overflow` |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
-| Final netlist equal to the RTL | proved | proved | `make equiv-final`, sign-off equiv and rtl |
+| Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl, `make equiv-final` |
+| SLVT share of cells | <= 28% | 12.8% | `make check-vt` |
+| Core clock skew | <= 80 ps | 27.2 ps (sign-off: 22.7 ps) | `make check-clock`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 258.2 ps latest | `make check-clock` |
+| Macro clocks against their target | within 10 ps | 5.6 ps | `make check-clock` |
+| Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
+| Idle standard-cell power | <= 15% of full load | 10.7% | `make power` |
+| Partial-load standard-cell power | <= 75% of full load | 67.1% | `make power` |
+| Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
+| Control outputs after reset, four-state | none unknown | none (RTL with its assertions, and netlist) | `make check-reset-x` |
+| Timing views against flat timing | within 3 ps | 2.69 ps | `make check-views` |
+| Global-routing overflow | none | 2 gcell edges, not met | `make check-overflow` |
 
-Full-load power of the block is 66.9 mW at the typical corner, of which the
-nine macros take 51.0 mW by their Liberty views and `[power.macro_mw]`. The
-routed block holds 5,466 hold delay cells, against 9,877 before the scan
-chains were regrouped by clock leaf net (runs/08-scan-order.rst) and 6,115
-before the upper macros got clock taps within reach (runs/09-wall-channel.rst).
+Full-load power of the block is 66.8 mW at the typical corner, of which the
+nine macros take 51.0 mW by their Liberty views and `[power.macro_mw]`
+(doc/power.rst gives the three loads in full). The routed block holds 2,155
+hold delay cells, against 5,489 in the layout of run 30, since each macro is
+clocked by a buffered branch of its own and the route stage no longer
+repairs hold against the global routes' pessimistic clock estimate (run
+record 11).
 
 ## Closed and open
 
@@ -62,51 +84,61 @@ change, and an RTL change now needs a reason from a report, a review or a
 failing test, named in its commit. The outline that 52% starting
 utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
 299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
-specification.
+specification. The layout settings hold it as fixed figures, and the
+floorplan check fails on any other.
 
-Sign-off: the whole run on the layout of run 30 (RTL a0c9f8d, commit
-f076039) ends SIGNOFF PASS, with every check passed or not applicable
-(runs/09-wall-channel.rst, figures in `runs/signoff.csv`). The same run from
-an empty build folder in a clean clone of that commit gave the same layout
-and the same verdict, with its lock check not applicable because the locked
-limits were not found beside that clone. The rtl check pairs the transform's schedule and
-retire pipelines only through `[[retimed]]`, and rests 578 of 45,296 compare
-points on random cycles. Global routing ends with no overflow, before and
-after the route stage's repairs, and `signoff/pending` is empty. The
-project's own checks all pass (`make checks`, `make check-fails`), and the
-three mutants that survive the sign-off's draw are proved unable to change
-an output (`make proofs`, tests/proofs/README.rst).
+Closed at release 1.0:
+
+- The whole sign-off passes at the frozen outline, with the outline among
+  its goals.
+- Each macro is clocked within 5.6 ps of the registers' mean arrival less
+  40 ps, measured after routing, where R0A, R2A and TW were 30 to 48 ps late.
+  The register skew that the long macro taps had raised to 54.0 ps is now
+  22.7 ps at sign-off (run record 11).
+- The delay cells are sorted by the class of endpoint that they serve
+  (`make hold-classes`), and the route stage adds 41 of them where it added
+  3,057 (run record 11).
+- The rtl check pairs every register by name. Synthesis gives the
+  transform's schedule and retire pipelines the names of the check's RTL
+  reader, and the `[[retimed]]` entry is gone. 574 of 45,132 compare points
+  rest on random cycles, 568 of them multiplier products.
+- A first beat of symbol X+4 exactly at A(X+3) passes at T = 37,906 for
+  X = 13 and 27, and the same case at T = 37,907 underruns, so the window
+  bound of the specification holds with no cycle to spare. The reference
+  model refuses captures whose outcome the specification leaves open, and
+  `make window-trials` fails if it accepts one (tests/cases/README.rst).
+- An assertion holds that a ring slot enters XFORM no sooner after its last
+  fill write than the transform's first map query allows
+  (`tb/ring_entry_check.sv`), and a bad input fires it.
+- The four-state reset check runs with the RTL's assertions, and fails on an
+  unknown control output (`make check-fails`).
 
 Open points, each written down where it is tracked:
 
-- The layout routes with no overflow, but with no spare tracks at its
-  tightest gcells, over the control pins of R1B, where global routing
-  foresees 121% of what detailed routing can fill. The same settings without
-  the channel through the R1 and R2 columns left nine edges over (run record
-  09).
-- R0A, R2A and TW are clocked 30 to 48 ps after their target, because no
-  earlier net of the tree lies within reach of their clock pins, and hold
-  253 and 263 delay cells in front of the inputs of R2A and TW (run record
-  09).
+- Global routing leaves 2 gcell edges one track over their adjusted
+  capacity, before and after the route stage's repairs, at the west pin
+  edge of R1B, and detailed routing leaves no violation. The crossing nets
+  of the R1 and R2 wall are the cause. A wider channel, soft blockages at
+  the channel's mouths, routability-driven placement and seven macro
+  arrangements did not remove them, and the same flow on the netlist before
+  the registers were renamed ended with none (`signoff/pending`, run
+  records 10 and 11).
+- 2,337 scan shift paths join flops on different leaf nets and take 823
+  delay cells, and short register paths between leaves take 833 more. An
+  order of the chains by clock arrival cut 440 cells but raised the routing
+  demand, and was not kept (run record 11).
+- Hold at FF is +6.1 ps at sign-off, inside the 8 ps hold uncertainty that
+  the constraints already carry. A top's flat timing can read hold inside a
+  block a few ps worse than the block alone.
 - The proofs of the three surviving mutants leave the other blocks and the
   macros free, model the root clock gates as register enables, and join
   the ring proof to the engine proofs by an argument (tests/proofs/README.rst).
-- Packing the schedule pipelines so that the rtl check pairs them by name
-  made that check report differences that the equivalence job and the
-  testbench do not show, so they stay under `[[retimed]]` (run record 08).
-- The 37,906-cycle end of the trigger window holds with one cycle to spare
-  in the five-symbol captures, and a first beat exactly at the window's
-  opening is not run; the reference model does not refuse such open cases
-  (open points of doc/design_review.rst). `make window-trials` reruns
-  window_late with later triggers: one cycle later both captures pass, two
-  cycles later each underruns, and the model refuses those variants as open
-  (tests/cases/README.rst, section 5).
 - The kit has no antenna rules, so antennas are unchecked. The macros have
   typical timing views only, so paths through them are estimates at SS and
-  FF. The kit has no LVS deck: sign-off traces the GDS's metal and vias to
-  the cells' pins.
-- The four-state reset check runs without the RTL's assertions, which fire
-  on unknown state before the reset synchronizers act (tools/README.rst).
+  FF, and the Liberty views say so. The kit has no LVS deck: sign-off traces
+  the GDS's metal and vias to the cells' pins.
+- The power figures leave out glitch power and are taken at the typical
+  corner (doc/power.rst, section 7).
 
 ## Build and test
 
@@ -120,23 +152,28 @@ the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants and the
 later-trigger trials of the window run.
-From an empty build folder in a clean clone it took 7 minutes on eight
-threads at commit 75eaac1.
+From an empty build folder in a clean clone it took 11.5 minutes on eight
+threads at commit cd5f8be, beside a sign-off run on the same machine.
 
 The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make final picture` | clock tree, routing, fill, GDS merge and layout picture, in `build/` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make checks` | the project's own checks: SLVT share, clock skew and insertion, scan shift, four-state reset, utilization, global-routing overflow, equivalence of the final layout, power shares |
+| `make final picture` | clock tree, routing, ECO, fill, GDS merge and layout picture, in `build/` |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode |
+| `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then `make checks`; fails when either fails |
+| `make checks` | the project's own checks: SLVT share, clock skew, insertion and macro clocks, scan shift, four-state reset, utilization, global-routing overflow, equivalence of the final layout, power shares, hand-off views against flat timing |
+| `make hold-classes` | the delay cells of the newest layout by the class of endpoint that they serve |
 | `make proofs` | proofs of the three mutants that survive the sign-off's draw (`make proofs-fail` runs their bad inputs) |
-| `make power` | power of the full-load, idle and partial-load runs on the final netlist (about 32 minutes) |
+| `make power` | power of the full-load, idle and partial-load runs on the final netlist (18 to 32 minutes) |
 | `make clock-regions` | clock-cell power below each root gate, from the last power run |
-| `make check-fails` | each own check, and each proof, on an input that it must refuse |
+| `make shift-power` | power in scan shift at 100 MHz over 1,000 random-bit cycles (about 1.5 minutes) |
+| `make scan-enable` | `scan_en` timed at the shift clock at SS and FF |
+| `make power-report LAYOUT_RUN=N` | clock regions of each load and the generated tables of doc/power.rst and of the integration notes |
+| `make pin-table LAYOUT_RUN=N` | pin, supply and chain tables of the integration notes |
+| `make check-fails` | each own check, and each proof, on an input that it must refuse (after `make checks shift-power power-report`) |
 | `make window-trials` | window_late with later triggers, against a table of expected outcomes (about 40 s) |
-| `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator (about 25 s) |
+| `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator, with the ring's XFORM-entry check bound in (about 25 s) |
 
 Every stage writes its database to `build/STAGE/`, and make rebuilds a stage
 when one of its committed inputs changes. `build` may be a link to a folder
@@ -158,7 +195,8 @@ that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
 | `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins |
 | `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
 | `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
-| `doc/integration.rst` | integration notes: clocks, resets, timing views, floorplan |
+| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points |
+| `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `tests/cases/README.rst` | testbench cases and the reference model |
-| `signoff/pending` | sign-off items that are open, with their figures |
+| `signoff/pending` | items that are open, with their figures |
