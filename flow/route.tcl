@@ -64,10 +64,10 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
-# Setup meets its margin before this repair. Without -few_cells the repair
-# sizes thousands of cells on paths that met, most of them to faster
-# threshold voltages, and hold repair then pads their short paths.
-repair_timing -setup -setup_margin $setup_margin -few_cells
+# The repair sizes all cells together, for slack and area, also on paths
+# that met. With hold repaired on placement's estimates that costs about 150
+# delay cells, and gave 12 ps more setup than -few_cells (runs 51 and 52).
+repair_timing -setup -setup_margin $setup_margin
 
 # Global routes price the tree's nets at more capacitance and resistance
 # than extraction does (13% and 22% over the clock nets of run 30), which
