@@ -2,11 +2,11 @@
 Run 11: macro clock branches and hold by class
 ==============================================
 
-Runs 38 to 51 traced the delay cells of run 30 to their causes and fixed
+Runs 38 to 52 traced the delay cells of run 30 to their causes and fixed
 the largest classes there. Each was built on eight threads from the
 floorplan on, at the frozen outline. Runs 38 to 46 are on the netlist of
-run 30, runs 47 to 51 on the netlist of commit 36d119a, which differs from
-it only in the names of 248 registers of the transform's pipelines. Run 51
+run 30, runs 47 to 52 on the netlist of commit 36d119a, which differs from
+it only in the names of 248 registers of the transform's pipelines. Run 52
 is the layout of the release.
 
 Delay cells by class
@@ -30,8 +30,12 @@ that repair had turned into delay cells). Three causes made most of them.
   clock term, and extraction gave 4.4 ps back. The route stage padded those
   endpoints with 3,057 cells against a loss that routing does not keep.
   Placement's estimate of the clock nets lies within 2% of extraction. A
-  change of ``set_wire_rc`` does not help, since the layout tool prices clock
-  nets by their routing layers.
+  change of ``set_wire_rc -clock`` does not help, since the layout tool
+  prices clock nets by their routing layers. Signal nets carry 15% more
+  capacitance after extraction than placement foresees (7% at the median),
+  which slows data paths and so only helps hold. Signal values fitted to
+  extraction (0.1995 fF and 31.5 ohm per um) raised the tree stage's hold
+  slack by 1.2 ps at those endpoints, so the kit's values stay.
 - Setup repair at the route stage resized 2,834 cells on paths that met
   (1,640 of them to another threshold voltage), and hold repair then padded
   their short paths.
@@ -57,8 +61,12 @@ that the branch's measured rate foresees (0.43 ps per um and 41 ps). The
 target is the registers' mean arrival less 40 ps. The tree's trunk nets now
 carry only a buffer input at each tap.
 
-The route stage repairs hold on placement's estimates, and setup with
-``-few_cells`` (``flow/route.tcl``). Both stages repair hold to 10 ps.
+The route stage repairs hold on placement's estimates (``flow/route.tcl``),
+and both stages repair hold to 10 ps. Setup repair at the route stage ran
+with ``-few_cells`` in runs 42 to 51, and the release run of run 51's layout
+kept 13.8 ps less setup than run 30 at sign-off. With hold on placement's
+estimates, sizing all cells together again (run 52) costs 145 delay cells
+and gives back 11.8 ps of setup in the flow.
 
 The ECO stage (``flow/eco.tcl``, between route and final) chooses the size of
 each clock pin's buffer again on the route stage's extraction, since the
@@ -99,7 +107,8 @@ No. Change                                            Over  Over  Setup   Hold  
 48  run 47, routability-driven global placement       2     2     +33.6   +2.6   2,150  no
 49  run 47, soft blockages at the channel's mouths    2     4     +43.1   +4.3   2,106  no
 50  run 47, ECO hold repair by repair_timing          2     2     \-      \-     \-     no
-51  run 47 with the ECO stage                         2     2     +33.6   +8.2   2,155  yes
+51  run 47 with the ECO stage                         2     2     +33.6   +8.2   2,155  in 52
+52  run 51, all cells sized at the route stage        2     1     +45.4   +8.1   2,300  yes
 === ================================================= ===== ===== ======= ====== ====== =====
 
 - Run 38 stopped at the tree stage's check: the branches' wires on the root
@@ -126,22 +135,23 @@ No. Change                                            Over  Over  Setup   Hold  
   put 2,104 delay cells on five endpoints. The ECO stage therefore places one
   delay cell per endpoint and round.
 
-The table below compares the kept layout with run 30. Run 30's figures are
-from its final database, and run 51's from the release run's database, which
-is the same layout.
+The table below compares the kept layout with run 30. Both columns are the
+flow's figures and those of the own checks on the final database, which for
+run 52 is also that of the release run.
 
 ======================================== ============ ============
-Figure                                   Run 30       Run 51
+Figure                                   Run 30       Run 52
 ======================================== ============ ============
-Delay cells, routed                      5,489        2,155
-Delay cells from the route stage         3,057        41
-Register skew (``make check-clock``)     55.6 ps      27.2 ps
-Register insertion, latest               271.2 ps     258.2 ps
-Macros, furthest from their target       +41 ps       5.6 ps
-Setup slack, SS, flow                    +46.9 ps     +33.6 ps
-Hold slack, SS and FF, flow              +9.6 ps      +8.2 ps
-Cell area, routed (um2)                  33,056       32,865
-Overflow after repair (gcell edges)      0            2
+Delay cells, routed                      5,489        2,300
+Delay cells from the route stage         3,057        167
+Register skew (``make check-clock``)     55.6 ps      28.2 ps
+Register insertion, latest               271.2 ps     257.8 ps
+Macros, furthest from their target       +41 ps       3.6 ps
+Setup slack, SS, flow                    +46.9 ps     +45.4 ps
+Hold slack, SS and FF, flow              +9.6 ps      +8.1 ps
+SLVT share of cells                      11.35%       12.70%
+Cell area, routed (um2)                  33,056       32,873
+Overflow after repair (gcell edges)      0            1
 Tightest gcells                          121%         119%
 Die above detailed-routing capacity      0.8%         1.3%
 ======================================== ============ ============
@@ -152,36 +162,37 @@ endpoint's worst hold path, at SS, averaged over the class.
 
 ============ ========= ========= ======== ========
 Class        Cells,    Cells,    Skew,    Skew,
-             run 30    run 51    run 30   run 51
+             run 30    run 52    run 30   run 52
 ============ ========= ========= ======== ========
-macro inputs 621       236       \-       \-
-scan shift   1,507     823       42.4     42.0
-cg_ring      2,370     707       54.3     42.6
+macro inputs 621       274       \-       \-
+scan shift   1,507     828       42.4     42.0
+cg_ring      2,370     790       54.3     42.4
 cg_fft       476       58        42.4     45.9
-cg_ingress   173       68        46.3     43.2
-other clocks 38        19        \-       \-
-ports        304       244       29.0     28.5
+cg_ingress   173       74        46.3     43.5
+other clocks 38        21        \-       \-
+ports        304       255       29.0     28.6
 ============ ========= ========= ======== ========
 
 What is left, and why
 =====================
 
 - Scan shift paths: 2,337 shift paths still join flops on different leaf
-  nets, and 823 delay cells serve 820 of them. The groups of a chain follow
+  nets, and 828 delay cells serve 826 of them. The groups of a chain follow
   each other by place, so a shift path between groups sees the skew between
   their leaves. Ordering the groups by clock arrival (run 45) cut the cells
   by 440 at the price of routing demand, and was not kept.
 - Functional paths under ``cg_ring``, ``cg_fft`` and ``cg_ingress``: short
   register paths between leaves of different arrival, about 43 ps apart at SS
-  with the derates, take 833 cells. The tree's spread of 27 ps is within
+  with the derates, take 922 cells. The tree's spread of 27 ps is within
   half the skew limit.
-- Ports: 244 cells serve the input ports' hold against the port budgets.
-- Macro inputs: TW and R1A keep 123 and 98 cells, since a macro's 50 ps
+- Ports: 255 cells serve the input ports' hold against the port budgets.
+- Macro inputs: TW and R1A keep 123 and 125 cells, since a macro's 50 ps
   input hold at FF exceeds what its 40 ps lead covers there.
 - Global routing: the renamed netlist places slightly differently, and its
   first route leaves 2 gcell edges one track over their adjusted capacity at
-  R1B's west pin edge (x 187 um, y 95 to 102 um), with the tightest gcells
-  over TW at 119% (``signoff/pending``). Detailed routing leaves no violation.
+  R1B's west pin edge (x 187 um, y 95 to 102 um), and 1 is left beside it
+  (x 182 um) after the route stage's repairs, with the tightest gcells over TW at 119%
+  (``signoff/pending``). Detailed routing leaves no violation.
   A wider channel (run 46), soft blockages at the channel's mouths (run 49),
   routability-driven placement (run 48) and the seven arrangements of run
   record 10 did not remove the edges, and run 44 on the netlist before the

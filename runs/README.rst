@@ -60,6 +60,7 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 49  Channel mouths (11)          final        +43.1     0        +4.3      4         0      -
 50  ECO by repair (11)           ECO          -         -        -         2         -      -
 51  ECO stage (11)               final        +33.6     0        +8.2      2         0      32,865
+52  Route-stage sizing (11)      final        +45.4     0        +8.1      1         0      32,873
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -79,11 +80,13 @@ Runs 20 to 30 are on the RTL of commit a0c9f8d, and runs 20 to 29 were
 trials that stopped after routing. Runs 31 to 37 were built on four threads
 and judged at their first global route, before any repair, so their hold is
 that of the global routes and their overflow that of the first route. Runs
-38 to 51 are on the same RTL, runs 47 to 51 on the netlist whose pipeline
-registers carry the RTL reader's names. The figures of runs 40 to 51 are
+38 to 52 are on the same RTL, runs 47 to 52 on the netlist whose pipeline
+registers carry the RTL reader's names. The figures of runs 40 to 52 are
 the flow's after the final stage, with overflow counted after the route
-stage's repairs and DRC as the router's violations. Run 51 is the layout of
-release 1.0, whose sign-off is run record 12.
+stage's repairs and DRC as the router's violations. Run 52 is the layout of
+release 1.0, whose sign-off is run record 12. The layout of run 51 was
+signed off once as well (SIGNOFF PASS, setup +41.1 ps), and run 52 replaced
+it for its setup.
 
 RTL freeze
 ==========

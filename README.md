@@ -19,35 +19,30 @@ trigger and reference pins on the east, control, clocks and scan on the south.
 
 ## Release 1.0
 
-Release 1.0 is commit bedeacc (tag `v1.0`): RTL of commit a0c9f8d, the
+Release 1.0 is commit 8282b11 (tag `v1.0`): RTL of commit a0c9f8d, the
 testbench, constraints, flow and sign-off configuration of that commit, and
-the layout of run 51. Its release run, `make signoff SIGNOFF_ARGS=--record
+the layout of run 52. Its release run, `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=14` from an empty build folder in a clean clone of that commit,
 rebuilt synthesis and the layout to GDS, ended SIGNOFF PASS with 28 checks
 passed and the rest not applicable, and ran the project's own checks on the
 same layout (run record 12, figures in `runs/signoff.csv`). Every own check
 passed except the global-routing overflow count, which found 2 gcell edges
-one track over their adjusted capacity and stands in `signoff/pending`. The
-overflow check's failure kept make from the recipe that runs the views
-check and the table of figures, which were then run on the same build
-folder and passed. From commit 5e2c9a2 on, `make signoff` runs them in that
-case too.
-
+one track over their adjusted capacity and stands in `signoff/pending`. 
 The hand-off views are rebuilt from a checkout by `make views` (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
 `make signoff` rebuilds everything that the figures below come from.
 
 ## Targets and results
 
-The figures below come from the release run on the layout of run 51. Sign-off
+The figures below come from the release run on the layout of run 52. Sign-off
 measures the first group, and the project's own checks (`make checks`) the
 targets that sign-off does not measure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +41.1 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +21.3 ps SS, +6.1 ps FF | sign-off slack |
-| Cells | about 50,000 | 55,533 synthesized, 66,117 placed | sign-off size, placement |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +52.9 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +20.1 ps SS, +3.8 ps FF | sign-off slack |
+| Cells | about 50,000 | 55,533 synthesized, 66,217 placed | sign-off size, placement |
 | Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.7% placed | sign-off goals, placement |
 | Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
 | Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
@@ -56,21 +51,21 @@ targets that sign-off does not measure.
 | Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
 | Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl, `make equiv-final` |
-| SLVT share of cells | <= 28% | 12.8% | `make check-vt` |
-| Core clock skew | <= 80 ps | 27.2 ps (sign-off: 22.7 ps) | `make check-clock`, sign-off clocks |
-| Core clock insertion delay | <= 350 ps | 258.2 ps latest | `make check-clock` |
-| Macro clocks against their target | within 10 ps | 5.6 ps | `make check-clock` |
+| SLVT share of cells | <= 28% | 12.7% | `make check-vt` |
+| Core clock skew | <= 80 ps | 28.2 ps (sign-off: 23.5 ps) | `make check-clock`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 257.8 ps latest | `make check-clock` |
+| Macro clocks against their target | within 10 ps | 3.6 ps | `make check-clock` |
 | Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
 | Idle standard-cell power | <= 15% of full load | 10.7% | `make power` |
 | Partial-load standard-cell power | <= 75% of full load | 67.1% | `make power` |
 | Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
 | Control outputs after reset, four-state | none unknown | none (RTL with its assertions, and netlist) | `make check-reset-x` |
 | Timing views against flat timing | within 3 ps | 2.69 ps | `make check-views` |
-| Global-routing overflow | none | 2 gcell edges, not met | `make check-overflow` |
+| Global-routing overflow | none | 2 gcell edges, 1 after repair, not met | `make check-overflow` |
 
 Full-load power of the block is 66.8 mW at the typical corner, of which the
 nine macros take 51.0 mW by their Liberty views and `[power.macro_mw]`
-(doc/power.rst gives the three loads in full). The routed block holds 2,155
+(doc/power.rst gives the three loads in full). The routed block holds 2,300
 hold delay cells, against 5,489 in the layout of run 30, since each macro is
 clocked by a buffered branch of its own and the route stage no longer
 repairs hold against the global routes' pessimistic clock estimate (run
@@ -91,13 +86,14 @@ Closed at release 1.0:
 
 - The whole sign-off passes at the frozen outline, with the outline among
   its goals.
-- Each macro is clocked within 5.6 ps of the registers' mean arrival less
+- Each macro is clocked within 3.6 ps of the registers' mean arrival less
   40 ps, measured after routing, where R0A, R2A and TW were 30 to 48 ps late.
   The register skew that the long macro taps had raised to 54.0 ps is now
-  22.7 ps at sign-off (run record 11).
+  23.5 ps at sign-off (run record 11).
 - The delay cells are sorted by the class of endpoint that they serve
-  (`make hold-classes`), and the route stage adds 41 of them where it added
-  3,057 (run record 11).
+  (`make hold-classes`), and the route stage adds 167 of them where it added
+  3,057 (run record 11). Setup at sign-off is +52.9 ps against +54.9 ps in
+  run 30, and IR drop 0.75% against 1.06%.
 - The rtl check pairs every register by name. Synthesis gives the
   transform's schedule and retire pipelines the names of the check's RTL
   reader, and the `[[retimed]]` entry is gone. 574 of 45,132 compare points
@@ -116,19 +112,20 @@ Closed at release 1.0:
 Open points, each written down where it is tracked:
 
 - Global routing leaves 2 gcell edges one track over their adjusted
-  capacity, before and after the route stage's repairs, at the west pin
-  edge of R1B, and detailed routing leaves no violation. The crossing nets
+  capacity after its first route and 1 after the route stage's repairs, at
+  and beside the west pin edge of R1B, and detailed routing leaves no violation. The crossing nets
   of the R1 and R2 wall are the cause. A wider channel, soft blockages at
   the channel's mouths, routability-driven placement and seven macro
   arrangements did not remove them, and the same flow on the netlist before
   the registers were renamed ended with none (`signoff/pending`, run
   records 10 and 11).
-- 2,337 scan shift paths join flops on different leaf nets and take 823
-  delay cells, and short register paths between leaves take 833 more. An
+- 2,337 scan shift paths join flops on different leaf nets and take 828
+  delay cells, and short register paths between leaves take 922 more. An
   order of the chains by clock arrival cut 440 cells but raised the routing
   demand, and was not kept (run record 11).
-- Hold at FF is +6.1 ps at sign-off, inside the 8 ps hold uncertainty that
-  the constraints already carry. A top's flat timing can read hold inside a
+- Hold at FF is +3.8 ps at sign-off (+8.1 ps in the flow's own timing of
+  the same database), inside the 8 ps hold uncertainty that the constraints
+  already carry. A top's flat timing can read hold inside a
   block a few ps worse than the block alone.
 - The proofs of the three surviving mutants leave the other blocks and the
   macros free, model the root clock gates as register enables, and join
