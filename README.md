@@ -27,7 +27,10 @@ rebuilt synthesis and the layout to GDS, ended SIGNOFF PASS with 28 checks
 passed and the rest not applicable, and ran the project's own checks on the
 same layout (run record 12, figures in `runs/signoff.csv`). Every own check
 passed except the global-routing overflow count, which found 2 gcell edges
-one track over their adjusted capacity and stands in `signoff/pending`. 
+one track over their adjusted capacity after the first global route and 1
+after the route stage's repairs, and stands in `signoff/pending`. `make
+signoff` therefore ends with an error after SIGNOFF PASS.
+
 The hand-off views are rebuilt from a checkout by `make views` (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
 `make signoff` rebuilds everything that the figures below come from.
