@@ -59,11 +59,11 @@ targets that sign-off does not measure.
 | Core clock insertion delay | <= 350 ps | 257.8 ps latest | `make check-clock` |
 | Macro clocks against their target | within 10 ps | 3.6 ps | `make check-clock` |
 | Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
-| Idle standard-cell power | <= 15% of full load | 10.7% | `make power` |
+| Idle standard-cell power | <= 15% of full load | 10.6% | `make power` |
 | Partial-load standard-cell power | <= 75% of full load | 67.1% | `make power` |
 | Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
 | Control outputs after reset, four-state | none unknown | none (RTL with its assertions, and netlist) | `make check-reset-x` |
-| Timing views against flat timing | within 3 ps | 2.69 ps | `make check-views` |
+| Timing views against flat timing | within 3 ps | 2.65 ps | `make check-views` |
 | Global-routing overflow | none | 2 gcell edges, 1 after repair, not met | `make check-overflow` |
 
 Full-load power of the block is 66.8 mW at the typical corner, of which the
@@ -95,8 +95,8 @@ Closed at release 1.0:
   23.5 ps at sign-off (run record 11).
 - The delay cells are sorted by the class of endpoint that they serve
   (`make hold-classes`), and the route stage adds 167 of them where it added
-  3,057 (run record 11). Setup at sign-off is +52.9 ps against +54.9 ps in
-  run 30, and IR drop 0.75% against 1.06%.
+  3,057 (run record 11). IR drop is 0.75% at sign-off, against 1.06% in
+  run 30.
 - The rtl check pairs every register by name. Synthesis gives the
   transform's schedule and retire pipelines the names of the check's RTL
   reader, and the `[[retimed]]` entry is gone. 574 of 45,132 compare points
@@ -116,8 +116,8 @@ Open points, each written down where it is tracked:
 
 - Global routing leaves 2 gcell edges one track over their adjusted
   capacity after its first route and 1 after the route stage's repairs, at
-  and beside the west pin edge of R1B, and detailed routing leaves no violation. The crossing nets
-  of the R1 and R2 wall are the cause. A wider channel, soft blockages at
+  and beside the west pin edge of R1B, and detailed routing leaves no
+  violation. The crossing nets of the R1 and R2 wall are the cause. A wider channel, soft blockages at
   the channel's mouths, routability-driven placement and seven macro
   arrangements did not remove them, and the same flow on the netlist before
   the registers were renamed ended with none (`signoff/pending`, run
@@ -126,10 +126,13 @@ Open points, each written down where it is tracked:
   delay cells, and short register paths between leaves take 922 more. An
   order of the chains by clock arrival cut 440 cells but raised the routing
   demand, and was not kept (run record 11).
+- Setup at sign-off is +52.9 ps, 2.0 ps below the +54.9 ps of run 30,
+  since the macros' branches and the ECO stage changed the paths that the
+  route stage sizes (run record 11).
 - Hold at FF is +3.8 ps at sign-off (+8.1 ps in the flow's own timing of
   the same database), inside the 8 ps hold uncertainty that the constraints
-  already carry. A top's flat timing can read hold inside a
-  block a few ps worse than the block alone.
+  already carry. A top's flat timing can read hold inside a block a few ps
+  worse than the block alone.
 - The proofs of the three surviving mutants leave the other blocks and the
   macros free, model the root clock gates as register enables, and join
   the ring proof to the engine proofs by an argument (tests/proofs/README.rst).
