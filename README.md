@@ -127,7 +127,8 @@ Open points, each written down where it is tracked:
   order of the chains by clock arrival cut 440 cells but raised the routing
   demand, and was not kept (run record 11).
 - Setup at sign-off is +52.9 ps, 2.0 ps below the +54.9 ps of run 30. The
-  worst path is a stage of a butterfly's multiplier in both layouts, and the
+  flow's worst path is a multiplier stage in both layouts (the playout's
+  phase rotation in run 30, a butterfly's multiplier in run 52), and the
   cause of the difference was not traced (run record 12).
 - Hold at FF is +3.8 ps at sign-off (+8.1 ps in the flow's own timing of
   the same database), inside the 8 ps hold uncertainty that the constraints
