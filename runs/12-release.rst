@@ -55,8 +55,10 @@ IR drop, worst rail                      1.06%        0.75%
 Power, full load                         66.9 mW      66.8 mW
 ======================================== ============ ============
 
-Setup is 2.0 ps below that of run 30, and IR drop fell with 3,744 fewer
-placed cells. Hold at FF is 3.8 ps at sign-off, where the flow's own timing
+Setup is 2.0 ps below that of run 30. The flow's worst path is a multiplier
+stage in both layouts (the playout's phase rotation in run 30, a butterfly's
+multiplier in run 52), and the cause of the difference was not traced. IR
+drop fell with 3,744 fewer placed cells. Hold at FF is 3.8 ps at sign-off, where the flow's own timing
 of the same database, after the ECO stage's repair to 8 ps on the route
 stage's extraction, reads +8.1 ps. The sign-off's extraction and timing
 were not compared path by path with the flow's.
