@@ -156,8 +156,8 @@ the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants and the
 later-trigger trials of the window run.
-From an empty build folder in a clean clone it took 11.5 minutes on eight
-threads at commit cd5f8be, beside a sign-off run on the same machine.
+From an empty build folder in a clean clone it took 9.6 minutes on eight
+threads at commit 29d62f5.
 
 The other targets are listed below.
 
