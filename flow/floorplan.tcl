@@ -118,6 +118,41 @@ foreach {tag x y orientation} $placement {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
+# The channel between the A and B macros of R1 and R2 is kept for wires.
+# With cells in it, its mouth at R1's pin edge took their wires as well as
+# those through the channel, and went over capacity (run 52). The rows
+# across it are cut before the taps, so that their pieces get end caps.
+set channel_lx [expr {[[$macro(R1B) getBBox] xMin] - round($macro_halo * $dbu)}]
+set channel_ux [expr {[[$macro(R2B) getBBox] xMax] + round($macro_halo * $dbu)}]
+set channel_ly [[$macro(R1B) getBBox] yMax]
+set channel_uy [[$macro(R1A) getBBox] yMin]
+set channel_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $channel_ly || [$box yMin] >= $channel_uy ||
+        [$box xMax] <= $channel_lx || [$box xMin] >= $channel_ux} {
+        continue
+    }
+    set name    [$row getName]
+    set site_db [$row getSite]
+    set pitch   [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient  [$row getOrient]
+    set sites   [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($channel_lx - $origin_x) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site_db $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x     [expr {$origin_x + $pitch * int(ceil(double($channel_ux - $origin_x) / $pitch))}]
+    set east_sites [expr {$sites - ($east_x - $origin_x) / $pitch}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site_db $east_x $origin_y $orient HORIZONTAL $east_sites $pitch
+    }
+    incr channel_rows
+}
+puts "Ring channel: $channel_rows rows cut"
+
 # Row pieces narrower than tap_min_row would get no tap, so they are dropped.
 # That blocks the gap between the weight banks and R0 and every other sliver.
 tapcell -distance $tap_distance \
@@ -126,6 +161,16 @@ tapcell -distance $tap_distance \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo \
     -row_min_width  $tap_min_row
+
+# Beside R1's pin edge the placer keeps pin_side_keepout more free.
+foreach tag {R1A R1B} {
+    set box  [$macro($tag) getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set keepout [odb::dbBlockage_create [ord::get_db_block] \
+                     [expr {[$box xMin] - $halo - round($pin_side_keepout * $dbu)}] [expr {[$box yMin] - $halo}] \
+                     [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    $keepout setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -74,6 +74,10 @@ set ring_channel      8.64
 # Keep-out around every macro, and rows of less than tap_min_row, which
 # would get no tap
 set macro_halo        2.16
+# R1's pin edge is where every wire across the wall climbs to M6, beside
+# R1's own pin wires on M2 and M4. Placement keeps this much more free
+# beside it (a soft blockage, which repair buffers may still enter).
+set pin_side_keepout  2.16
 set tap_min_row       14.0
 set tap_cell          TAPCELL_ASAP7_75t_L
 set tap_distance      25
@@ -95,7 +99,10 @@ set m5_spacing        0.072
 set m5_pitch          5.4
 set m6_width          0.288
 set m6_spacing        0.096
-set m6_pitch          5.4
+# M6 is the only horizontal signal layer over the R1 and R2 wall. Straps
+# every 5.4 um took about 12% of its tracks there and left the wall's pin
+# edge one track short (run 52); every 10.8 um they take half that.
+set m6_pitch          10.8
 set m7_width          0.544
 set m7_pitch          21.6
 set mesh_width        1.6
@@ -119,7 +126,11 @@ set scan_exclude      {u_core_reset_sync.* u_ctrl_reset_sync.*}
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set place_density     0.60
+# Global placement's target density. The free area between the macros is
+# about 30% filled, and at 0.60 the placer packed the ring's multiplexers
+# and the wall's pin edges so densely that global routing left an edge or
+# two over capacity there (runs 52 and 61); at 0.50 it left none (run 63).
+set place_density     0.50
 
 # ----------------------------------------------------------------------------
 # Clock tree
