@@ -31,8 +31,16 @@ foreach {corner kind} {slow max fast max slow min fast min} {
     report_checks -from [get_ports scan_en] -path_delay $kind -corner $corner -fields {fanout cap slew}
 }
 
+# The worst path over every clock group: the sinks are captured by both
+# clocks, and each group has its own worst path.
 foreach {corner kind} {slow max fast max slow min fast min} {
-    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $kind -corner $corner] 0]
+    set path ""
+    foreach candidate [find_timing_paths -from [get_ports scan_en] -path_delay $kind -corner $corner \
+                           -group_path_count 1 -endpoint_path_count 1] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+            set path $candidate
+        }
+    }
     if {$path eq ""} {
         error "No timed path from scan_en at the $corner corner"
     }

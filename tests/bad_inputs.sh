@@ -53,10 +53,28 @@ fi
 # Scan shift: the first flop of chain 3 left out of the chain
 # ----------------------------------------------------------------------------
 
+# Repair may put buffers or an inverter pair between the port and the first
+# flop, so the net at the first flop's SI is found by following single-input
+# cells from scan_in[3]. The second flop's SI is then tied to that net.
 netlist=$build/detail_place/hanley_ref.v
-first=$(awk 'BEGIN { RS = ";" } /\.SI\(scan_in\[3\]\)/ { if (match($0, /\.QN\([^)]*\)/)) print substr($0, RSTART + 4, RLENGTH - 5); exit }' "$netlist")
+read -r head first < <(python3 - "$netlist" <<'PY'
+import re, sys
+cells = [s for s in open(sys.argv[1]).read().split(';')]
+pin = lambda text, name: (re.search(r'\.%s\(([^()]*(?:\[[0-9]+\])?)\)' % name, text) or [None, None])[1]
+net = 'scan_in[3]'
+for _ in range(16):
+    flop = next((c for c in cells if pin(c, 'SI') == net), None)
+    if flop is not None:
+        print(net, pin(flop, 'QN') or '')
+        break
+    driven = [c for c in cells if pin(c, 'A') == net and pin(c, 'Y') and not pin(c, 'B')]
+    if len(driven) != 1:
+        break
+    net = pin(driven[0], 'Y')
+PY
+)
 if [ -n "$first" ] && grep -qF ".SI($first)" "$netlist"; then
-  sed "s/\.SI($first)/.SI(scan_in[3])/" "$netlist" > "$bad/bypass.v"
+  sed "s/\.SI($first)/.SI($head)/" "$netlist" > "$bad/bypass.v"
   expect scan 'FAIL: chain 3 shifts through' make -s check-scan SCAN_NETLIST="$bad/bypass.v" SCAN_DIR="$bad/scan"
 else
   missing scan "no flop after scan_in[3] found in $netlist"
