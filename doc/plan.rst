@@ -499,7 +499,10 @@ height for routing past it. Columns that stand back to back abut or keep a
 blocked gap, because rows narrower than 14 um get no taps. Over R1 and R2,
 which stand back to back, M6 is the only horizontal signal layer, so their A
 and B macros stand 8.64 um apart and give the wires between the centre and
-the east a second channel across them (run record 09). u_ctrl and the
+the east a second channel across them (run record 09). The channel has no
+rows, so that no cell's wires take its mouth at R1's pin edge, and a soft
+placement blockage keeps 2.16 um more free beside that edge, where every
+wire across the wall climbs to M6 (run record 13). u_ctrl and the
 clock, reset, control and scan pins lie along the south edge below the central
 channel, with ``core_clk`` at the middle of the south edge.
 
@@ -526,7 +529,10 @@ Signals route on M1 to M7. The power grid uses the layers below.
 Layers      Use
 =========== ===========================================================
 M1, M2      standard-cell rails
-M5, M6      straps, which also cross and reach the macros' M4 supply pins
+M5, M6      straps, which also cross and reach the macros' M4 supply pins;
+            M5 every 5.4 um, M6 every 10.8 um, since M6 is the only
+            horizontal signal layer over R1 and R2 (run record 13)
+M7          straps every 21.6 um, which join M6 to the mesh
 M8, M9      mesh that carries only power, with the block's supply pins
             on M9
 =========== ===========================================================

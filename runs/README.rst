@@ -61,6 +61,18 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 50  ECO by repair (11)           ECO          -         -        -         2         -      -
 51  ECO stage (11)               final        +33.6     0        +8.2      2         0      32,865
 52  Route-stage sizing (11)      final        +45.4     0        +8.1      1         0      32,873
+53  Four threads (13)            global route +28.9     -        -         2         -      -
+54  Pin-edge blockage (13)       global route +34.7     -        -         2         -      -
+55  M6 at 10.8 um (13)           global route +37.0     -        -         3         -      -
+56  Runs 54 and 55 (13)          global route +33.9     -        -         1         -      -
+57  Channel blockage (13)        global route +30.8     -        -         1         -      -
+58  Runs 56 and 57 (13)          global route +40.5     -        -         0         -      -
+59  Rows cut by halo (13)        global route +35.1     -        -         1         -      -
+60  Run 59, no blockage (13)     global route +29.0     -        -         3         -      -
+61  Channel rows cut (13)        routing      +27.4     0        +3.0      1         0      -
+62  Blockage 4.32 um (13)        global route +46.9     -        -         39        -      -
+63  Density 0.50 (13)            final        +87.8     0        +8.1      0         0      32,955
+64  Density 0.45 (13)            global route +12.5     -        -         1         -      -
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -87,6 +99,11 @@ stage's repairs and DRC as the router's violations. Run 52 is the layout of
 release 1.0, whose sign-off is run record 12. The layout of run 51 was
 signed off once as well (SIGNOFF PASS, setup +41.1 ps), and run 52 replaced
 it for its setup.
+Runs 53 to 64 are on the netlist of run 52. Runs 53 to 60, 62 and 64 were
+judged at their first global route after the tree stage, runs 53 to 58 on
+four threads, so their WNS is the tree stage's and their overflow that of
+the first route. Run 61 stopped after routing, and run 63 is the layout
+of release 1.1.
 
 RTL freeze
 ==========

@@ -4,18 +4,18 @@ hanley_ref,bench_power_from_ns,120148
 hanley_ref,bench_power_to_ns,155819
 hanley_ref,bench_transform_cycles,12493
 hanley_ref,bench_trigger_latency_cycles,9
-hanley_ref,cell_area_um2,11708.8
+hanley_ref,cell_area_um2,11791
 hanley_ref,core_area_um2,57996.2
 hanley_ref,die_area_um2,60138.7
 hanley_ref,excepted_endpoints,16
 hanley_ref,exceptions,6
-hanley_ref,hold_slack_ns,0.003835
+hanley_ref,hold_slack_ns,0.00677
 hanley_ref,max_delays_ns,0.941
 hanley_ref,period_ns,0.941
-hanley_ref,power_mw,66.7673
-hanley_ref,setup_slack_ns,0.052862
+hanley_ref,power_mw,67.4927
+hanley_ref,setup_slack_ns,0.097748
 hanley_ref,synth_cells,55533
 hanley_ref,timed_endpoints,64878
 hanley_ref,transform_cycles_at_two_butterflies,12493
 hanley_ref,trigger_latency_spread_cycles,0
-hanley_ref,wire_length_um,871927
+hanley_ref,wire_length_um,983901

@@ -14,22 +14,28 @@ The picture is `build/final/hanley_ref.png` of `make picture` (signal wires,
 supplies and fill hidden). From the west: the weight banks WB0 and WB1, ring
 macros R0A and R0B, the transform's twiddle table TW against the north edge,
 and the ring macros R1 and R2 back to back, with a channel between their
-upper and lower macros. Tap pins are on the west edge,
+upper and lower macros that holds wires and no cells. Tap pins are on the west edge,
 trigger and reference pins on the east, control, clocks and scan on the south.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8282b11 (tag `v1.0`): RTL of commit a0c9f8d, the
+Release 1.1 is commit 3f1d0a1 (tag `v1.1`): RTL of commit a0c9f8d, the
 testbench, constraints, flow and sign-off configuration of that commit, and
-the layout of run 52. Its release run, `make signoff SIGNOFF_ARGS=--record
+the layout of run 63. Its release run, `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=14` from an empty build folder in a clean clone of that commit,
 rebuilt synthesis and the layout to GDS, ended SIGNOFF PASS with 28 checks
-passed and the rest not applicable, and ran the project's own checks on the
-same layout (run record 12, figures in `runs/signoff.csv`). Every own check
-passed except the global-routing overflow count, which found 2 gcell edges
-one track over their adjusted capacity after the first global route and 1
-after the route stage's repairs, and stands in `signoff/pending`. `make
-signoff` therefore ends with an error after SIGNOFF PASS.
+passed and the rest not applicable, ran the project's own checks on the same
+layout, all of which passed, and exited with status 0 (run record 14,
+figures in `runs/signoff.csv`). No sign-off item is pending, and
+`signoff/pending` has been removed.
+
+Release 1.0 (commit 8282b11, tag `v1.0`, layout of run 52) also signed off,
+but global routing left 2 gcell edges over capacity, and `make signoff`
+ended with an error after SIGNOFF PASS (run record 12). Release 1.1 keeps
+the channel between the A and B macros of R1 and R2 free of cells, keeps
+more room beside R1's pin edge, halves the M6 straps and places at a
+density of 0.50, and its global routes leave no edge over capacity (run
+record 13).
 
 The hand-off views are rebuilt from a checkout by `make views` (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
@@ -37,38 +43,38 @@ Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
 
 ## Targets and results
 
-The figures below come from the release run on the layout of run 52. Sign-off
+The figures below come from the release run on the layout of run 63. Sign-off
 measures the first group, and the project's own checks (`make checks`) the
 targets that sign-off does not measure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +52.9 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +20.1 ps SS, +3.8 ps FF | sign-off slack |
-| Cells | about 50,000 | 55,533 synthesized, 66,217 placed | sign-off size, placement |
-| Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.7% placed | sign-off goals, placement |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +97.7 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +22.2 ps SS, +6.8 ps FF | sign-off slack |
+| Cells | about 50,000 | 55,533 synthesized, 67,274 placed | sign-off size, placement |
+| Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.8% placed | sign-off goals, placement |
 | Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
 | Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
-| Static IR drop per rail | <= 3% | 0.75% | sign-off ir |
+| Static IR drop per rail | <= 3% | 1.17% | sign-off ir |
 | Line and branch coverage | >= 90% | 99.7%, 99.7% | sign-off coverage |
 | Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
 | Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl, `make equiv-final` |
-| SLVT share of cells | <= 28% | 12.7% | `make check-vt` |
-| Core clock skew | <= 80 ps | 28.2 ps (sign-off: 23.5 ps) | `make check-clock`, sign-off clocks |
-| Core clock insertion delay | <= 350 ps | 257.8 ps latest | `make check-clock` |
-| Macro clocks against their target | within 10 ps | 3.6 ps | `make check-clock` |
+| SLVT share of cells | <= 28% | 16.1% | `make check-vt` |
+| Core clock skew | <= 80 ps | 31.0 ps (sign-off: 31.5 ps) | `make check-clock`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 267.6 ps latest | `make check-clock` |
+| Macro clocks against their target | within 10 ps | 8.3 ps | `make check-clock` |
 | Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
-| Idle standard-cell power | <= 15% of full load | 10.6% | `make power` |
-| Partial-load standard-cell power | <= 75% of full load | 67.1% | `make power` |
+| Idle standard-cell power | <= 15% of full load | 10.4% | `make power` |
+| Partial-load standard-cell power | <= 75% of full load | 67.6% | `make power` |
 | Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
 | Control outputs after reset, four-state | none unknown | none (RTL with its assertions, and netlist) | `make check-reset-x` |
-| Timing views against flat timing | within 3 ps | 2.65 ps | `make check-views` |
-| Global-routing overflow | none | 2 gcell edges, 1 after repair, not met | `make check-overflow` |
+| Timing views against flat timing | within 3 ps | 1.64 ps | `make check-views` |
+| Global-routing overflow | none | none after the first route and after repair | `make check-overflow` |
 
-Full-load power of the block is 66.8 mW at the typical corner, of which the
-nine macros take 51.0 mW by their Liberty views and `[power.macro_mw]`
-(doc/power.rst gives the three loads in full). The routed block holds 2,300
+Full-load power of the block is 67.5 mW at the typical corner, of which the
+nine macros take 50.9 mW by their Liberty views and `[power.macro_mw]`
+(doc/power.rst gives the three loads in full). The routed block holds 2,188
 hold delay cells, against 5,489 in the layout of run 30, since each macro is
 clocked by a buffered branch of its own and the route stage no longer
 repairs hold against the global routes' pessimistic clock estimate (run
@@ -85,18 +91,28 @@ utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
 specification. The layout settings hold it as fixed figures, and the
 floorplan check fails on any other.
 
-Closed at release 1.0:
+Closed at release 1.1:
 
 - The whole sign-off passes at the frozen outline, with the outline among
-  its goals.
-- Each macro is clocked within 3.6 ps of the registers' mean arrival less
-  40 ps, measured after routing, where R0A, R2A and TW were 30 to 48 ps late.
-  The register skew that the long macro taps had raised to 54.0 ps is now
-  23.5 ps at sign-off (run record 11).
+  its goals, and every own check passes on the same layout, so `make
+  signoff` ends without an error.
+- Global routing leaves no gcell edge over its adjusted capacity after its
+  first route or after the route stage's repairs. The edges of release 1.0
+  were traced to the mouth of the channel between R1A and R1B, where R1's
+  pin wires, the wires through the channel and those of cells placed in it
+  met (run record 13).
+- Each macro is clocked within 8.3 ps of the registers' mean arrival less
+  40 ps, measured after routing, where R0A, R2A and TW were 30 to 48 ps late
+  in run 30 (run record 11).
 - The delay cells are sorted by the class of endpoint that they serve
-  (`make hold-classes`), and the route stage adds 167 of them where it added
-  3,057 (run record 11). IR drop is 0.75% at sign-off, against 1.06% in
-  run 30.
+  (`make hold-classes`), and the route stage no longer pads hold against
+  the global routes' clock estimate (run record 11).
+- The flow's timing was compared path by path with the sign-off's on the
+  layout of release 1.0. The layout tool's extraction gives about 10% more
+  wire capacitance than the sign-off's, which made the flow's setup 7.2 ps
+  pessimistic and its FF hold 2.7 ps optimistic on the worst paths, and the
+  scan inputs' reference register, chosen with both corners loaded, accounts
+  for 1.9 ps more (run record 13).
 - The rtl check pairs every register by name. Synthesis gives the
   transform's schedule and retire pipelines the names of the check's RTL
   reader, and the `[[retimed]]` entry is gone. 574 of 45,132 compare points
@@ -114,26 +130,28 @@ Closed at release 1.0:
 
 Open points, each written down where it is tracked:
 
-- Global routing leaves 2 gcell edges one track over their adjusted
-  capacity after its first route and 1 after the route stage's repairs, at
-  and beside the west pin edge of R1B, and detailed routing leaves no
-  violation. The crossing nets of the R1 and R2 wall are the cause. A wider channel, soft blockages at
-  the channel's mouths, routability-driven placement and seven macro
-  arrangements did not remove them, and the same flow on the netlist before
-  the registers were renamed ended with none (`signoff/pending`, run
-  records 10 and 11).
-- 2,337 scan shift paths join flops on different leaf nets and take 828
-  delay cells, and short register paths between leaves take 922 more. An
-  order of the chains by clock arrival cut 440 cells but raised the routing
-  demand, and was not kept (run record 11).
-- Setup at sign-off is +52.9 ps, 2.0 ps below the +54.9 ps of run 30. The
-  flow's worst path is a multiplier stage in both layouts (the playout's
-  phase rotation in run 30, a butterfly's multiplier in run 52), and the
-  cause of the difference was not traced (run record 12).
-- Hold at FF is +3.8 ps at sign-off (+8.1 ps in the flow's own timing of
-  the same database), inside the 8 ps hold uncertainty that the constraints
-  already carry. A top's flat timing can read hold inside a block a few ps
-  worse than the block alone.
+- Global routing's tightest gcells, over TW, still reach 119% of what
+  detailed routing can fill, and 1.5% of the die lies above 100%, no better
+  than release 1.0. The margin for a metal-only ECO near TW and the R1 and
+  R2 wall stays small (run record 13).
+- Setup at sign-off rose from +52.9 to +97.7 ps with the placement density
+  of 0.50; the worst path is a butterfly's multiplier in both layouts, and
+  the cause of the rise was not traced path by path (run record 13). The
+  SLVT share rose from 12.7% to 16.1%, also not traced.
+- Static IR drop rose from 0.75% to 1.17% with the M6 straps at twice the
+  pitch, within the 3% limit.
+- 2,472 scan shift paths join flops on different leaf nets and take 813
+  delay cells, and short register paths between leaves take 861 more. An
+  order of the chains by clock arrival cut 440 cells in release 1.0's flow
+  but raised the routing demand, and was not kept (run record 11).
+- Hold at FF is +6.8 ps at sign-off, inside the 8 ps hold uncertainty that
+  the constraints already carry. The flow's own timing reads FF hold a few
+  ps better than the sign-off's (run record 13), and the ECO stage's 8 ps
+  margin is what covers that. A top's flat timing can read hold inside a
+  block a few ps worse than the block alone.
+- `scan_en`'s buffer tree reaches its last sink 1.40 ns after the pin at
+  SS, against 0.93 ns in release 1.0; at the 100 MHz shift clock it must
+  settle 1.32 ns before a rising edge (integration notes, section 9.2).
 - The proofs of the three surviving mutants leave the other blocks and the
   macros free, model the root clock gates as register enables, and join
   the ring proof to the engine proofs by an argument (tests/proofs/README.rst).
@@ -203,4 +221,3 @@ that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
 | `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `tests/cases/README.rst` | testbench cases and the reference model |
-| `signoff/pending` | items that are open, with their figures |
