@@ -174,8 +174,8 @@ the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants and the
 later-trigger trials of the window run.
-From an empty build folder in a clean clone it took 9.6 minutes on eight
-threads at commit 29d62f5.
+From an empty build folder in a clean clone it took 7.4 minutes on eight
+threads at commit 349cdf1.
 
 The other targets are listed below.
 
