@@ -100,11 +100,39 @@ its share of the die above 100% (1.5%) are not better than run 52's; the
 gain is that no edge is over its adjusted capacity after either route.
 After the final stage it has +87.8 ps of setup and +8.1 ps of hold in the
 flow's timing, against +45.4 and +8.1 ps for run 52. The worst path is a
-butterfly multiplier in both. Why the setup rose by 42 ps was not traced
-path by path; run 61, with the same floorplan at 0.60, had +27.4 ps after
-routing. Its sign-off (run record 14) gives +97.7 ps of setup and +6.8 ps of
+butterfly multiplier in both. Its sign-off (run record 14) gives +97.7 ps of setup and +6.8 ps of
 hold at FF, against +52.9 and +3.8 ps for run 52, and static IR drop of
 1.17% against 0.75%, the cost of the M6 straps at twice the pitch.
+
+Run 61 was rebuilt to the final stage (eight threads, from the build
+folder) to see what the density did to setup and to the SLVT share, with
+the floorplan of run 63. The figures are the flow's worst setup slack at
+the slow corner and the repairs' counts from each stage's log.
+
+.. code-block:: text
+
+                                           run 61 (0.60)   run 63 (0.50)
+   detailed placement, after repair        +47.9 ps        +46.1 ps
+     cells resized, of them to another Vt  4,500 / 1,866   9,719 / 4,277
+   tree stage, after repair                +44.0 ps        +42.7 ps
+     cells resized, of them to another Vt  8,604 / 4,016   10,206 / 5,197
+   first global route, before repair       -15.4 ps        +28.9 ps
+   route stage's repair, global routes     +22.8 ps        +76.8 ps
+     cells resized, of them to another Vt  5,807 / 3,570   4,288 / 2,296
+   final stage, extracted                  +27.4 ps        +87.8 ps
+   SLVT share of cells                     11.7%           16.1%
+
+Both layouts leave the tree stage with the same slack. At 0.60 the global
+routes cost the worst paths 59 ps against placement's estimate, at 0.50
+14 ps, although the whole route is 8% shorter at 0.60: the packed
+multipliers take detours in their own hot spots. The route stage's repair
+sizes all cells together for slack and area, and from +28.9 ps it reaches
++76.8 ps. The higher SLVT share comes from the repairs before routing,
+which at 0.50 changed the threshold voltage of 2,411 more cells at
+detailed placement and 1,181 more at the tree stage than at 0.60; the
+route stage's repair changed 1,274 fewer. Most of the extra SLVT cells are
+logic (4,675 SLVT logic cells against 2,296 in run 52). Why the wider
+placement needs more repair before routing was not traced.
 
 3 Flow timing against sign-off timing
 =====================================

@@ -134,10 +134,13 @@ Open points, each written down where it is tracked:
   detailed routing can fill, and 1.5% of the die lies above 100%, no better
   than release 1.0. The margin for a metal-only ECO near TW and the R1 and
   R2 wall stays small (run record 13).
-- Setup at sign-off rose from +52.9 to +97.7 ps with the placement density
-  of 0.50; the worst path is a butterfly's multiplier in both layouts, and
-  the cause of the rise was not traced path by path (run record 13). The
-  SLVT share rose from 12.7% to 16.1%, also not traced.
+- The SLVT share rose from 12.7% to 16.1% with the placement density of
+  0.50, within the 28% limit. The repairs at detailed placement and after
+  the tree changed more cells' threshold voltage in the wider placement, for
+  a reason not traced, and the route stage's repair, which sizes
+  all cells together, took setup to +97.7 ps at sign-off, far past what the
+  period needs; a repair that stops at the margin was not tried (run
+  record 13).
 - Static IR drop rose from 0.75% to 1.17% with the M6 straps at twice the
   pitch, within the 3% limit.
 - 2,472 scan shift paths join flops on different leaf nets and take 813
