@@ -95,7 +95,7 @@ No. Change                                         Overflow Tightest Above  Setu
   +12.5 ps.
 
 Run 63 keeps all of run 61's changes with a density of 0.50 and is the
-flow's layout now (commit 3f1d0a1). Its tightest gcells (119%, over TW) and
+flow's layout now (commit 3f1d0a1). Its tightest gcells (119%, over R2B just below the channel) and
 its share of the die above 100% (1.5%) are not better than run 52's; the
 gain is that no edge is over its adjusted capacity after either route.
 After the final stage it has +87.8 ps of setup and +8.1 ps of hold in the

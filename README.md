@@ -130,16 +130,18 @@ Closed at release 1.1:
 
 Open points, each written down where it is tracked:
 
-- Global routing's tightest gcells, over TW, still reach 119% of what
-  detailed routing can fill, and 1.5% of the die lies above 100%, no better
-  than release 1.0. The margin for a metal-only ECO near TW and the R1 and
-  R2 wall stays small (run record 13).
+- Global routing's tightest gcells, over R2B just below the ring channel,
+  still reach 119% of what detailed routing can fill, and 1.5% of the die
+  lies above 100%, no better than release 1.0 (119% over TW, 1.3%). The
+  margin for a metal-only ECO over the R1 and R2 wall stays small (run
+  record 13).
 - The SLVT share rose from 12.7% to 16.1% with the placement density of
   0.50, within the 28% limit. The repairs at detailed placement and after
   the tree changed more cells' threshold voltage in the wider placement, for
   a reason not traced, and the route stage's repair, which sizes
   all cells together, took setup to +97.7 ps at sign-off, far past what the
-  period needs; a repair that stops at the margin was not tried (run
+  period needs. A repair of the failing paths alone, which gave less setup
+  on release 1.0's layout (run record 11), was not tried on this one (run
   record 13).
 - Static IR drop rose from 0.75% to 1.17% with the M6 straps at twice the
   pitch, within the 3% limit.
