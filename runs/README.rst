@@ -102,8 +102,9 @@ it for its setup.
 Runs 53 to 64 are on the netlist of run 52. Runs 53 to 60, 62 and 64 were
 judged at their first global route after the tree stage, runs 53 to 58 on
 four threads, so their WNS is the tree stage's and their overflow that of
-the first route. Run 61 stopped after routing, and run 63 is the layout
-of release 1.1.
+the first route. Run 61's row gives its figures after routing; it was
+rebuilt to the final stage once for the comparison in run record 13
+(+27.4 ps setup, +7.3 ps hold). Run 63 is the layout of release 1.1.
 
 RTL freeze
 ==========
