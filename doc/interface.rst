@@ -250,6 +250,28 @@ is refused and counted in TRIGGER_REFUSALS otherwise:
 - symbol X is held, its transform finished;
 - X is below 28, o below L(X), and CAPTURE_LENGTH is not zero.
 
+The cause of the latest refused trigger is kept in REFUSAL (section 6). Its
+code is the lowest of the following that holds:
+
+==== ============ =============================================================
+Code Cause        Condition
+==== ============ =============================================================
+1    not armed    STATUS.ARMED is clear in the trigger's cycle, or CONTROL.ARM
+                  is seen clear by the core in the next cycle
+2    playout      a capture runs in the trigger's cycle or in the next
+3    request      X is 28 or more, o is L(X) or more, or CAPTURE_LENGTH is zero
+4    not held     symbol X is not held with its transform finished
+==== ============ =============================================================
+
+A capture runs from the cycle after its trigger up to and including the
+cycle in which its last sample is on ``ref_data``, so a trigger in that cycle
+is refused with code 2 and one in the next cycle may be accepted. The end of
+a capture that stops on an underrun or a disarm is not specified to the
+cycle. A trigger while arming, and one in the first cycle after a core reset
+with CONTROL.ARM set, is refused with code 1. A refused trigger is counted,
+and shown in REFUSAL, at the same clock edge, so both change in cycle c + 3
+for a trigger in cycle c.
+
 The block cannot see A(X), so the SoC must keep to the trigger window. A
 trigger for offset o of symbol X comes at A(X) + T + 8.6466*o cycles, where T
 lies from 14,000 * 2 / BUTTERFLIES + 32 cycles up to 37,906 cycles, and
@@ -336,7 +358,7 @@ returns OKAY and changes nothing, and a read of TWIDDLE_DATA returns zero.
 ============ ================== ====== ============ ===============================================
 Address      Register           Access Reset        Content
 ============ ================== ====== ============ ===============================================
-0x000        ID                 RO     0x48520100   block identifier
+0x000        ID                 RO     0x48520101   bits 31:8 block identifier 0x485201, bits 7:0 revision
 0x004        CONTROL            RW     0x00000000   bit 0 ARM, bits 6:4 CHAIN
 0x008        STATUS             RO     -            bit 0 ARMED, 1 ARMING, 2 PLAYING, 3 BUSY, 4 CORE_RESET
 0x00C        ERRORS             RW1C   0x00000000   bit 0 SLOT_DROP, 1 FRAME_DROP, 2 TRIGGER_REFUSED, 3 UNDERRUN
@@ -350,6 +372,7 @@ Address      Register           Access Reset        Content
 0x02C        TRIGGER_REFUSALS   RO     0x00000000   bits 15:0, triggers refused
 0x030        UNDERRUNS          RO     0x00000000   bits 15:0, captures ended by an underrun
 0x034        SYMBOLS            RO     0x00000000   bits 15:0, transforms finished, modulo 2^16
+0x038        REFUSAL            RO     0x00000000   bits 2:0 CAUSE, bits 12:8 SYMBOL, of the latest refused trigger
 0x100-0x16C  PHASE[0..27]       RW     0x00007FFF   {Q, I} phase compensation of symbol k at 0x100 + 4k
 ============ ================== ====== ============ ===============================================
 
@@ -357,6 +380,9 @@ STATUS bits: ARMED is set while the monitor is armed and ARMING while arming
 waits for its slot boundaries. Both read as zero while the core is in reset. PLAYING is set while a capture runs. BUSY is
 set while any symbol is being filled, is waiting for the transform or is
 being transformed. CORE_RESET is set while the core domain is in reset.
+
+ID: the revision is 1 in this release and 0 in the first release, whose ID
+read 0x48520100. Software that identifies the block should compare bits 31:8.
 
 ERRORS: each bit is set by its event and stays set. Writing 1 to a bit clears
 it and its counter. The four counters stop at 65,535. An event in the same
@@ -376,8 +402,19 @@ written, so a group must be written in full, in order. A write to
 TWIDDLE_DATA returns SLVERR and changes nothing (the index included) while
 CONTROL.ARM is set, while STATUS.BUSY is set, or while the core is in reset.
 
+REFUSAL: CAUSE is the code of the latest refused trigger (section 4.2), and
+SYMBOL is its ``trig_symbol`` as presented, 28 to 31 included. CAUSE is 0
+when no trigger has been refused since the last core reset or clear of
+ERRORS.TRIGGER_REFUSED, and SYMBOL is then 0. Each refused trigger overwrites
+the register, also after TRIGGER_REFUSALS has stopped at 65,535. Writing 1 to
+ERRORS.TRIGGER_REFUSED clears REFUSAL together with TRIGGER_REFUSALS. A
+refusal in the same cycle as the clear may or may not remain, but it remains
+in both registers or in neither, so CAUSE reads zero exactly when
+TRIGGER_REFUSALS reads zero. A core reset clears REFUSAL, and a control reset
+alone keeps it.
+
 Core-side registers: STATUS is readable at any time. ERRORS, the counters
-(SYMBOLS included) and TWIDDLE_DATA are core-side resources, and an access to
+(SYMBOLS included), REFUSAL and TWIDDLE_DATA are core-side resources, and an access to
 them while the core is in reset returns SLVERR (a read returns zero).
 
 6.1 Access rules
@@ -406,6 +443,13 @@ Beat in the first cycle after a core reset      accepted; a data beat is ignored
 AXI4-Lite access in the first cycle after a     accepted normally
 control reset
 ERRORS clear in the cycle of an event           the event may or may not remain counted
+ERRORS.TRIGGER_REFUSED clear in the cycle of a   the refusal remains in both TRIGGER_REFUSALS and
+refusal                                         REFUSAL, or in neither
+REFUSAL access during a core reset              SLVERR, a read returns zero
+REFUSAL access in the first cycle after a core  accepted normally, a read returns zero
+reset ends
+REFUSAL access in the first cycle after a       accepted normally, a read returns the value kept
+control reset ends                              through the reset
 SHIFT_MASK write during a transform             applies from the next transform
 CAPTURE_LENGTH write during a capture           applies from the next trigger
 N_RB write during a fill                        applies from the next fill
