@@ -44,7 +44,10 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early proofs window-trials
+# Change 1's sign-off comes last, so that a miss of the patched copy stops
+# none of the release's checks.
+ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
+    proofs window-trials signoff-function-eco1
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -86,7 +89,7 @@ $(BUILD)/detail_place/$(DESIGN).odb: $(BUILD)/global_place/$(DESIGN).odb $(FLOW_
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco final views picture
+.PHONY: cts route eco final layout-views picture
 
 VIEWS := $(addprefix $(BUILD)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .func.sdc .shift.sdc .v .spef)
 
@@ -94,7 +97,9 @@ cts:     $(BUILD)/cts/$(DESIGN).odb
 route:   $(BUILD)/route/$(DESIGN).odb
 eco:     $(BUILD)/eco/$(DESIGN).odb
 final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
-views:   $(VIEWS)
+# The hand-off views are the ECO's (make views); layout-views builds them
+# for the layout of this build folder.
+layout-views: $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl flow/scan_reorder.tcl
@@ -229,28 +234,154 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off, both modes at every corner, on the final layout, and
-# then the project's own checks on the same layout. Both always run, and the
-# target fails when either fails. A failed check keeps make from the recipe
-# of checks, so the views check and the figures then run on their own.
-# SIGNOFF_ARGS=--record writes its figures to runs/signoff.csv.
+# The whole sign-off of release 1.1's layout and of change 1's ECO on it,
+# both modes at every corner, and the project's own checks on the ECO's
+# layout, which run beside the sign-off. All always run, and the target
+# fails when any fails. SIGNOFF_ARGS=--record writes the figures of both
+# configurations to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff checks
 
-signoff: final views picture
+signoff: final picture eco1 views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || { echo "signoff: the sign-off command failed"; status=1; }; \
-	$(MAKE) -k checks || { echo "signoff: an own check failed"; status=1; \
-	    $(MAKE) check-views || status=1; $(MAKE) figures || status=1; }; \
+	$(MAKE) eco1-checks > $(ECO1)/checks.log 2>&1 & checks=$$!; \
+	for config in $(DESIGN) $(DESIGN)_eco1; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	        || { echo "signoff: the sign-off of $$config failed"; status=1; }; \
+	done; \
+	wait $$checks || { echo "signoff: an own check of the ECO failed"; status=1; }; \
+	grep -E '^(PASS|FAIL|FIGURE|Gated|Floorplan check)|failed|rror' $(ECO1)/checks.log; \
 	exit $$status
 
 # The project's own checks, each on the newest layout. The views check
 # runs once the views are built, since it fails on a missing view.
-checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power views \
+checks: check-vt check-clock check-scan check-reset-x check-util check-overflow equiv-final power layout-views \
         hold-classes
 	$(MAKE) check-views
 	$(MAKE) figures
+
+# ----------------------------------------------------------------------------
+# Change 1: patched copy
+# ----------------------------------------------------------------------------
+
+# Release 1.1's sources stay as they are. Every change to its RTL, testbench,
+# model and cases is a patch of eco/, applied in name order to a fresh copy.
+ECO1_SRC     := $(BUILD)/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+# eco/. stands for the folder, so that a removed patch renews the copy. The
+# name eco alone is the layout stage's target.
+ECO1_INPUTS  := design.json $(ECO1_PATCHES) $(wildcard eco/.) \
+                $(shell find rtl tb model tests -name __pycache__ -prune -o -print)
+
+# Patched RTL, once the copy exists
+ECO1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               $(ECO1_SRC)/design.json)
+
+.PHONY: eco1-src eco1-synth signoff-function-eco1
+
+eco1-src:   $(ECO1_SRC)/design.json
+eco1-synth: $(BUILD)/eco1/synth/$(DESIGN).v
+
+# The copy is built beside its place and moved in whole. A patch must apply
+# exactly, with no fuzz, so that it cannot land on the wrong lines.
+$(ECO1_SRC)/design.json: $(ECO1_INPUTS)
+	rm -rf $(ECO1_SRC).part && mkdir -p $(ECO1_SRC).part
+	cp -r rtl tb model tests design.json $(ECO1_SRC).part
+	find $(ECO1_SRC).part -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 -d $(ECO1_SRC).part < $$patch \
+	        || { echo "eco1: $$patch does not apply exactly"; exit 1; }; \
+	done
+	python3 -c 'import json, sys; \
+	    path, root = sys.argv[1:]; \
+	    design = json.load(open(path)); \
+	    bench = design["bench"]; \
+	    move = lambda names: [f"{root}/{name}" for name in names]; \
+	    design.update(files=move(design["files"]), inc=move(design["inc"])); \
+	    design["model"] = design["model"] and root + "/" + design["model"]; \
+	    bench.update(files=move(bench["files"]), inc=move(bench["inc"]), data=move(bench["data"])); \
+	    bench["plusargs"] = [f"{entry} +cases={root}/tests/cases" for entry in bench["plusargs"]]; \
+	    json.dump(design, open(path, "w"), indent=2); \
+	    open(path, "a").write("\n")' $(ECO1_SRC).part/design.json $(ECO1_SRC)
+	rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).part $(ECO1_SRC)
+
+# Checksums of the patched RTL. The file is rewritten only when they change,
+# so that a new copy with the same RTL does not resynthesize.
+$(BUILD)/eco1/rtl.sha256: $(ECO1_SRC)/design.json
+	sha256sum $(ECO1_RTL) > $@.part
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+# Same script and constraints as the release's synthesis
+$(BUILD)/eco1/synth/$(DESIGN).v: $(BUILD)/eco1/rtl.sha256 $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(FUNC_SDC),$(ECO1_RTL))
+
+# Sign-off of the patched sources, in a folder of its own
+signoff-function-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_eco1
+
+# ----------------------------------------------------------------------------
+# Change 1: ECO on the released layout
+# ----------------------------------------------------------------------------
+
+# The ECO stage patches release 1.1's final database with the patched
+# synthesis, places spare cells, routes the touched nets, repairs the
+# changed logic on extracted wires and writes the results under eco1/final.
+ECO1       := $(BUILD)/eco1
+ECO1_FINAL := $(ECO1)/final/$(DESIGN)
+ECO1_TCL   := flow/eco1.tcl flow/eco1_patch.py flow/eco1_spares.tcl
+
+.PHONY: eco1 eco1-checks eco1-survey views
+
+views: eco1
+	$(ECO1_MAKE) layout-views
+
+eco1: $(ECO1_FINAL).odb $(ECO1_FINAL).gds $(ECO1_FINAL).png
+
+$(ECO1_FINAL).odb: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(BUILD)/cts/scan_chains.txt \
+                   $(ECO1)/synth/$(DESIGN).v $(FLOW_TCL) $(ECO1_TCL)
+	rm -rf $(ECO1)/views $(ECO1)/checks $(ECO1)/equiv_final $(ECO1_FINAL).gds $(ECO1_FINAL).png
+	mkdir -p $(@D)
+	$(call lay_out,eco1)
+
+$(ECO1_FINAL).def $(ECO1_FINAL).v $(ECO1_FINAL).spef $(ECO1)/cts/scan_chains.txt: $(ECO1_FINAL).odb
+
+# The release's rules of GDS, picture, views and checks serve the ECO's
+# layout from a make of their own, whose build folder is the ECO's. The
+# ECO's results are never remade there.
+ECO1_MAKE = $(MAKE) BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" -o $(ECO1_FINAL).odb -o $(ECO1)/cts/scan_chains.txt
+
+$(ECO1_FINAL).gds $(ECO1_FINAL).png: $(ECO1_FINAL).odb flow/stream_gds.py flow/picture.tcl
+	$(ECO1_MAKE) $@
+
+# Room, logic and global-route usage around the spare clusters, on the
+# released layout, for the specification's table of spare cells
+eco1-survey: $(BUILD)/final/$(DESIGN).odb flow/eco1_survey.tcl flow/eco1_spares.tcl
+	mkdir -p $(ECO1)
+	$(call layout_check,flow/eco1_survey.tcl,,$(ECO1)/survey.txt) || { tail -5 $(ECO1)/survey.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO)' $(ECO1)/survey.txt
+
+# Own checks on the ECO's layout. Utilization and gating are checked on its
+# DEF, hold delay cells are classed against the release's tree stage, and
+# the four-state check runs on the ECO's netlist.
+eco1-checks: eco1
+	mkdir -p $(ECO1)/checks
+	status=0; \
+	$(call check_layout,$(ECO1_FINAL).def,$(ECO1)/checks/floorplan.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Floorplan check)' $(ECO1)/checks/floorplan.txt; \
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
+	    $(ECO1)/checks/floorplan.txt; \
+	$(call check_gating,GATING_DEF=$(ECO1_FINAL).def,$(ECO1)/checks/gating.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Gated)' $(ECO1)/checks/gating.txt; \
+	$(ECO1_MAKE) -k check-vt check-clock check-scan check-reset-x check-overflow equiv-final power \
+	    layout-views hold-classes ROUTE_LOG=$(ECO1)/eco1.log RESET_NETLIST=$(ECO1_FINAL).v \
+	    HOLD_TREE_DEF=$(BUILD)/cts/$(DESIGN).def || status=1; \
+	$(ECO1_MAKE) check-views || status=1; \
+	$(ECO1_MAKE) figures || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
