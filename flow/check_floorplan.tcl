@@ -45,10 +45,13 @@ if {abs($ratio - $aspect) > 0.05} {
 
 set cell_area  0.0
 set macro_area 0.0
+# Fill and decap cells of a filled layout count as free room.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getName] in $fill_cells} {
+        continue
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -203,12 +206,17 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-                lappend faults "net [$net getName] is routed above M7"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
+            lappend faults "net [$net getName] is routed above M7"
+            break
         }
     }
 }
