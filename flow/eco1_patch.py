@@ -459,6 +459,12 @@ def main():
                         raise SystemExit(f"eco1_patch: no leaf net of {root} for {name}")
                     best = min(candidates, key=lambda c: abs(c[0] - x) + abs(c[1] - y))
                     target = best[2]
+                    # A new clock gate takes the net above the leaf buffer,
+                    # so that its registers arrive with the leaf's.
+                    if master.startswith("ICG") and target in driver:
+                        buffer = driver[target][0]
+                        if re.match(r"^(BUF|CKBUF)", insts[buffer][0]) and "A" in conns[buffer]:
+                            target = conns[buffer]["A"]
                 else:
                     raise SystemExit(f"eco1_patch: {name} is clocked by the released gate {root}")
             else:

@@ -57,8 +57,9 @@ set spare_trace_depth  3
 # Placement
 # ----------------------------------------------------------------------------
 
-# Spare flops are clocked by the nearest free core_clk leaf net, so that they
-# are timed like every register and a metal fix reconnects only D and QN.
+# Spare flops are clocked by the leaf net of the nearest core_clk register,
+# gated or not, so that they are timed like every register, their clock
+# stub is short, and a metal fix reconnects only D and QN.
 proc nearest_leaf {x y} {
     global spare_leaves
     if {![info exists spare_leaves]} {
@@ -66,7 +67,8 @@ proc nearest_leaf {x y} {
         foreach inst [[ord::get_db_block] getInsts] {
             set clock [$inst findITerm CLK]
             if {![string match SDF* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL" ||
-                ![string match clknet_leaf_*_core_clk [[$clock getNet] getName]]} {
+                ![string match clknet_leaf_* [[$clock getNet] getName]] ||
+                [string match *ctrl_clk [[$clock getNet] getName]] || [string match u_ctrl* [$inst getName]]} {
                 continue
             }
             lappend spare_leaves [list {*}[$inst getLocation] [$clock getNet]]
