@@ -20,6 +20,10 @@ set new_flops_per_chain 10
 set eco_scan_master     SDFHx1_ASAP7_75t_L
 # Rounds of repair and routing on extracted wires
 set eco_rounds          4
+# Released paths below this setup slack in ps, after the patch, lose the
+# loads that the patch put on them. The release's worst path had 88 ps.
+set eco_setup_keep      80
+set eco_isolation_buffer BUFx2_ASAP7_75t_L
 
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
@@ -295,6 +299,44 @@ proc hold_endpoints {margin} {
     return [dict values $pins]
 }
 
+# Nets of released paths below eco_setup_keep that took loads of new cells.
+# Each gets a buffer at its driver for the new loads alone, so that their
+# wire leaves the released path.
+proc isolate_new_loads {keep} {
+    global block before dbu
+    set isolated 0
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $keep] {
+        foreach point [$path_end points] {
+            set net [$block findNet [get_full_name [get_nets -of_objects [$point pin]]]]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![dict exists $before [[$driver getInst] getName]]} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {![llength $loads]} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            insert_buffer -buffer_cell $::eco_isolation_buffer -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco1_isolate -net_name eco1_isolate
+            incr isolated
+        }
+    }
+    return $isolated
+}
+
 proc extract {name} {
     global eco_dir platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -311,11 +353,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
     puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= $eco_hold_margin} {
+    global_route -start_incremental
+    set isolated [isolate_new_loads $eco_setup_keep]
+    puts "ECO round $round: $isolated released nets isolated from new loads"
+    if {$setup >= 0 && $hold >= $eco_hold_margin && !$isolated} {
+        global_route -end_incremental
         break
     }
-
-    global_route -start_incremental
     if {$setup < 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
