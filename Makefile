@@ -374,6 +374,7 @@ eco1-checks: eco1
 	grep -E '^(PASS|FAIL|Floorplan check)' $(ECO1)/checks/floorplan.txt; \
 	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
 	    $(ECO1)/checks/floorplan.txt; \
+	python3 flow/eco1_frozen.py $(ECO1)/patch.txt signoff/$(DESIGN)_eco1.toml --check || status=1; \
 	$(call check_gating,GATING_DEF=$(ECO1_FINAL).def,$(ECO1)/checks/gating.txt) || status=1; \
 	grep -E '^(PASS|FAIL|Gated)' $(ECO1)/checks/gating.txt; \
 	$(ECO1_MAKE) -k check-vt check-clock check-scan check-reset-x check-overflow equiv-final power \
