@@ -178,7 +178,55 @@ case found by reasoning.
      - None needed. The first query reads the map four cycles after entry and a write is merged two cycles after its request, so entry may come up to two cycles before the last write (specification, section 4.3). In the testbench runs the entry comes at least three cycles after it.
      - ``tb/ring_entry_check.sv``, bound into the design in the runs of ``tb/run_bench.sh``, asserts the rule and both cycle counts. ``make check-fails`` runs it on a ring that skips DRAIN. Passed.
 
-4 Open points
+4 Change 1 review
+=================
+
+Change 1 (REFUSAL and the ID revision, made as an ECO, specification section
+13) was reviewed in the same way before its RTL was written, with the
+requirements, the plan and the released design's documents as the inputs.
+Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - REFUSAL under a neighbour's clock gate: under ``u_play``'s gate a clear with the monitor armed and idle gave no clock edge and kept 0x501; under the trigger registers' gate a core reset never cleared it; under a counter's gate it stopped once the counter saturated.
+     - high
+     - REFUSAL has a clock gate of its own, ``cg_refusal``, enabled by the core reset, the clear or a refusal, as the patched synthesis clocks it.
+     - registers run: clears with the monitor idle, a refusal after TRIGGER_REFUSALS stops at 65,535; core_reset run: reset with no trigger or playout running; equivalence of the ECO netlist with the patched RTL (``make eco1-checks``). Passed.
+   * - CR-2
+     - Not armed and playout running came from one registered term, so a trigger while arming and one during a playout's drain both read as one cause.
+     - high
+     - The armed state is registered apart in the trigger cycle, and the cause is decoded from it and the acceptance's terms.
+     - core_reset run: triggers while arming and in the first cycle after a core reset with ARM set (code 1); stream_rules run: a trigger in each cycle of a playout's drain (code 2) and the first accepted cycle after it. Passed.
+   * - CR-3
+     - ID bit 0 and the new address change the cones of ``axil_rdata[0..2]``, ``axil_rdata[8..12]`` and ``axil_rresp``, whose old gates the ECO removes, so the frozen placement failed.
+     - medium
+     - The removed cells are listed under the frozen table's exceptions, each under the register whose cone it belonged to, and bounded by a target on cells removed. ``axil_bresp`` is changed too, since a write to 0x038 is now mapped.
+     - Frozen check and goals of the ECO's sign-off (``make signoff``); cells_added, cells_removed, cells_moved and nets_rerouted in the ECO's run record.
+   * - CR-4
+     - A core_clk REFUSAL flop in chain 0, which holds ctrl_clk flops, changed clock twice with no lockup latch; 17 new flops on one chain spread the chains by 17.
+     - medium
+     - New flops join core_clk chains only, as one run after a core_clk flop, at most 10 on a chain: 9 on chain 14 and 8 on chain 10.
+     - Scan shift through every chain of the ECO netlist and the chain check on the ECO layout, spread 9 (``make eco1-checks``).
+   * - CR-5
+     - With the clear high in two core cycles and REFUSAL loaded one cycle after the refusal pulse, a trigger before the clear left TRIGGER_REFUSALS at 0 and CAUSE nonzero.
+     - high
+     - REFUSAL is loaded at the counter's edge with the counter's priority of reset and clear, and the specification states the joint outcome.
+     - registers run: a clear against refused triggers at every offset from -3 to +3 cycles, CAUSE zero exactly when TRIGGER_REFUSALS is zero. Passed.
+
+Two cases fell short of a shown fault. Routing the new nets over the R1 and
+R2 wall, where release 1.1's tightest gcells reach 119%, left no overflow
+(ECO run record). Firmware that compares the whole ID with 0x48520100 sees
+the new revision, and the integration notes give the revision field.
+
+5 Open points
 =============
 
 The points below were found by reasoning or by probes of the testbench, and
@@ -187,3 +235,19 @@ are not covered by a test.
 - The ingress share behind DR-08 was quoted as 21%, but the cell-cycle figures
   of the estimate (87 million ingress of 444 million) give 19.6%, and partial
   load about 82% of full load. The power runs replace the estimate.
+
+Change 1 leaves these points open:
+
+- No test has a trigger for which both not armed and playout running hold.
+  The cycle in which a disarm stops a playout is not specified, so the model
+  cannot decide such a trigger's code, and it refuses the case as open.
+- With the reset of ``u_play.trigger_armed_q`` removed, all twelve runs still
+  pass. By reasoning the register reloads at every edge and no trigger is
+  refused during a reset, so no output can change, but no proof was run.
+- The clear and disarm sweeps are centred on edges measured on the patched
+  RTL (``CLEAR_EDGE`` and ``DISARM_EDGE`` in the case generator), since the
+  specification gives neither cycle. There the testbench judges the joint
+  outcome of TRIGGER_REFUSALS and REFUSAL only, and the last plain read of
+  REFUSAL in disarm_review is judged under a mask.
+- The power runs of the ECO's checks use release 1.1's cases. Their loads
+  are the same, and only the final register reads differ.

@@ -641,3 +641,156 @@ full-load run. The densest load is the R1 and R2 pair of columns, which carries
 densest over it. The plan shares the limit as 1% for the M8 and M9 mesh, 1%
 for the straps and their vias, and 1% for the rails. The standard-cell share
 of the current is not known until the first power run.
+
+13 Change 1: refusal cause
+==========================
+
+Change 1 adds the read-only REFUSAL register at 0x038 and sets the ID
+revision to 1 (interface specification, sections 4.2 and 6). It is made as an
+ECO on the routed database of release 1.1, whose RTL, testbench, model and
+flow stay as they are. The RTL, model and testbench changes are patches in
+``eco/``, applied in name order to a copy under ``build/eco1/src``, and the ECO
+stage (``flow/eco1.tcl``) starts from release 1.1's final database.
+
+13.1 Logic
+----------
+
+The cause is decoded in ``u_play`` from the terms that the acceptance already
+registers in the trigger cycle, so the ``trig_*`` input paths are unchanged.
+Not armed and playout running share the acceptance's term, so the armed
+state is registered apart. The table below lists the new registers.
+
+=============================== ===== ======== =====================================================
+Register                        Bits  Clock    Content
+=============================== ===== ======== =====================================================
+u_play.trigger_armed_q          1     core_clk STATUS.ARMED in the trigger cycle
+u_play.refusal_cause            3     core_clk cause code, staged with the refusal pulse
+u_play.refusal_symbol           5     core_clk ``trig_symbol``, staged with the refusal pulse
+u_status.last_refusal_cause     3     cg_refusal CAUSE field of REFUSAL
+u_status.last_refusal_symbol    5     cg_refusal SYMBOL field of REFUSAL
+=============================== ===== ======== =====================================================
+
+REFUSAL is loaded at the edge at which TRIGGER_REFUSALS counts, with the
+counter's priority of reset and clear, so a clear removes the refusal from
+both or from neither. It has a clock gate of its own, ``cg_refusal``, whose
+enable is the core reset, the clear of ERRORS.TRIGGER_REFUSED or a refusal, so
+it is clocked for a clear or a reset with no trigger or playout running, and
+after the counter has stopped at 65,535. The read multiplexer of ``u_ctrl``
+selects REFUSAL as it selects the counters, on a core-to-control path of one
+core period. Release 1.1's registers whose next state the patch changes are
+the read data bits 0 to 2 and 8 to 12 (ID bit 0, CAUSE and SYMBOL), both read
+response bits and both write response bits, since 0x038 is now a mapped
+core-side address.
+
+13.2 ECO method
+---------------
+
+The patched copy is synthesized with the release's script and constraints.
+No tool computes a functional patch, so the ECO stage compares the two
+netlists (``flow/eco1_patch.py``). Registers and macros match by name. A gate
+of the patched netlist matches a released gate of the same function on the
+same inputs, seen through buffers, delay cells, inverter pairs, sizes and
+threshold voltages. The cones of the changed and new registers are copied
+only where no released gate matches, and released gates that then drive
+nothing are removed. Every other released cell keeps its master and place.
+
+Each new register starts at the median place of the released cells that
+drive its cone, and each copied gate beside the registers that it feeds. New
+cells are legalized into the gaps with every released cell locked. The new
+flops are scan flops. The nine in ``u_play`` join core_clk chain 14 and the
+eight in ``u_status`` chain 10, each as one run after the chain flop nearest
+to them, so no chain changes clock and the chains hold 896 to 905 flops.
+Flops clocked by ``core_clk`` in the patched netlist take the leaf net of the
+nearest released register of the same clock. ``cg_refusal`` takes the net
+above its leaf buffer, so that its registers arrive with the leaf's.
+
+Only nets whose pins changed are routed anew. Timing and hold are then
+repaired on extracted parasitics in up to four rounds of repair and routing.
+A released path below 80 ps of setup that took a load of the patch gets a
+buffer at its driver for the new loads alone, and a hold endpoint below 8 ps
+gets a delay cell. Repairs size and buffer the new cells only. Fill, the
+netlist, parasitics and the GDS are then written again. The M8 and M9
+supply layers are not touched.
+
+13.3 Budgets and targets
+------------------------
+
+The plan's budget was about 20 flops and under 300 gates. The patch adds 17
+flops, one clock gate and 244 gates, and removes 110 gates of the replaced
+cones. The ECO's own targets in its sign-off configuration follow from these
+counts, as the table below gives.
+
+================ ======= =====================================================
+Figure           Bound   Derivation
+================ ======= =====================================================
+cells_added      420     244 gates, 17 flops and the gate, 139 spare cells, and
+                         up to 19 isolation, delay or repair cells
+cells_removed    110     the gates of the replaced cones
+cells_moved      0       released cells are locked during legalization
+cells_resized    0       repairs size the new cells only
+nets_rerouted    1,000   about 730 nets whose pins changed, and up to 270
+                         neighbours that the router takes up around them
+================ ======= =====================================================
+
+The frozen table of the configuration lists each removed cell under the
+register whose old cone it belonged to, and the new registers, the gate and
+the spare flops as added clock sinks. ``flow/eco1_frozen.py`` writes that list
+from the ECO's patch report, and the ECO's checks fail when the committed list
+differs.
+
+13.4 Spare cells
+----------------
+
+Spare cells are placed with change 1, while the base layers are open, so that
+a later fix can be made in the metal layers alone. Every input is tied low
+through a TIELOx1 of its cluster, one for every 12 pins, so that every gate
+output is constant. The flops are clocked by the leaf net of the nearest
+core_clk register, so that they are timed like every register and a metal fix
+reconnects only their data pins. Each of the five clusters holds the LVT
+cells in the table below, the gates that a metal fix of control and address
+logic most often needs.
+
+=================================== ========== ==================================================
+Cells                               Each       Use in a fix
+=================================== ========== ==================================================
+INVx1                               4          a polarity, the select of a multiplexer
+NAND2x1, NOR2x1, AOI21x1, OAI21x1   3, 3, 2, 2 a term added to or taken from a condition
+XOR2x2, XNOR2x2                     1, 1       a bit of a comparison
+AO22x1                              2          a 2:1 multiplexer, which ASAP7 has no cell for
+BUFx2                               2          a late or weakly driven signal
+SDFHx1, the placed scan flop        4 or 2     a state bit, which can also join a scan chain
+=================================== ========== ==================================================
+
+The 20 gates of a cluster cover two fixes of three to six gates. Four flops
+sit in ctrl and play, where a control register or the trigger acceptance is
+the likeliest to need a state bit. The five clusters add 139 cells, 25 of
+them ties.
+
+Each cluster stands at the centre of the 20 um square that holds the most
+registers of its modules, the wide data stores left out (phase and twiddle
+tables, the ring's map, held and write data, the fill entries). The ring
+cluster stands 8.64 um west and 4.32 um south of its square, off an M4 and M7
+peak. The table below gives the survey of release 1.1's database
+(``make eco1-survey``): cells within 20 um by module, utilization and free
+sites of the 20 um square, and the usage of the gcells within 5 um as a share
+of their tracks, after a global route of the final placement with the route
+stage's layer adjustments.
+
+================== ================ =================================== ===== ====== === === === === === ===
+Cluster            Centre (um)      Logic within 20 um (cells)          Util. Free   M2  M3  M4  M5  M6  M7
+================== ================ =================================== ===== ====== === === === === === ===
+ctrl               (234.36, 9.72)   u_play 529, u_fft 501, u_status 444 49.1% 12,257 64% 44% 59% 38% 44% 38%
+play               (290.52, 61.56)  u_play 1,567, u_ctrl 301            52.7% 10,825 63% 45% 44% 40% 25% 45%
+ring               (147.96, 11.88)  u_fft 1,311, u_fill 545, u_ring 452 46.3% 14,533 62% 46% 60% 44% 49% 50%
+tap                (35.64, 139.32)  u_weight 1,485, u_tap 376           48.8% 13,580 59% 44% 44% 46% 30% 49%
+fill               (68.04, 18.36)   u_fill 1,566, u_fft 451             49.8% 13,572 60% 50% 64% 44% 50% 47%
+outside the macros                                                      36.5%        56% 48% 51% 49% 40% 54%
+================== ================ =================================== ===== ====== === === === === === ===
+
+No layer around a cluster is more than 13 points above the mean outside the
+macros (M4 at fill). The full gcells near a cluster are one column of M7 or
+one row of M6 under a power strap, and at most five others on M2 to M4. Every
+cluster fits within 2.0 um of its centre, and the nearest to the tightest
+gcells of release 1.1 (119% over R2B below the ring channel) is play, 67 um
+away. The ECO stage prints the same figures for each cluster after the
+patch, from the router's grid of its own session.

@@ -73,6 +73,10 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 62  Blockage 4.32 um (13)        global route +46.9     -        -         39        -      -
 63  Density 0.50 (13)            final        +87.8     0        +8.1      0         0      32,955
 64  Density 0.45 (13)            global route +12.5     -        -         1         -      -
+65  ECO, mean places (15)        eco1 final   -71.9     -144.5   +8.5      0         -      -
+66  ECO, cone medians (15)       eco1 final   +52.0     0        +8.5      0         0      -
+67  ECO, clock pins (15)         eco1 final   +51.6     0        +8.1      0         -      -
+68  ECO, isolation (15)          eco1 final   +79.9     0        +8.1      0         0      32,989
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
