@@ -263,6 +263,17 @@ else
   missing views "no views in $views"
 fi
 
+# The frozen table's exceptions of change 1 against the ECO's patch report,
+# with one removed cell left out
+eco_report=$build/eco1/patch.txt
+if [ -f "$eco_report" ]; then
+  awk '/^    "_[0-9]+_",/ && !dropped { dropped = 1; next } { print }' signoff/hanley_ref_eco1.toml \
+      > "$bad/eco1_frozen.toml"
+  expect eco1_frozen 'FAIL: the except list' python3 flow/eco1_frozen.py "$eco_report" "$bad/eco1_frozen.toml" --check
+else
+  missing eco1_frozen "no patch report in $eco_report"
+fi
+
 # check-util only reads the floorplan check's report, and no bad input of
 # its own is made for the utilization limit there.
 echo "util: no bad input, the utilization limit is the floorplan check's"
