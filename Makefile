@@ -339,7 +339,7 @@ ECO1_TCL   := flow/eco1.tcl flow/eco1_patch.py flow/eco1_spares.tcl
 views: eco1
 	$(ECO1_MAKE) layout-views
 
-eco1: $(ECO1_FINAL).odb $(ECO1_FINAL).gds $(ECO1_FINAL).png
+eco1: $(ECO1_FINAL).odb $(ECO1_FINAL).gds $(ECO1_FINAL).png $(ECO1_FINAL)_spares.png
 
 $(ECO1_FINAL).odb: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef $(BUILD)/cts/scan_chains.txt \
                    $(ECO1)/synth/$(DESIGN).v $(FLOW_TCL) $(ECO1_TCL)
@@ -363,6 +363,14 @@ eco1-survey: $(BUILD)/final/$(DESIGN).odb flow/eco1_survey.tcl flow/eco1_spares.
 	mkdir -p $(ECO1)
 	$(call layout_check,flow/eco1_survey.tcl,,$(ECO1)/survey.txt) || { tail -5 $(ECO1)/survey.txt; exit 1; }
 	grep -vE '^(read |generated-by|\[INFO)' $(ECO1)/survey.txt
+
+# The ECO's picture with its spare clusters boxed, at the centres that the
+# ECO stage printed
+$(ECO1_FINAL)_spares.png: $(ECO1_FINAL).png flow/mark_picture.py
+	places=$$(sed -nE 's/^Spare cluster ([a-z]+) \(place\): centre \(([0-9.]+), ([0-9.]+)\) um.*/\1:\2:\3/p' \
+	    $(ECO1)/eco1.log); \
+	test -n "$$places" || { echo "no spare clusters in $(ECO1)/eco1.log"; exit 1; }; \
+	python3 flow/mark_picture.py $< $@ --die 299.376 200.880 $$places
 
 # Own checks on the ECO's layout. Utilization and gating are checked on its
 # DEF, hold delay cells are classed against the release's tree stage, and
