@@ -358,11 +358,17 @@ $(ECO1_FINAL).gds $(ECO1_FINAL).png: $(ECO1_FINAL).odb flow/stream_gds.py flow/p
 	$(ECO1_MAKE) $@
 
 # Room, logic and global-route usage around the spare clusters, on the
-# released layout, for the specification's table of spare cells
-eco1-survey: $(BUILD)/final/$(DESIGN).odb flow/eco1_survey.tcl flow/eco1_spares.tcl
+# released layout, for the specification's table of spare cells, with the
+# tightest gcells of a fresh global route. SURVEY_DB=$(ECO1_FINAL).odb
+# surveys the ECO's layout instead.
+SURVEY_DB ?= $(BUILD)/final/$(DESIGN).odb
+
+eco1-survey: $(SURVEY_DB) flow/eco1_survey.tcl flow/eco1_spares.tcl
 	mkdir -p $(ECO1)
-	$(call layout_check,flow/eco1_survey.tcl,,$(ECO1)/survey.txt) || { tail -5 $(ECO1)/survey.txt; exit 1; }
+	$(call layout_check,flow/eco1_survey.tcl,ECO1_SURVEY_DB=$(SURVEY_DB),$(ECO1)/survey.txt) \
+	    || { tail -5 $(ECO1)/survey.txt; exit 1; }
 	grep -vE '^(read |generated-by|\[INFO)' $(ECO1)/survey.txt
+	grep 'GRT-9011' $(ECO1)/survey.txt
 
 # The ECO's picture with its spare clusters boxed, at the centres that the
 # ECO stage printed
