@@ -19,3 +19,23 @@ hanley_ref,timed_endpoints,64878
 hanley_ref,transform_cycles_at_two_butterflies,12493
 hanley_ref,trigger_latency_spread_cycles,0
 hanley_ref,wire_length_um,983901
+hanley_ref_eco1,bench_butterflies,2
+hanley_ref_eco1,bench_power_from_ns,120148
+hanley_ref_eco1,bench_power_to_ns,155819
+hanley_ref_eco1,bench_transform_cycles,12493
+hanley_ref_eco1,bench_trigger_latency_cycles,9
+hanley_ref_eco1,cell_area_um2,11825.3
+hanley_ref_eco1,core_area_um2,57996.2
+hanley_ref_eco1,die_area_um2,60138.7
+hanley_ref_eco1,excepted_endpoints,16
+hanley_ref_eco1,exceptions,6
+hanley_ref_eco1,hold_slack_ns,0.006719
+hanley_ref_eco1,max_delays_ns,0.941
+hanley_ref_eco1,period_ns,0.941
+hanley_ref_eco1,power_mw,67.5455
+hanley_ref_eco1,setup_slack_ns,0.090604
+hanley_ref_eco1,synth_cells,55445
+hanley_ref_eco1,timed_endpoints,64948
+hanley_ref_eco1,transform_cycles_at_two_butterflies,12493
+hanley_ref_eco1,trigger_latency_spread_cycles,0
+hanley_ref_eco1,wire_length_um,999434
