@@ -109,6 +109,10 @@ four threads, so their WNS is the tree stage's and their overflow that of
 the first route. Run 61's row gives its figures after routing; it was
 rebuilt to the final stage once for the comparison in run record 13
 (+27.4 ps setup, +7.3 ps hold). Run 63 is the layout of release 1.1.
+Runs 65 to 68 are the ECO of change 1 on run 63's database, with the patched
+RTL, and their figures are the ECO stage's after its last round of repair
+and routing. Run 68 is the layout of release 1.2, whose sign-off of both
+configurations is run record 16.
 
 RTL freeze
 ==========
@@ -120,6 +124,9 @@ core of 295.056 by 196.560 um in a die of 299.376 by 200.880 um (60,139 um2),
 derived in section 12.1 of the specification. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
+Change 1 leaves the frozen RTL as it is, and its RTL change is the patch
+``eco/01-refusal-rtl.patch``, applied to a copy, for the REFUSAL register
+that the specification's section 13 adds.
 
 Commit 389c3f7 changed the declarations of the transform's schedule
 pipelines, for the reason that it names, and commit 5d0faaf returned them

@@ -10,153 +10,136 @@ ASAP7 at 1.0625 GHz, with nine SRAM macros and 55,533 synthesized cells.
 
 ![Layout of hanley_ref: SRAM columns and clock tree](doc/layout.png)
 
-The picture is `build/final/hanley_ref.png` of `make picture` (signal wires,
-supplies and fill hidden). From the west: the weight banks WB0 and WB1, ring
+The picture is release 1.1's `build/final/hanley_ref.png` of `make picture`
+(signal wires, supplies and fill hidden). From the west: the weight banks WB0 and WB1, ring
 macros R0A and R0B, the transform's twiddle table TW against the north edge,
 and the ring macros R1 and R2 back to back, with a channel between their
 upper and lower macros that holds wires and no cells. Tap pins are on the west edge,
 trigger and reference pins on the east, control, clocks and scan on the south.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 3f1d0a1 (tag `v1.1`): RTL of commit a0c9f8d, the
-testbench, constraints, flow and sign-off configuration of that commit, and
-the layout of run 63. Its release run, `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=14` from an empty build folder in a clean clone of that commit,
-rebuilt synthesis and the layout to GDS, ended SIGNOFF PASS with 28 checks
-passed and the rest not applicable, ran the project's own checks on the same
-layout, all of which passed, and exited with status 0 (run record 14,
-figures in `runs/signoff.csv`). No sign-off item is pending, and
-`signoff/pending` has been removed.
+Release 1.2 is commit f051c3c (tag `v1.2`). It adds the read-only register
+REFUSAL at 0x038, which gives the cause and the symbol of the latest refused
+trigger, and sets the ID revision to 1 (0x48520101). The change is an ECO on
+the routed database of release 1.1: the RTL, testbench, model and flow of
+release 1.1 stay as they are, the RTL, model and testbench changes are the
+patches in `eco/`, and the ECO stage patches release 1.1's final database
+(specification, section 13; run record 15). It copies 244 gates, 17 flops
+and a clock gate of their own into the gaps beside their fan-in, removes the
+110 gates of the replaced cones, moves and resizes no released cell, puts
+the new flops on two core_clk scan chains (9 and 8), reroutes only the
+touched nets, places 139 spare cells in five clusters for later metal-only
+fixes, and leaves the M8 and M9 supply layers as they were.
 
-Release 1.0 (commit 8282b11, tag `v1.0`, layout of run 52) also signed off,
-but global routing left 2 gcell edges over capacity, and `make signoff`
-ended with an error after SIGNOFF PASS (run record 12). Release 1.1 keeps
-the channel between the A and B macros of R1 and R2 free of cells, keeps
-more room beside R1's pin edge, halves the M6 straps and places at a
-density of 0.50, and its global routes leave no edge over capacity (run
-record 13).
+Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14` from
+an empty build folder in a clean clone of that commit, rebuilt release 1.1's
+layout, the ECO and its views, ran the sign-off on both configurations and
+the project's own checks on the ECO's layout (run record 16, figures in
+`runs/signoff.csv`). Both configurations ended SIGNOFF PASS, with 28 and 29 checks passed and the rest not applicable, every own check on the ECO's layout passed, and `make signoff` exited with status 0. No sign-off item is pending.
 
-The hand-off views are rebuilt from a checkout by `make views` (GDS, LEF,
-Liberty at SS and FF, netlist, SPEF, and the SDC of each mode), and
-`make signoff` rebuilds everything that the figures below come from.
+Release 1.1 (commit 3f1d0a1, tag `v1.1`, layout of run 63) and release 1.0
+(commit 8282b11, tag `v1.0`) are recorded in run records 14 and 12. `make`
+still rebuilds release 1.1's database byte for byte, and its own sign-off
+passed again in this release run with the figures of release 1.1.
+
+![Layout of release 1.2 with its spare clusters boxed](doc/layout_eco1.png)
+
+The picture above is `build/eco1/final/hanley_ref_spares.png` of `make eco1`
+at commit e3a0055: the ECO's layout, with the five spare clusters boxed.
+The hand-off views are rebuilt from a checkout by `make views` from the
+ECO's database (GDS, LEF, Liberty at SS and FF, netlist, SPEF, and the SDC
+of each mode), and `make signoff` rebuilds everything that the figures below
+come from.
 
 ## Targets and results
 
-The figures below come from the release run on the layout of run 63. Sign-off
-measures the first group, and the project's own checks (`make checks`) the
-targets that sign-off does not measure.
+The figures below come from the release run on the ECO's layout (run 68).
+Sign-off measures the first group, and the project's own checks on the same
+layout (`make eco1-checks`) the targets that sign-off does not measure.
+Release 1.1's figure follows where the change moved one.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +97.7 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +22.2 ps SS, +6.8 ps FF | sign-off slack |
-| Cells | about 50,000 | 55,533 synthesized, 67,274 placed | sign-off size, placement |
-| Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.8% placed | sign-off goals, placement |
-| Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | sign-off goals (testbench) |
-| Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | sign-off goals (testbench) |
-| Static IR drop per rail | <= 3% | 1.17% | sign-off ir |
-| Line and branch coverage | >= 90% | 99.7%, 99.7% | sign-off coverage |
-| Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | sign-off drc, lvs, routing |
-| Final netlist equal to the RTL | proved | proved | sign-off equiv and rtl, `make equiv-final` |
-| SLVT share of cells | <= 28% | 16.1% | `make check-vt` |
-| Core clock skew | <= 80 ps | 31.0 ps (sign-off: 31.5 ps) | `make check-clock`, sign-off clocks |
-| Core clock insertion delay | <= 350 ps | 267.6 ps latest | `make check-clock` |
-| Macro clocks against their target | within 10 ps | 8.3 ps | `make check-clock` |
-| Flops behind clock gates | >= 90% | 97.5% (13,986 of 14,345) | `make check-gating` |
-| Idle standard-cell power | <= 15% of full load | 10.4% | `make power` |
-| Partial-load standard-cell power | <= 75% of full load | 67.6% | `make power` |
-| Scan | 16 chains within 10 flops | 16 x 896 flops, spread 0 | `make check-scan` |
-| Control outputs after reset, four-state | none unknown | none (RTL with its assertions, and netlist) | `make check-reset-x` |
-| Timing views against flat timing | within 3 ps | 1.64 ps | `make check-views` |
-| Global-routing overflow | none | none after the first route and after repair | `make check-overflow` |
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +90.6 ps | +97.7 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +22.0 ps SS, +6.7 ps FF | +22.2, +6.8 ps | sign-off slack |
+| Cells | about 50,000 | 55,445 synthesized, 67,568 placed | 55,533, 67,274 | sign-off size, placement |
+| Outline | die at most 60,139 um2 | 299.376 x 200.880 um (60,138.7 um2), 56.9% placed | same, 56.8% | sign-off goals, frozen, placement |
+| Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | same | sign-off goals (testbench) |
+| Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | same | sign-off goals (testbench) |
+| Static IR drop per rail | <= 3% | 1.17% | same | sign-off ir |
+| Line and branch coverage | >= 90% | 99.7%, 99.7% | same | sign-off coverage |
+| Mutants caught | >= 85%, >= 70% control | 96.7%, 90.0% | same | sign-off mutants |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | same | sign-off drc, lvs, routing |
+| Final netlist equal to the RTL | proved | proved against the patched RTL | proved | sign-off equiv and rtl, `make eco1-checks` |
+| Released layout kept (change 1) | frozen table | ports, pins, pin order, outline, placement, clock tree, M8 and M9 unchanged but as listed | - | sign-off frozen |
+| ECO cells added, removed, moved, resized | 420, 110, 0, 0 | 404, 110, 0, 0 | - | sign-off frozen and goals |
+| ECO nets rerouted | <= 1,000 | 982 | - | sign-off frozen and goals |
+| SLVT share of cells | <= 28% | 16.1% | 16.1% | `make eco1-checks` |
+| Core clock skew | <= 80 ps | 29.9 ps (sign-off: 28.9 ps) | 31.0 (31.5) ps | `make eco1-checks`, sign-off clocks |
+| Core clock insertion delay | <= 350 ps | 267.6 ps latest | 267.6 ps | `make eco1-checks` |
+| Macro clocks against their target | within 10 ps | 8.1 ps | 8.3 ps | `make eco1-checks` |
+| Flops behind clock gates | >= 90% | 97.3% (13,994 of 14,376) | 97.5% | `make eco1-checks` |
+| Idle standard-cell power | <= 15% of full load | 10.6% | 10.4% | `make eco1-checks` |
+| Partial-load standard-cell power | <= 75% of full load | 67.7% | 67.6% | `make eco1-checks` |
+| Scan | 16 chains within 10 flops | 896 to 905 flops, spread 9 | 16 x 896 | `make eco1-checks` |
+| Control outputs after reset, four-state | none unknown | none (patched RTL with its assertions, and ECO netlist) | none | `make eco1-checks` |
+| Timing views against flat timing | within 3 ps | 1.64 ps | 1.64 ps | `make eco1-checks` |
+| Global-routing overflow | none | none after the ECO's routes | none | `make eco1-checks` |
 
-Full-load power of the block is 67.5 mW at the typical corner, of which the
-nine macros take 50.9 mW by their Liberty views and `[power.macro_mw]`
-(doc/power.rst gives the three loads in full). The routed block holds 2,188
-hold delay cells, against 5,489 in the layout of run 30, since each macro is
-clocked by a buffered branch of its own and the route stage no longer
-repairs hold against the global routes' pessimistic clock estimate (run
-record 11).
+Full-load power of the block is 67.5 mW at the typical corner, of which
+the nine macros take 50.9 mW (67.5 and 50.9 mW in release 1.1).
 
 ## Closed and open
 
-The RTL is frozen at commit a0c9f8d (runs/07-closure.rst): the last
-reports, the power runs of run record 06 among them, call for no further RTL
-change, and an RTL change now needs a reason from a report, a review or a
-failing test, named in its commit. The outline that 52% starting
-utilization gives is a core of 295.056 by 196.560 um (57,996 um2) in a die of
-299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
-specification. The layout settings hold it as fixed figures, and the
-floorplan check fails on any other.
+The RTL of release 1.1 is frozen at commit a0c9f8d (runs/07-closure.rst),
+and change 1 is the only change since, as the patches in `eco/`. The outline
+is a core of 295.056 by 196.560 um in a die of 299.376 by 200.880 um
+(60,139 um2), derived in section 12.1 of the specification. The layout
+settings hold it as fixed figures, and the floorplan check fails on any
+other.
 
-Closed at release 1.1:
+Closed at release 1.2:
 
-- The whole sign-off passes at the frozen outline, with the outline among
-  its goals, and every own check passes on the same layout, so `make
-  signoff` ends without an error.
-- Global routing leaves no gcell edge over its adjusted capacity after its
-  first route or after the route stage's repairs. The edges of release 1.0
-  were traced to the mouth of the channel between R1A and R1B, where R1's
-  pin wires, the wires through the channel and those of cells placed in it
-  met (run record 13).
-- Each macro is clocked within 8.3 ps of the registers' mean arrival less
-  40 ps, measured after routing, where R0A, R2A and TW were 30 to 48 ps late
-  in run 30 (run record 11).
-- The delay cells are sorted by the class of endpoint that they serve
-  (`make hold-classes`), and the route stage no longer pads hold against
-  the global routes' clock estimate (run record 11).
-- The flow's timing was compared path by path with the sign-off's on the
-  layout of release 1.0. The layout tool's extraction gives about 10% more
-  wire capacitance than the sign-off's, which made the flow's setup 7.2 ps
-  pessimistic and its FF hold 2.7 ps optimistic on the worst paths, and the
-  scan inputs' reference register, chosen with both corners loaded, accounts
-  for 1.9 ps more (run record 13).
-- The rtl check pairs every register by name. Synthesis gives the
-  transform's schedule and retire pipelines the names of the check's RTL
-  reader, and the `[[retimed]]` entry is gone. 574 of 45,132 compare points
-  rest on random cycles, 568 of them multiplier products.
-- A first beat of symbol X+4 exactly at A(X+3) passes at T = 37,906 for
-  X = 13 and 27, and the same case at T = 37,907 underruns, so the window
-  bound of the specification holds with no cycle to spare. The reference
-  model refuses captures whose outcome the specification leaves open, and
-  `make window-trials` fails if it accepts one (tests/cases/README.rst).
-- An assertion holds that a ring slot enters XFORM no sooner after its last
-  fill write than the transform's first map query allows
-  (`tb/ring_entry_check.sv`), and a bad input fires it.
-- The four-state reset check runs with the RTL's assertions, and fails on an
-  unknown control output (`make check-fails`).
+- REFUSAL and the revision, with the review findings CR-1 to CR-5 fixed and
+  covered (doc/design_review.rst, section 4). The twelve testbench runs hold
+  the new cases, pass on the patched RTL and fail on release 1.1's. Coverage
+  of the patched copy is 99.7% of lines and branches, and 29 of 30 drawn
+  mutants and 18 of 20 in control logic are caught.
+- The ECO's netlist is proved equal to the patched RTL (`make eco1-checks`,
+  and the sign-off's equiv and rtl checks).
+- The ECO's sign-off passes with its frozen table against release 1.1's
+  final DEF: ports, pins, pin order, outline, placement of every released
+  cell, the clock tree and the M8 and M9 layers, with the removed cells and
+  the new clock sinks listed by name and reason, and its own targets on
+  cells added, removed, moved and resized and nets rerouted.
+- Every own check passes on the ECO's layout.
 
 Open points, each written down where it is tracked:
 
-- Global routing's tightest gcells, over R2B just below the ring channel,
-  still reach 119% of what detailed routing can fill, and 1.5% of the die
-  lies above 100%, no better than release 1.0 (119% over TW, 1.3%). The
-  margin for a metal-only ECO over the R1 and R2 wall stays small (run
-  record 13).
-- The SLVT share rose from 12.7% to 16.1% with the placement density of
-  0.50, within the 28% limit. The repairs at detailed placement and after
-  the tree changed more cells' threshold voltage in the wider placement, for
-  a reason not traced, and the route stage's repair, which sizes
-  all cells together, took setup to +97.7 ps at sign-off, far past what the
-  period needs. A repair of the failing paths alone, which gave less setup
-  on release 1.0's layout (run record 11), was not tried on this one (run
-  record 13).
-- Static IR drop rose from 0.75% to 1.17% with the M6 straps at twice the
-  pitch, within the 3% limit.
-- 2,472 scan shift paths join flops on different leaf nets and take 813
-  delay cells, and short register paths between leaves take 861 more. An
-  order of the chains by clock arrival cut 440 cells in release 1.0's flow
-  but raised the routing demand, and was not kept (run record 11).
-- Hold at FF is +6.8 ps at sign-off, inside the 8 ps hold uncertainty that
-  the constraints already carry. The flow's own timing reads FF hold a few
-  ps better than the sign-off's (run record 13), and the ECO stage's 8 ps
-  margin is what covers that. A top's flat timing can read hold inside a
-  block a few ps worse than the block alone.
-- `scan_en`'s buffer tree reaches its last sink 1.40 ns after the pin at
-  SS, against 0.93 ns in release 1.0; at the 100 MHz shift clock it must
-  settle 1.32 ns before a rising edge (integration notes, section 9.2).
+- Setup at SS fell from +97.7 to +90.6 ps. The ECO isolates the patch's
+  loads only on released paths below 80 ps of its own timing, and the
+  sign-off's worst paths of the two layouts were not compared path by path
+  (run records 15 and 16).
+- A fresh global route of the ECO's placement finds the same tightest
+  gcells, 119% of what detailed routing can fill, now at (248.5, 30.8) um,
+  and 2.2% of the die above 100%, against 1.5% on release 1.1's placement by
+  the same method. The ECO's incremental routes leave no gcell edge over
+  capacity (run record 16).
+- The SLVT share (16.1%), the 813 scan-shift delay cells, the `scan_en` tree
+  of 1.40 ns and the flow's extraction, about 10% over the sign-off's, are as
+  in release 1.1 (run record 13).
+- Hold at FF is +6.7 ps at sign-off, inside the 8 ps hold uncertainty of
+  the constraints. A top's flat timing can read hold inside a block a few
+  ps worse than the block alone.
+- The testbench has no trigger for which both not armed and playout running
+  hold, since the specification leaves the cycle at which a disarm stops a
+  playout open; the reset of `u_play.trigger_armed_q` can be removed with no
+  run failing, by reasoning unobservable but not proved; and the power runs
+  of the ECO's checks use release 1.1's cases, whose loads are the same
+  (doc/design_review.rst, section 5).
+- A metal-only fix with the spare cells is described in the integration
+  notes (section 11.2) but was not tried.
 - The proofs of the three surviving mutants leave the other blocks and the
   macros free, model the root clock gates as register enables, and join
   the ring proof to the engine proofs by an argument (tests/proofs/README.rst).
@@ -177,19 +160,22 @@ It runs the sign-off groups of the sources (lock, design, testbench,
 coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed design, the proofs of the surviving mutants and the
-later-trigger trials of the window run.
-From an empty build folder in a clean clone it took 7.4 minutes on eight
-threads at commit 349cdf1.
+sign-off of the placed design, the proofs of the surviving mutants, the
+later-trigger trials of the window run, and the same sign-off groups of
+change 1's configuration on the patched copy of the sources.
+From an empty build folder in a clean clone it took @CITIME@.
 
 The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make final picture` | clock tree, routing, ECO, fill, GDS merge and layout picture, in `build/` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode |
-| `make signoff` | the whole sign-off on the final layout (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), then `make checks`; fails when either fails |
-| `make checks` | the project's own checks: SLVT share, clock skew, insertion and macro clocks, scan shift, four-state reset, utilization, global-routing overflow, equivalence of the final layout, power shares, hand-off views against flat timing |
+| `make final picture` | release 1.1's clock tree, routing, ECO stage, fill, GDS merge and layout picture, in `build/` |
+| `make eco1` | change 1: patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO on release 1.1's final database, with GDS and pictures, in `build/eco1/` |
+| `make views` | hand-off views of the ECO's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode (`make layout-views` builds them for release 1.1's) |
+| `make signoff` | release 1.1's layout and the ECO, the whole sign-off of both configurations (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) and `make eco1-checks`; fails when any fails |
+| `make eco1-checks` | the project's own checks on the ECO's layout: frozen exceptions against the patch, utilization, gating share, SLVT share, clock skew, insertion and macro clocks, scan shift and chain balance, four-state reset, global-routing overflow, equivalence with the patched RTL, power shares, hand-off views against flat timing |
+| `make eco1-survey` | room, logic and global-route usage around the spare clusters, and the tightest gcells (`SURVEY_DB=` another database) |
+| `make checks` | the same own checks on release 1.1's layout |
 | `make hold-classes` | the delay cells of the newest layout by the class of endpoint that they serve |
 | `make proofs` | proofs of the three mutants that survive the sign-off's draw (`make proofs-fail` runs their bad inputs) |
 | `make power` | power of the full-load, idle and partial-load runs on the final netlist (18 to 32 minutes) |
@@ -219,7 +205,7 @@ that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins |
+| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells |
 | `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
 | `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
 | `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points |
