@@ -660,15 +660,15 @@ registers in the trigger cycle, so the ``trig_*`` input paths are unchanged.
 Not armed and playout running share the acceptance's term, so the armed
 state is registered apart. The table below lists the new registers.
 
-=============================== ===== ======== =====================================================
-Register                        Bits  Clock    Content
-=============================== ===== ======== =====================================================
-u_play.trigger_armed_q          1     core_clk STATUS.ARMED in the trigger cycle
-u_play.refusal_cause            3     core_clk cause code, staged with the refusal pulse
-u_play.refusal_symbol           5     core_clk ``trig_symbol``, staged with the refusal pulse
+=============================== ===== ========== =====================================================
+Register                        Bits  Clock      Content
+=============================== ===== ========== =====================================================
+u_play.trigger_armed_q          1     core_clk   STATUS.ARMED in the trigger cycle
+u_play.refusal_cause            3     core_clk   cause code, staged with the refusal pulse
+u_play.refusal_symbol           5     core_clk   ``trig_symbol``, staged with the refusal pulse
 u_status.last_refusal_cause     3     cg_refusal CAUSE field of REFUSAL
 u_status.last_refusal_symbol    5     cg_refusal SYMBOL field of REFUSAL
-=============================== ===== ======== =====================================================
+=============================== ===== ========== =====================================================
 
 REFUSAL is loaded at the edge at which TRIGGER_REFUSALS counts, with the
 counter's priority of reset and clear, so a clear removes the refusal from
