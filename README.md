@@ -163,7 +163,9 @@ must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants, the
 later-trigger trials of the window run, and the same sign-off groups of
 change 1's configuration on the patched copy of the sources.
-From an empty build folder in a clean clone it took @CITIME@.
+From an empty build folder in a clean clone it took 10.6 minutes on eight
+threads at commit a5a3ece; later commits change only documents and log
+excerpts.
 
 The other targets are listed below.
 
