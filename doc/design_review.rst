@@ -242,8 +242,10 @@ Change 1 leaves these points open:
   The cycle in which a disarm stops a playout is not specified, so the model
   cannot decide such a trigger's code, and it refuses the case as open.
 - With the reset of ``u_play.trigger_armed_q`` removed, all twelve runs still
-  pass. By reasoning the register reloads at every edge and no trigger is
-  refused during a reset, so no output can change, but no proof was run.
+  pass. The proof armed_reset (Proofs of the surviving mutants, section 1)
+  shows that the mutant changes no output of ``playout`` or ``event_status``
+  in any cycle, with scan off, so no test at the ports can catch it. The
+  step from there to the ports of the block is an argument.
 - The clear and disarm sweeps are centred on edges measured on the patched
   RTL (``CLEAR_EDGE`` and ``DISARM_EDGE`` in the case generator), since the
   specification gives neither cycle. There the testbench judges the joint

@@ -1,5 +1,5 @@
 # ============================================================================
-# proofs.mk    Proofs of the surviving transform mutants
+# proofs.mk    Proofs of the surviving mutants
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -19,7 +19,10 @@ RING_FILES := hanley_ref_pkg.sv clock_gate.sv reset_sync.sv ifft_block_counter.s
 
 RING_BOXES := fakeram_256x128 fakeram7_256x256 ICGx4_ASAP7_75t_SL ifft_butterfly
 
-.PHONY: proofs proofs-fail proofs-prepare
+ARMED_FILES := hanley_ref_pkg.sv clock_gate.sv ICGx4_ASAP7_75t_SL.sv complex_multiply.sv \
+               playout.sv playout_reset.sv event_status.sv
+
+.PHONY: proofs proofs-fail proofs-prepare proofs-prepare-eco1
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -27,16 +30,27 @@ RING_BOXES := fakeram_256x128 fakeram7_256x256 ICGx4_ASAP7_75t_SL ifft_butterfly
 
 # Yosys refuses the implications in the RTL's own assertions, so the RTL is
 # copied without them, as the mutant draw also reads it.
-proofs-prepare:
-	rm -rf $(PROOF_DIR)/rtl
-	mkdir -p $(PROOF_DIR)/rtl
-	for file in rtl/*.sv; do \
+define strip_rtl
+	rm -rf $(2)
+	mkdir -p $(2)
+	for file in $(1)/*.sv; do \
 	    perl -0pe 's/^[ \t]*(?:\w+:[ \t]*)?(?:assert|cover) property\b.*?\);[ \t]*$$//gms' \
-	        $$file > $(PROOF_DIR)/rtl/$$(basename $$file) || exit 1; \
+	        $$file > $(2)/$$(basename $$file) || exit 1; \
 	done
-	! grep -l 'assert property\|cover property' $(PROOF_DIR)/rtl/*.sv
+	! grep -l 'assert property\|cover property' $(2)/*.sv
+endef
+
+proofs-prepare:
+	$(call strip_rtl,rtl,$(PROOF_DIR)/rtl)
 	cp $(PROOF_MODELS) $(PROOF_DIR)/rtl/
 	cp $(PROOF_SRC)/*.sv $(PROOF_SRC)/*.sby $(PROOF_SRC)/*.ys $(PROOF_SRC)/ungate.py $(PROOF_DIR)/
+
+# Change 1's patched RTL, with the playout copy that carries the mutant
+proofs-prepare-eco1: proofs-prepare $(ECO1_SRC)/design.json
+	$(call strip_rtl,$(ECO1_SRC)/rtl,$(PROOF_DIR)/eco1_rtl)
+	cp $(ECO1_SRC)/tb/models/ICGx4_ASAP7_75t_SL.sv $(PROOF_DIR)/eco1_rtl/
+	python3 $(PROOF_SRC)/armed_reset_mutant.py $(PROOF_DIR)/eco1_rtl/playout.sv \
+	    $(PROOF_DIR)/eco1_rtl/playout_reset.sv
 
 # $(call ring_model,BAD): flat ring and engine model on the core clock alone.
 # Registers behind a root gate take the gate enable, which the latch of the
@@ -50,27 +64,48 @@ define ring_model
 	    $(PROOF_DIR)/ring_$(1).il ICGx4_ASAP7_75t_SL
 endef
 
+# $(call armed_model,TASK,PARAMETERS): miter of change 1's playout and its
+# mutant, each with the refusal register and their root gates. A width
+# mismatch is an error, so that a miscounted state vector cannot drop bits.
+define armed_model
+	mkdir -p $(PROOF_DIR)/armed_model_$(1)
+	cd $(PROOF_DIR)/armed_model_$(1) && yosys -q -l model.log -p \
+	    "read_slang -Werror=width-trunc -Werror=width-expand $(2) --top armed_reset \
+	     --blackboxed-module ICGx4_ASAP7_75t_SL $(addprefix ../eco1_rtl/,$(ARMED_FILES)) \
+	     ../armed_reset.sv; script ../armed_reset.ys"
+	python3 $(PROOF_DIR)/ungate.py $(PROOF_DIR)/armed_model_$(1)/armed_gated.il \
+	    $(PROOF_DIR)/armed_$(1).il ICGx4_ASAP7_75t_SL
+endef
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
 
-proofs: proofs-prepare
+proofs: proofs-prepare proofs-prepare-eco1
 	$(call ring_model,0)
+	$(call armed_model,proof,)
 	$(PROOF_RUN) retire_lane  proof PASS $(PROOF_TIME)
 	$(PROOF_RUN) shift_sample proof PASS $(PROOF_TIME)
 	$(PROOF_RUN) land_lane    proof PASS $(PROOF_TIME)
 	$(PROOF_RUN) ring_engine  proof PASS $(PROOF_TIME)
+	$(PROOF_RUN) armed_reset  proof PASS $(PROOF_TIME)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
-proofs-fail: proofs-prepare
+proofs-fail: proofs-prepare proofs-prepare-eco1
 	$(call ring_model,1)
 	$(call ring_model,2)
+	$(call armed_model,valid,-G VALID_RESET=0)
+	$(call armed_model,open,-G LOAD_ALWAYS=1)
+	$(call armed_model,start,-G FIRST_RESET=0)
 	$(PROOF_RUN) retire_lane  unit  FAIL $(PROOF_TIME)
 	$(PROOF_RUN) shift_sample free  FAIL $(PROOF_TIME)
 	$(PROOF_RUN) land_lane    free  FAIL $(PROOF_TIME)
 	$(PROOF_RUN) land_lane    late  FAIL $(PROOF_TIME)
 	$(PROOF_RUN) ring_engine  start FAIL $(PROOF_TIME)
 	$(PROOF_RUN) ring_engine  data  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) armed_reset  valid FAIL $(PROOF_TIME)
+	$(PROOF_RUN) armed_reset  open  FAIL $(PROOF_TIME)
+	$(PROOF_RUN) armed_reset  start FAIL $(PROOF_TIME)
