@@ -238,9 +238,13 @@ are not covered by a test.
 
 Change 1 leaves these points open:
 
-- No test has a trigger for which both not armed and playout running hold.
-  The cycle in which a disarm stops a playout is not specified, so the model
-  cannot decide such a trigger's code, and it refuses the case as open.
+- No test has a trigger for which both not armed and playout running hold,
+  and the model refuses such a case as open. The outcome is decided all the
+  same: REFUSAL takes the lowest code that holds, so code 1 (not armed) wins
+  whether or not the disarm has stopped the playout in that cycle, and the
+  open cycle of the stop does not matter. The model and the testbench of
+  release 1.2 are locked for change 2, so the case stays untested and the
+  model's refusal of it stays.
 - With the reset of ``u_play.trigger_armed_q`` removed, all twelve runs still
   pass. The proof armed_reset (Proofs of the surviving mutants, section 1)
   shows that the mutant changes no output of ``playout`` or ``event_status``
