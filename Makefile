@@ -6,6 +6,10 @@ SHELL  := /bin/bash
 BUILD  ?= build
 DESIGN := hanley_ref
 
+# Settings of another implementation, flow/settings_$(FLOW_VARIANT).tcl
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -27,7 +31,7 @@ endif
 
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl
+FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -44,10 +48,10 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-# Change 1's sign-off comes last, so that a miss of the patched copy stops
-# none of the release's checks.
+# Change 1's sign-off and change 2's placement come last, so that a miss of
+# the patched copy stops none of the release's checks.
 ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
-    proofs window-trials signoff-function-eco1
+    proofs window-trials signoff-function-eco1 lp-place lp-early
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -71,7 +75,7 @@ $(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools
 # ----------------------------------------------------------------------------
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOW_TCL) \
-                                  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+                                  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/pin_places_r12.txt
 	mkdir -p $(@D)
 	$(call lay_out,floorplan)
 
@@ -97,7 +101,7 @@ cts:     $(BUILD)/cts/$(DESIGN).odb
 route:   $(BUILD)/route/$(DESIGN).odb
 eco:     $(BUILD)/eco/$(DESIGN).odb
 final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
-# The hand-off views are the ECO's (make views); layout-views builds them
+# The hand-off views are change 2's (make views); layout-views builds them
 # for the layout of this build folder.
 layout-views: $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
@@ -234,16 +238,26 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of release 1.1's layout and of change 1's ECO on it,
-# both modes at every corner, and the project's own checks on the ECO's
-# layout, which run beside the sign-off. All always run, and the target
-# fails when any fails. SIGNOFF_ARGS=--record writes the figures of both
-# configurations to runs/signoff.csv.
+# The whole sign-off of change 2's implementation, both modes at every
+# corner, with the project's own checks on its layout beside it. Both
+# always run, and the target fails when either fails. SIGNOFF_ARGS=--record
+# writes the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff checks
+.PHONY: signoff signoff-r12 checks
 
-signoff: final picture eco1 views
+signoff: lp views
+	status=0; \
+	$(MAKE) lp-checks > $(LP)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    || { echo "signoff: the sign-off of $(DESIGN)_lp failed"; status=1; }; \
+	wait $$checks || { echo "signoff: an own check of the new layout failed"; status=1; }; \
+	grep -E '^(PASS|FAIL|FIGURE|Gated|Floorplan check)|failed|rror' $(LP)/checks.log; \
+	exit $$status
+
+# Release 1.2's sign-off: release 1.1's layout and change 1's ECO on it,
+# with the project's own checks on the ECO's layout
+signoff-r12: final picture eco1 eco1-views
 	status=0; \
 	$(MAKE) eco1-checks > $(ECO1)/checks.log 2>&1 & checks=$$!; \
 	for config in $(DESIGN) $(DESIGN)_eco1; do \
@@ -334,9 +348,9 @@ ECO1       := $(BUILD)/eco1
 ECO1_FINAL := $(ECO1)/final/$(DESIGN)
 ECO1_TCL   := flow/eco1.tcl flow/eco1_patch.py flow/eco1_spares.tcl
 
-.PHONY: eco1 eco1-checks eco1-survey views
+.PHONY: eco1 eco1-checks eco1-survey eco1-views
 
-views: eco1
+eco1-views: eco1
 	$(ECO1_MAKE) layout-views
 
 eco1: $(ECO1_FINAL).odb $(ECO1_FINAL).gds $(ECO1_FINAL).png $(ECO1_FINAL)_spares.png
@@ -363,12 +377,14 @@ $(ECO1_FINAL).gds $(ECO1_FINAL).png: $(ECO1_FINAL).odb flow/stream_gds.py flow/p
 # surveys the ECO's layout instead.
 SURVEY_DB ?= $(BUILD)/final/$(DESIGN).odb
 
+SURVEY_DIR ?= $(ECO1)
+
 eco1-survey: $(SURVEY_DB) flow/eco1_survey.tcl flow/eco1_spares.tcl
-	mkdir -p $(ECO1)
-	$(call layout_check,flow/eco1_survey.tcl,ECO1_SURVEY_DB=$(SURVEY_DB),$(ECO1)/survey.txt) \
-	    || { tail -5 $(ECO1)/survey.txt; exit 1; }
-	grep -vE '^(read |generated-by|\[INFO)' $(ECO1)/survey.txt
-	grep 'GRT-9011' $(ECO1)/survey.txt
+	mkdir -p $(SURVEY_DIR)
+	$(call layout_check,flow/eco1_survey.tcl,ECO1_SURVEY_DB=$(SURVEY_DB),$(SURVEY_DIR)/survey.txt) \
+	    || { tail -5 $(SURVEY_DIR)/survey.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO)' $(SURVEY_DIR)/survey.txt
+	grep 'GRT-9011' $(SURVEY_DIR)/survey.txt
 
 # The ECO's picture with its spare clusters boxed, at the centres that the
 # ECO stage printed
@@ -398,10 +414,104 @@ eco1-checks: eco1
 	$(ECO1_MAKE) figures || status=1; \
 	exit $$status
 
+# Bad inputs of the own checks on the ECO's layout, from the results of
+# eco1-checks, with the shift power and clock regions that those leave out.
+# The ECO has no placed or routed stage of its own, so the scan case cuts
+# its final netlist, the overflow case edits its log and the hold cases
+# class against the release's tree stage. No database of the ECO lacks a
+# clock tree, so the clock case takes release 1.1's placed database.
+.PHONY: eco1-check-fails
+
+eco1-check-fails:
+	test -f $(ECO1)/checks/power/report.txt || { echo "eco1-check-fails: no power run, make eco1-checks first"; exit 1; }
+	status=0; \
+	test -f $(ECO1)/checks/shift_power/power.txt || $(ECO1_MAKE) shift-power || status=1; \
+	for load in full_load idle partial_load; do \
+	    test -f $(ECO1)/checks/power/$$load/clock_regions.txt || $(ECO1_MAKE) clock-regions CLOCK_LOAD=$$load || status=1; \
+	done; \
+	BUILD=$(ECO1) SOURCES=$(ECO1_SRC) CHAIN_NETLIST=$(ECO1_FINAL).v RESET_NETLIST=$(ECO1_FINAL).v \
+	    ROUTE_LOG=$(ECO1)/eco1.log HOLD_TREE_DEF=$(BUILD)/cts/$(DESIGN).def ECO_REPORT=$(ECO1)/patch.txt \
+	    PLACED_DB=$(BUILD)/detail_place/$(DESIGN).odb \
+	    OLD_FILES="$(ECO1_FINAL).odb $(ECO1)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Change 2: power and area recovery
+# ----------------------------------------------------------------------------
+
+# A new implementation of change 1's patched sources at release 1.2's
+# floorplan, in a build folder of its own, with the settings of
+# flow/settings_lp.tcl over the release's
+LP       := $(BUILD)/lp
+LP_FINAL := $(LP)/final/$(DESIGN)
+LP_MAKE   = $(MAKE) BUILD=$(LP) FLOW_VARIANT=lp RTL_FILES="$(ECO1_RTL)" -o $(LP)/synth/$(DESIGN).v
+
+.PHONY: lp lp-place lp-early views
+
+# The new implementation starts from the patched copy's synthesis, which is
+# remade only when the patched RTL changes.
+$(LP)/synth/$(DESIGN).v: $(ECO1)/synth/$(DESIGN).v
+	rm -rf $(LP)/synth && mkdir -p $(LP) && cp -r $(ECO1)/synth $(LP)/synth
+
+lp: eco1-src $(LP)/synth/$(DESIGN).v
+	$(LP_MAKE) final picture
+
+# The hand-off views, from the new layout
+views: lp
+	$(LP_MAKE) layout-views
+
+lp-place: eco1-src $(LP)/synth/$(DESIGN).v
+	$(LP_MAKE) place check-floorplan
+
+lp-early: eco1-src $(LP)/synth/$(DESIGN).v
+	$(LP_MAKE) place
+	signoff run signoff/$(DESIGN)_lp.toml --early $(LP)/detail_place/$(DESIGN).def --out $(LP)/signoff_early
+
+# Own checks on the new layout. Utilization and gating are checked on its
+# final DEF, the four-state check runs on its final netlist, and the power
+# runs take the patched copy's testbench and cases.
+LP_CHECKS = check-vt check-clock check-clock-fast check-scan check-reset-x check-overflow equiv-final power \
+            shift-power scan-enable layout-views hold-classes
+
+.PHONY: lp-checks lp-survey lp-check-fails
+
+lp-checks: lp
+	mkdir -p $(LP)/checks
+	status=0; \
+	$(call check_layout,$(LP_FINAL).def,$(LP)/checks/floorplan.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Floorplan check)' $(LP)/checks/floorplan.txt; \
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
+	    $(LP)/checks/floorplan.txt; \
+	$(call check_gating,GATING_DEF=$(LP_FINAL).def,$(LP)/checks/gating.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Gated)' $(LP)/checks/gating.txt; \
+	$(LP_MAKE) -k $(LP_CHECKS) POWER_SRC=$(ECO1_SRC) RESET_NETLIST=$(LP_FINAL).v || status=1; \
+	$(LP_MAKE) check-views || status=1; \
+	$(LP_MAKE) figures || status=1; \
+	exit $$status
+
+# Bad inputs of the own checks on the new layout, from the results of
+# lp-checks. The reset and ring cases patch the patched copy's sources.
+lp-check-fails:
+	test -f $(LP)/checks/power/report.txt || { echo "lp-check-fails: no power run, make lp-checks first"; exit 1; }
+	status=0; \
+	for load in full_load idle partial_load; do \
+	    test -f $(LP)/checks/power/$$load/clock_regions.txt || \
+	        $(LP_MAKE) clock-regions CLOCK_LOAD=$$load POWER_SRC=$(ECO1_SRC) || status=1; \
+	done; \
+	BUILD=$(LP) SOURCES=$(ECO1_SRC) RESET_NETLIST=$(LP_FINAL).v ECO_REPORT=$(ECO1)/patch.txt FLOW_VARIANT=lp \
+	    OLD_FILES="$(LP_FINAL).odb $(LP)/synth/$(DESIGN).v" bash tests/bad_inputs.sh || status=1; \
+	exit $$status
+
+# Spare clusters of the new layout, with the tightest gcells of a fresh
+# global route
+lp-survey: lp
+	$(MAKE) eco1-survey SURVEY_DB=$(LP_FINAL).odb SURVEY_DIR=$(LP)
+
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
+.PHONY: check-clock-fast
 .PHONY: power clock-regions shift-power scan-enable power-report pin-table check-vt check-clock hold-classes \
         check-scan check-reset-x check-util check-overflow check-views check-fails figures
 
@@ -411,7 +521,7 @@ CHECKS := $(BUILD)/checks
 LATEST := $(firstword $(foreach stage,final route cts detail_place,\
               $(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(BUILD)/$(stage))))
 
-GATE_MODELS := $(CHECKS)/cells.v tests/gates/ICGx1_ASAP7_75t_SL.sv tests/gates/TAPCELL_ASAP7_75t_L.sv \
+GATE_MODELS := $(CHECKS)/cells.v tests/gates/ICGx1_ASAP7_75t_SL.sv tests/gates/ICGx3_ASAP7_75t_L.sv tests/gates/TAPCELL_ASAP7_75t_L.sv \
                tb/models/ICGx4_ASAP7_75t_SL.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv
 
 $(CHECKS)/cells.v: tests/gates/cell_models.tcl
@@ -428,17 +538,19 @@ POWER_SPEF    ?= $(wildcard $(basename $(POWER_DB)).spef)
 POWER_CLOCKS  ?= $(if $(findstring /detail_place/,$(POWER_DB)),ideal,propagated)
 POWER_DIR     ?= $(CHECKS)/power
 POWER_LOADS   := full_load idle partial_load
+# Testbench and cases of the runs: the release's, or a patched copy's
+POWER_SRC     ?= .
 
 power: $(CHECKS)/cells.v
 	for file in $(POWER_NETLIST) $(POWER_DB); do test -f $$file || { echo "power: no $$file"; exit 1; }; done
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' rtl/$(DESIGN)_pkg.sv $(GATE_MODELS) $(POWER_NETLIST) \
-	    $(filter-out tb/models/% tb/ring_entry_check.sv,$(shell cat tb/bench.f)) tests/power/power_harness.sv \
-	    > $(POWER_DIR)/files.f
+	printf '%s\n' $(POWER_SRC)/rtl/$(DESIGN)_pkg.sv $(GATE_MODELS) $(POWER_NETLIST) \
+	    $(addprefix $(POWER_SRC)/,$(filter-out tb/models/% tb/ring_entry_check.sv,$(shell cat $(POWER_SRC)/tb/bench.f))) \
+	    tests/power/power_harness.sv > $(POWER_DIR)/files.f
 	$(call build_power_harness,$(POWER_DIR)/files.f,$(POWER_DIR)/bench)
 	for load in $(POWER_LOADS); do \
 	    rm -rf $(POWER_DIR)/$$load && mkdir -p $(POWER_DIR)/$$load; \
-	    $(call run_power_harness,$(POWER_DIR)/bench,$$load,$(POWER_DIR)/$$load) & \
+	    $(call run_power_harness,$(POWER_DIR)/bench,$$load +cases=$(POWER_SRC)/tests/cases,$(POWER_DIR)/$$load) & \
 	done; wait
 	for load in $(POWER_LOADS); do \
 	    python3 tests/power/saif_window.py $(POWER_DIR)/$$load/activity.start.saif \
@@ -524,9 +636,15 @@ CLOCK_DIR  ?= $(CHECKS)/clock
 check-clock:
 	test -f $(CLOCK_DB) || { echo "check-clock: no clock tree database $(CLOCK_DB)"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
-	$(call layout_check,flow/check_clock.tcl,CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)),\
+	$(call layout_check,flow/check_clock.tcl,CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	    $(if $(CLOCK_CORNER),CLOCK_CORNER=$(CLOCK_CORNER)),\
 	    $(CLOCK_DIR)/report.txt) || { grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|FAIL)|rror' $(CLOCK_DIR)/report.txt; exit 1; }
 	grep -E '^(Clock|clock|core_clk|ctrl_clk|FIGURE|PASS)' $(CLOCK_DIR)/report.txt
+
+# The same at the fast corner, where skew is held to the limit and the
+# insertion and the macros' lead are reported
+check-clock-fast:
+	$(MAKE) check-clock CLOCK_CORNER=fast CLOCK_DIR=$(CHECKS)/clock_ff CLOCK_DB=$(CLOCK_DB)
 
 # Hold delay cells of the newest layout by the class of endpoint they serve,
 # and by the stage that added them
@@ -612,10 +730,12 @@ check-views: $(FLAT_REPORTS)
 	    --layout $(BUILD)/final/$(DESIGN).def > $(VIEWS_REPORT); \
 	    status=$$?; cat $(VIEWS_REPORT); exit $$status
 
-# Each check above on an input that it must refuse
+# Each check above on an input that it must refuse, on release 1.1's
+# layout and on change 2's
 check-fails:
 	bash tests/bad_inputs.sh
 	$(MAKE) proofs-fail
+	$(MAKE) lp-check-fails
 
 figures:
 	python3 flow/collect_figures.py $(CHECKS) --power $(POWER_DIR) > $(CHECKS)/figures.txt; status=$$?; cat $(CHECKS)/figures.txt; exit $$status
@@ -631,3 +751,9 @@ include tests/proofs/proofs.mk
 # ----------------------------------------------------------------------------
 
 include tests/cases/trials.mk
+
+# ----------------------------------------------------------------------------
+# Power, stage-change and slack-gap analyses of a layout
+# ----------------------------------------------------------------------------
+
+include flow/analysis.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock.tcl    Clock skew and insertion delay at the slow corner
+# check_clock.tcl    Clock skew and insertion delay at one corner
 # ============================================================================
 
 source flow/settings.tcl
@@ -8,7 +8,17 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs] {
+# The slow corner holds the limits. At the fast corner, skew is held to
+# the same limit, and insertion and the macros' lead are reported.
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)]} {
+    set corner $::env(CLOCK_CORNER)
+}
+if {$corner ni {slow fast}} {
+    error "CLOCK_CORNER $corner is neither slow nor fast"
+}
+set suffix [expr {$corner eq "slow" ? "" : "_ff"}]
+foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
 }
 
@@ -76,7 +86,7 @@ proc tree_cells {port} {
 # Arrivals of the rising edge at every sink
 # ----------------------------------------------------------------------------
 
-# Early and late arrival of the timer at the slow corner
+# Early and late arrival of the timer
 proc rise_arrivals {pin clock} {
     with_output_to_variable text {report_arrival -digits 3 $pin}
     set head "($clock ^) r "
@@ -119,7 +129,7 @@ foreach clock {core_clk ctrl_clk} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "Clock check of $::env(CLOCK_DB): slow corner, propagated clocks, parasitics $parasitics"
+puts "Clock check of $::env(CLOCK_DB): $corner corner, propagated clocks, parasitics $parasitics"
 puts [format "%-9s %6s %6s %10s %10s %10s %10s" clock buffers sinks earliest mean latest skew]
 foreach clock {core_clk ctrl_clk} {
     if {![info exists latest($clock)]} {
@@ -146,31 +156,35 @@ if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
     dict for {name arrival} $macro_arrival {
         puts [format "Macro clock %-24s %7.1f ps, target %.1f ps, %+.1f ps" $name $arrival $target \
                   [expr {$arrival - $target}]]
-        if {abs($arrival - $target) > $macro_clock_limit} {
+        if {$corner eq "slow" && abs($arrival - $target) > $macro_clock_limit} {
             lappend faults [format "macro %s clocked %+.1f ps from its target, beyond %.0f ps" \
                                 $name [expr {$arrival - $target}] $macro_clock_limit]
         }
     }
-    puts [format "FIGURE macro_clock_offset_ps %.1f" [tcl::mathfunc::max {*}[lmap arrival [dict values $macro_arrival] \
+    set mean_registers [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts [format "FIGURE macro_clock_lead_min%s_ps %.1f" $suffix \
+              [expr {$mean_registers - [tcl::mathfunc::max {*}[dict values $macro_arrival]]}]]
+    puts [format "FIGURE macro_clock_offset%s_ps %.1f" $suffix [tcl::mathfunc::max {*}[lmap arrival [dict values $macro_arrival] \
               {expr {abs($arrival - $target)}}]]]
 }
 
 if {[info exists latest(core_clk)]} {
     set skew [expr {$latest(core_clk) - $earliest(core_clk)}]
-    puts [format "FIGURE core_clk_skew_ps %.1f" $skew]
-    puts [format "FIGURE core_clk_insertion_ps %.1f" $latest(core_clk)]
+    puts [format "FIGURE core_clk_skew%s_ps %.1f" $suffix $skew]
+    puts [format "FIGURE core_clk_insertion%s_ps %.1f" $suffix $latest(core_clk)]
     if {$skew > $max_skew} {
         lappend faults [format "core_clk skew %.1f ps, above %.0f ps" $skew $max_skew]
     }
-    if {$latest(core_clk) > $max_insertion} {
+    if {$corner eq "slow" && $latest(core_clk) > $max_insertion} {
         lappend faults [format "core_clk insertion delay %.1f ps, above %.0f ps" $latest(core_clk) $max_insertion]
     }
 }
 if {[info exists latest(core_clk)] && [info exists latest(ctrl_clk)]} {
-    puts [format "FIGURE ctrl_clk_insertion_ps %.1f" $latest(ctrl_clk)]
+    puts [format "FIGURE ctrl_clk_insertion%s_ps %.1f" $suffix $latest(ctrl_clk)]
     puts [format "ctrl_clk against core_clk: latest %+.1f ps, mean %+.1f ps, earliest %+.1f ps" \
               [expr {$latest(ctrl_clk) - $latest(core_clk)}] [expr {$mean(ctrl_clk) - $mean(core_clk)}] \
               [expr {$earliest(ctrl_clk) - $earliest(core_clk)}]]
+    puts [format "FIGURE ctrl_clk_mean_offset%s_ps %.1f" $suffix [expr {$mean(ctrl_clk) - $mean(core_clk)}]]
 }
 
 if {[llength $faults]} {

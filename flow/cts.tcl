@@ -69,9 +69,23 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
+# Leaf gates of synthesis, which the root gates of the RTL are not
+if {$leaf_gate_cell ne ""} {
+    unset_dont_use $leaf_gate_cell
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $leaf_gate_master && ![$inst isDoNotTouch]} {
+            replace_cell [$inst getName] $leaf_gate_cell
+            incr swapped
+        }
+    }
+    set_dont_use $leaf_gate_cell
+    puts "Clock tree: $swapped leaf gates now $leaf_gate_cell"
+}
+
 # Half the skew limit goes to the tree, the rest to routing and repair.
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
-clock_tree_synthesis -max_skew [expr {$max_skew / 2}]
+clock_tree_synthesis -max_skew [expr {$max_skew / 2}] {*}$clock_tree_options
 
 # ----------------------------------------------------------------------------
 # Control tree balanced to the core tree
@@ -232,8 +246,9 @@ dict for {name root} $macro_roots {
             continue
         }
         set best_foreseen [lindex $best 4]
-        if {($foreseen <= $macro_target && ($best_foreseen > $macro_target || $foreseen > $best_foreseen)) ||
-            ($foreseen > $macro_target && $best_foreseen > $macro_target && $foreseen < $best_foreseen)} {
+        set aim [expr {$macro_target - $macro_tap_early}]
+        if {($foreseen <= $aim && ($best_foreseen > $aim || $foreseen > $best_foreseen)) ||
+            ($foreseen > $aim && $best_foreseen > $aim && $foreseen < $best_foreseen)} {
             set best $tap
         }
     }
@@ -334,7 +349,7 @@ report_clock_skew -digits 1
 # freed for hold repair alone.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -342,6 +357,19 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare clusters for a later metal-only change stand in the base layers
+# before routing, in free sites near the registers that they serve.
+if {$spares_before_route} {
+    source flow/eco1_spares.tcl
+    place_spare_cells place
+    global_connect
+    check_placement -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -20,7 +20,7 @@ repair_design
 
 # Setup is repaired before the clock tree already, so that the tree starts
 # from a netlist that meets the period with ideal clocks.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $place_setup_margin
 
 # ----------------------------------------------------------------------------
 # Legal placement

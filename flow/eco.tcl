@@ -77,6 +77,105 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+
+# SLVT logic cells whose output has setup slack to spare at every corner
+# go to LVT, which keeps pins and wires. repair_timing -recover_power sized
+# 5,700 cells at once, fell below its margin and took all back (run 69),
+# so the swaps go in batches, most slack first, and a
+# batch that leaves a path below the margin is split and tried again.
+proc clock_cells {} {
+    set cells [dict create]
+    set front {}
+    foreach port {core_clk ctrl_clk} {
+        lappend front [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]] ||
+                ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc output_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc swap_batch {batch margin} {
+    foreach entry $batch {
+        lassign $entry name slow fast
+        replace_cell $name $fast
+    }
+    if {[worst_slack -max] >= $margin} {
+        return [llength $batch]
+    }
+    foreach entry $batch {
+        lassign $entry name slow fast
+        replace_cell $name $slow
+    }
+    if {[llength $batch] == 1} {
+        return 0
+    }
+    set half [expr {[llength $batch] / 2}]
+    return [expr {[swap_batch [lrange $batch 0 [expr {$half - 1}]] $margin] +
+                  [swap_batch [lrange $batch $half end] $margin]}]
+}
+
+if {$recover_power} {
+    set start_slack [worst_slack -max]
+    set skip [clock_cells]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch] || [dict exists $skip [$inst getName]] ||
+            [regexp {^(DECAP|FILL|TAP|TIE)} $master]} {
+            continue
+        }
+        set fast [regsub {_SL$} $master _L]
+        if {[[ord::get_db] findMaster $fast] eq "NULL"} {
+            continue
+        }
+        set slack [output_slack $inst]
+        if {$slack ne "" && $slack > $recover_setup_margin + $recover_swap_guard} {
+            lappend candidates [list [$inst getName] $master $fast $slack]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 3 $candidates]
+    set swapped 0
+    for {set first 0} {$first < [llength $candidates]} {incr first $recover_swap_batch} {
+        set batch [lrange $candidates $first [expr {$first + $recover_swap_batch - 1}]]
+        incr swapped [swap_batch [lmap entry $batch {lrange $entry 0 2}] $recover_setup_margin]
+    }
+    puts [format "Power recovery: %d of %d SLVT cells with over %.0f ps of slack now LVT, setup slack %.1f ps before, %.1f ps after" \
+              $swapped [llength $candidates] [expr {$recover_setup_margin + $recover_swap_guard}] \
+              $start_slack [worst_slack -max]]
+    report_worst_slack -min -digits 1
+}
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
@@ -109,6 +208,9 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
             error "Hold endpoint [get_full_name $pin] is not on a placed cell"
         }
         lassign [$inst getLocation] x y
+        if {$eco_hold_at_pin && [[$inst getMaster] isBlock]} {
+            lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        }
         insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name hold_eco -net_name hold_eco
@@ -117,6 +219,14 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     puts "ECO hold round $round: [llength $pins] endpoints below $eco_hold_margin ps"
 }
 set_dont_use $hold_cells
+
+# Delay cells of the weakest size on long wires can break the slew limit,
+# so the limits are repaired once more on the same extraction.
+if {$eco_repair_limits} {
+    unset_dont_use $hold_cells
+    repair_design -slew_margin $slew_margin
+    set_dont_use $hold_cells
+}
 set left [hold_endpoints $eco_hold_margin]
 puts "ECO hold: $hold_inserted delay cells, [llength $left] endpoints left below $eco_hold_margin ps"
 
@@ -142,11 +252,25 @@ foreach inst [$block getInsts] {
 }
 
 # Wires of every net whose pins were added, resized or moved are routed anew.
+# A cell that only changed flavour in place keeps its pin shapes and wires.
+proc flavourless {master} {
+    regsub {_ASAP7_75t_S?L$} $master {} 
+}
 set nets [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
+    }
+    if {$flavour_swaps_keep_wires && [dict exists $before $name]} {
+        lassign [dict get $before $name] was_master was_x was_y
+        lassign $now master x y
+        if {$was_x == $x && $was_y == $y && [flavourless $was_master] eq [flavourless $master]} {
+            incr swapped
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -160,7 +284,8 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts [format "ECO: %d cells added or resized, %d nets routed anew" [llength $changed] [dict size $nets]]
+puts [format "ECO: %d cells added or resized, %d of them changed flavour alone, %d nets routed anew" \
+          [llength $changed] $swapped [dict size $nets]]
 
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco/drc.rpt \

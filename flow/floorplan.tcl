@@ -193,16 +193,37 @@ proc ports_like {patterns} {
 set south_lx [expr {round($r0_x + $ring_width + 4)}]
 set south_ux [expr {round($r1_x - 4)}]
 
-set_io_pin_constraint -region left:*  -pin_names [ports_like {tap_*}]
-set_io_pin_constraint -region right:* -pin_names [ports_like {trig_* ref_*}]
-set_io_pin_constraint -region bottom:$south_lx-$south_ux \
-    -pin_names [ports_like {axil_* ctrl_clk core_rst_n ctrl_rst_n scan_*}]
+# Another implementation of a released design keeps its pins, from a table
+# of their shapes (flow/pin_places.py).
+if {$pin_places ne ""} {
+    set table [open $pin_places]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match #* $line]} {
+            continue
+        }
+        lassign $line name layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    close $table
+    set signal_pins [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] isSpecial] ? [continue] : 1}}]]
+    if {$placed != $signal_pins} {
+        error "$pin_places places $placed pins of $signal_pins"
+    }
+} else {
+    set_io_pin_constraint -region left:*  -pin_names [ports_like {tap_*}]
+    set_io_pin_constraint -region right:* -pin_names [ports_like {trig_* ref_*}]
+    set_io_pin_constraint -region bottom:$south_lx-$south_ux \
+        -pin_names [ports_like {axil_* ctrl_clk core_rst_n ctrl_rst_n scan_*}]
 
-place_pin -pin_name core_clk -layer $pin_layer_v \
-    -location [list [expr {0.048 * round($die_ux / 2 / 0.048) + 0.012}] 0] \
-    -force_to_die_boundary
+    place_pin -pin_name core_clk -layer $pin_layer_v \
+        -location [list [expr {0.048 * round($die_ux / 2 / 0.048) + 0.012}] 0] \
+        -force_to_die_boundary
 
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -22,7 +22,44 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# South of the R1 and R2 wall, the east-west wires of the south half share
+# one strip with the cells placed in it. A partial blockage keeps those
+# cells below wall_strip_density percent of the strip's rows, and of
+# wall_strip_reach um beside it to the west, the mouth that the strip's
+# wires and R1's pin wires share.
+if {$wall_strip_density ne ""} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set halo  [expr {round($macro_halo * $dbu)}]
+    set west  [[$block findInst u_ring.R1B.u_macro] getBBox]
+    set east  [[$block findInst u_ring.R2B.u_macro] getBBox]
+    set reach [expr {round($wall_strip_reach * $dbu)}]
+    set strips [list [odb::dbBlockage_create $block [expr {[$west xMin] - $halo - $reach}] [[$block getCoreArea] yMin] \
+                          [expr {[$east xMax] + $halo}] [expr {[$west yMin] - $halo}]]]
+
+    # Beside R1B's pin edge, up to reach um above the channel between R1A
+    # and R1B, the wires that climb to M6 to cross the wall meet R1's pin
+    # wires, so that band is kept as thin.
+    if {$wall_mouth_density} {
+        set upper [[$block findInst u_ring.R1A.u_macro] getBBox]
+        lappend strips [odb::dbBlockage_create $block [expr {[$west xMin] - $halo - $reach}] [expr {[$west yMin] - $halo}] \
+                            [expr {[$west xMin] - $halo}] [expr {[$upper yMin] + $reach}]]
+    }
+    foreach strip $strips {
+        $strip setSoft
+        $strip setMaxDensity $wall_strip_density
+    }
+}
+
+global_placement -timing_driven -density $place_density {*}$place_options
+
+# The partial blockage served the placement alone. DEF has no soft blockage
+# with a density, so it goes before the results are written.
+if {$wall_strip_density ne ""} {
+    foreach strip $strips {
+        odb::dbBlockage_destroy $strip
+    }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -49,7 +49,7 @@ proc overflow_edges {} {
 # pin over the macros needs room for access.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_global_routing_layer_adjustment M6 $over_macro_adjustment
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
 puts "Overflow after global route: [overflow_edges] gcell edges"
 
 # ----------------------------------------------------------------------------
@@ -67,7 +67,7 @@ repair_design -slew_margin $slew_margin
 # The repair sizes all cells together, for slack and area, also on paths
 # that met. With hold repaired on placement's estimates that costs about 150
 # delay cells, and gave 12 ps more setup than -few_cells (runs 51 and 52).
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Global routes price the tree's nets at more capacitance and resistance
 # than extraction does (13% and 22% over the clock nets of run 30), which

@@ -11,6 +11,7 @@
 # stay as stitched.
 
 set block [ord::get_db_block]
+set scan_order_rises [dict create before 0 after 0]
 
 # ----------------------------------------------------------------------------
 # Stitched chains
@@ -38,9 +39,87 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Arrival, centre and span of a leaf group, in ps and DBU
+proc group_shape {members clock} {
+    set xs {}
+    set ys {}
+    foreach member $members {
+        lassign [place_of [lindex $member 1]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set inst [lindex $members 0 1]
+    set arrival [slow_arrival [get_pins [$inst getName]/CLK] $clock]
+    set centre [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    return [list $arrival $centre $span]
+}
+
+proc walk_length {shapes order} {
+    set length 0
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        set length [expr {$length + [distance [lindex $shapes [lindex $order [expr {$k - 1}]] 1] \
+                                              [lindex $shapes [lindex $order $k] 1]]}]
+    }
+    return $length
+}
+
+# Within each window of scan_order_window groups in stitched order, the
+# groups go from the latest clock arrival to the earliest, so that shift
+# data passes to an equally or earlier clocked flop. A window keeps its
+# order where that lengthens the walk by more than its widest group's span.
+# A chain's first group is clocked no later than the mean register
+# arrival, from which the scan_in budget counts.
+proc order_by_arrival {ranked clock chain_head} {
+    global scan_order_window scan_order_rises
+    set shapes {}
+    foreach group $ranked {
+        lappend shapes [group_shape [lindex $group 1] $clock]
+    }
+    set count [llength $ranked]
+    set order {}
+    for {set start 0} {$start < $count} {incr start $scan_order_window} {
+        set window {}
+        for {set k $start} {$k < min($start + $scan_order_window, $count)} {incr k} {
+            lappend window $k
+        }
+        set keyed [lmap member $window {list [lindex $shapes $member 0] $member}]
+        set sorted [lmap entry [lsort -real -decreasing -index 0 $keyed] {lindex $entry 1}]
+        if {$chain_head && $start == 0} {
+            set mean [mean_clock_arrival $clock slow]
+            if {[lindex $shapes [lindex $sorted 0] 0] > $mean} {
+                set earliest [lindex $sorted end]
+                set sorted [concat [list $earliest] [lrange $sorted 0 end-1]]
+            }
+        }
+        set before [concat [lrange $order end end] $window [lrange [list $k] 0 [expr {$k < $count ? 0 : -1}]]]
+        set after  [concat [lrange $order end end] $sorted [lrange [list $k] 0 [expr {$k < $count ? 0 : -1}]]]
+        set widest 0
+        foreach member $window {
+            set widest [expr {max($widest, [lindex $shapes $member 2])}]
+        }
+        if {[walk_length $shapes $after] - [walk_length $shapes $before] <= $widest} {
+            lappend order {*}$sorted
+        } else {
+            lappend order {*}$window
+        }
+    }
+    foreach pair [list [list before [lsort -integer $order]] [list after $order]] {
+        lassign $pair name sequence
+        for {set k 1} {$k < [llength $sequence]} {incr k} {
+            if {[lindex $shapes [lindex $sequence $k] 0] > [lindex $shapes [lindex $sequence [expr {$k - 1}]] 0]} {
+                dict incr scan_order_rises $name
+            }
+        }
+    }
+    return [lmap k $order {lindex $ranked $k}]
+}
+
 # Leaf groups of one clock's part, in stitched order, walked nearest first
-proc regroup {flops} {
-    global block
+proc regroup {flops {chain_head 0}} {
+    global block scan_order_by_arrival
     set groups [dict create]
     foreach flop $flops {
         lassign $flop index name
@@ -57,9 +136,14 @@ proc regroup {flops} {
         lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
     }
 
+    set ranked [lsort -real -index 0 $ranked]
+    if {$scan_order_by_arrival} {
+        set ranked [order_by_arrival $ranked [lindex $flops 0 2] $chain_head]
+    }
+
     set order {}
     set here ""
-    foreach group [lsort -real -index 0 $ranked] {
+    foreach group $ranked {
         set rest [lsort -integer -index 0 [lindex $group 1]]
         if {$here eq ""} {
             set here [place_of [lindex $rest 0 1]]
@@ -193,7 +277,7 @@ dict for {chain flops} $stitched {
             puts $report "$chain lockup [$latch getName]"
             set previous_leaf ""
         }
-        foreach inst [regroup $part] {
+        foreach inst [regroup $part [expr {$position == 0}]] {
             [$inst findITerm SI] connect $source_net
             puts $report "$chain $position [$inst getName] [lindex $part 0 2]"
             set source_net [[$inst findITerm QN] getNet]
@@ -218,3 +302,7 @@ dict for {chain flops} $stitched {
 close $report
 
 puts "Scan reorder: shift paths across leaf nets $cross_before before, $cross_after after"
+if {$scan_order_by_arrival} {
+    puts [format "Scan order: %d joins to a later-clocked group in stitched order, %d after ordering by arrival" \
+              [dict get $scan_order_rises before] [dict get $scan_order_rises after]]
+}

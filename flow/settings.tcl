@@ -88,6 +88,8 @@ set tap_distance      25
 
 set pin_layer_h       M4
 set pin_layer_v       M5
+# Table of pin shapes to keep (empty: pins are placed)
+set pin_places        ""
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -119,6 +121,12 @@ set lockup_cell       DLLx1_ASAP7_75t_L
 set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Synchronizer flops stay off the chains
 set scan_exclude      {u_core_reset_sync.* u_ctrl_reset_sync.*}
+# Leaf groups ordered by clock arrival within windows of this many groups
+# after the tree, or kept in stitched order
+set scan_order_by_arrival 0
+set scan_order_window     4
+# Spare cells of change 1's kinds and clusters placed at the tree stage
+set spares_before_route   0
 
 # ----------------------------------------------------------------------------
 # Placement and routing layers
@@ -131,6 +139,12 @@ set clock_layers      M4-M7
 # and the wall's pin edges so densely that global routing left an edge or
 # two over capacity there (runs 52 and 61); at 0.50 it left none (run 63).
 set place_density     0.50
+# Further options of the timing-driven placement, and the highest density
+# of cells south of the R1 and R2 wall, in percent (empty: none)
+set place_options      {}
+set wall_strip_density ""
+set wall_strip_reach   0
+set wall_mouth_density 0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -141,6 +155,11 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer  M5
+# Further options of the tree builder, and the master that the leaf gates
+# of synthesis take before the tree is built (empty: as synthesized)
+set clock_tree_options {}
+set leaf_gate_master   ICGx1_ASAP7_75t_SL
+set leaf_gate_cell     ""
 set root_gates        {cg_tap_in cg_ingress cg_fft cg_play cg_ring}
 
 # Macros are clocked macro_clock_lead ps before the registers' mean, by a
@@ -162,6 +181,9 @@ set macro_branch_tolerance 5
 # extraction (runs 39 to 41), while the branches kept theirs, so the
 # branches aim that much later.
 set macro_route_shift      5
+# Taps are chosen this much ahead of the target, which delay buffers then
+# make up
+set macro_tap_early        0
 set macro_pad_delay        22
 set macro_pin_buffers      {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 # Largest offset from the target after routing, checked by make check-clock
@@ -182,6 +204,11 @@ set max_skew          80
 # ----------------------------------------------------------------------------
 
 set setup_margin      10
+# Setup margin of the repair before the tree, on placement's estimates and
+# ideal clocks, and of the repairs at the tree and route stages
+set place_setup_margin 0
+set tree_setup_margin  $setup_margin
+set route_setup_margin $setup_margin
 # Both stages repair hold on placement's wire estimates, which lie within 2%
 # of extraction on the tree's nets, where global routes price them 13 to 22%
 # higher. Extraction still takes a few ps from some data paths: at 5 ps
@@ -192,6 +219,17 @@ set hold_margin       10
 # on five shift paths (run 47).
 set eco_hold_margin   8
 set eco_hold_rounds   3
+# A delay cell before a macro pin stands at the pin, not at the macro's
+# origin, and the ECO stage repairs slew and load after its delay cells
+set eco_hold_at_pin   0
+set eco_repair_limits 0
+# Power recovery at the ECO stage, which keeps setup slack above its margin
+# in the route stage's extraction
+set recover_power            0
+set recover_setup_margin     0
+set recover_swap_guard       10
+set recover_swap_batch       200
+set flavour_swaps_keep_wires 0
 # Share of each slew limit, in percent, kept for extraction after routing
 set slew_margin       10
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -203,6 +241,8 @@ set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # The platform's share of each routing layer kept back in global routing
 set layer_adjustment      0.25
 set over_macro_adjustment 0.10
+# Further options of the first global route
+set global_route_options  {}
 
 # Gaps take fill of their neighbours' threshold voltage, so both flavours
 # of the kit's decap and filler cells are given.
@@ -218,3 +258,13 @@ foreach vt {L SL} {
 # ----------------------------------------------------------------------------
 
 set picture_width     700
+
+# ----------------------------------------------------------------------------
+# Implementation variant
+# ----------------------------------------------------------------------------
+
+# A build of another implementation of the same logic names its settings,
+# which follow and override these.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/settings_$::env(FLOW_VARIANT).tcl
+}

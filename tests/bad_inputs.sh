@@ -12,6 +12,22 @@ power=${POWER_DIR:-$build/checks/power}
 rm -rf "$bad"
 mkdir -p "$bad"
 
+# A build folder without placed or routed stages of its own, such as the
+# ECO's, names the inputs that stand in for them (CHAIN_NETLIST, PLACED_DB,
+# ROUTE_LOG, HOLD_TREE_DEF). SOURCES names the folder of a patched copy of
+# the sources.
+src=${SOURCES:+$SOURCES/}
+rtl=${src}rtl
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${src}design.json")
+
+# Checks run in a make of this build folder. Results named in OLD_FILES,
+# such as the ECO's database, are taken as they are, because that make
+# would otherwise try to remake them from stages the folder does not have.
+check=(make -s BUILD="$build")
+for file in ${OLD_FILES:-}; do
+  check+=(-o "$file")
+done
+
 refused=0
 accepted=0
 
@@ -44,7 +60,7 @@ missing() {
 def=$(ls $build/{final,route,cts,detail_place}/hanley_ref.def 2>/dev/null | head -1)
 if [ -n "$def" ]; then
   sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t)_L /\1_SL /' "$def" > "$bad/slvt.def"
-  expect vt 'FAIL: SLVT is' make -s check-vt VT_DEF="$bad/slvt.def" CHECKS="$bad/vt"
+  expect vt 'FAIL: SLVT is' "${check[@]}" check-vt VT_DEF="$bad/slvt.def" CHECKS="$bad/vt"
 else
   missing vt "no layout"
 fi
@@ -54,28 +70,34 @@ fi
 # ----------------------------------------------------------------------------
 
 # Repair may put buffers or an inverter pair between the port and the first
-# flop, so the net at the first flop's SI is found by following single-input
-# cells from scan_in[3]. The second flop's SI is then tied to that net.
-netlist=$build/detail_place/hanley_ref.v
-read -r head first < <(python3 - "$netlist" <<'PY'
+# flop, and hold repair a delay cell between the first and second flops, so
+# the nets at both SI pins are found by following single-input cells. The
+# second flop's SI is then tied to the first one's.
+netlist=${CHAIN_NETLIST:-$build/detail_place/hanley_ref.v}
+read -r head second < <(python3 - "$netlist" <<'PY'
 import re, sys
 cells = [s for s in open(sys.argv[1]).read().split(';')]
 pin = lambda text, name: (re.search(r'\.%s\(([^()]*(?:\[[0-9]+\])?)\)' % name, text) or [None, None])[1]
-net = 'scan_in[3]'
-for _ in range(16):
-    flop = next((c for c in cells if pin(c, 'SI') == net), None)
-    if flop is not None:
-        print(net, pin(flop, 'QN') or '')
-        break
-    driven = [c for c in cells if pin(c, 'A') == net and pin(c, 'Y') and not pin(c, 'B')]
-    if len(driven) != 1:
-        break
-    net = pin(driven[0], 'Y')
+
+def next_flop(net):
+    for _ in range(16):
+        flop = next((c for c in cells if pin(c, 'SI') == net), None)
+        if flop is not None:
+            return net, flop
+        driven = [c for c in cells if pin(c, 'A') == net and pin(c, 'Y') and not pin(c, 'B')]
+        if len(driven) != 1:
+            break
+        net = pin(driven[0], 'Y')
+    return None, None
+
+head, flop = next_flop('scan_in[3]')
+if flop is not None and pin(flop, 'QN'):
+    print(head, next_flop(pin(flop, 'QN'))[0] or '')
 PY
 )
-if [ -n "$first" ] && grep -qF ".SI($first)" "$netlist"; then
-  sed "s/\.SI($first)/.SI($head)/" "$netlist" > "$bad/bypass.v"
-  expect scan 'FAIL: chain 3 shifts through' make -s check-scan SCAN_NETLIST="$bad/bypass.v" SCAN_DIR="$bad/scan"
+if [ -n "$second" ] && grep -qF ".SI($second)" "$netlist"; then
+  sed "s/\.SI($second)/.SI($head)/" "$netlist" > "$bad/bypass.v"
+  expect scan 'FAIL: chain 3 shifts through' "${check[@]}" check-scan SCAN_NETLIST="$bad/bypass.v" SCAN_DIR="$bad/scan"
 else
   missing scan "no flop after scan_in[3] found in $netlist"
 fi
@@ -84,24 +106,25 @@ fi
 # Reset: axil_bresp keeps its value through reset
 # ----------------------------------------------------------------------------
 
+reset_netlist=${RESET_NETLIST:-$build/synth/hanley_ref.v}
 mkdir -p "$bad/rtl"
-sed 's/^\( *\)axil_bresp <= RESPONSE_OKAY;/\1axil_bresp <= axil_bresp;/' rtl/control_regs.sv > "$bad/rtl/control_regs.sv"
-if ! cmp -s rtl/control_regs.sv "$bad/rtl/control_regs.sv"; then
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  expect reset 'unknown axil_bresp' make -s check-reset-x RESET_RTL="${sources/rtl\/control_regs.sv/$bad/rtl/control_regs.sv}" \
+sed 's/^\( *\)axil_bresp <= RESPONSE_OKAY;/\1axil_bresp <= axil_bresp;/' "$rtl/control_regs.sv" > "$bad/rtl/control_regs.sv"
+reset_rtl=${sources/"$rtl/control_regs.sv"/$bad/rtl/control_regs.sv}
+if ! cmp -s "$rtl/control_regs.sv" "$bad/rtl/control_regs.sv" && [ "$reset_rtl" != "$sources" ]; then
+  expect reset 'unknown axil_bresp' "${check[@]}" check-reset-x RESET_RTL="$reset_rtl" RESET_NETLIST="$reset_netlist" \
     RESET_DIR="$bad/reset_x"
 else
-  missing reset "the reset of axil_bresp was not found in rtl/control_regs.sv"
+  missing reset "the reset of axil_bresp was not found in $rtl/control_regs.sv"
 fi
 
 # ----------------------------------------------------------------------------
 # Reset: ref_valid keeps its value through reset, which an RTL assertion sees
 # ----------------------------------------------------------------------------
 
-sed 's/^\( *\)ref_valid <= 1.b0;/\1ref_valid <= ref_valid;/' rtl/playout.sv > "$bad/rtl/playout.sv"
-if ! cmp -s rtl/playout.sv "$bad/rtl/playout.sv"; then
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  expect reset_core 'unknown ref_valid' make -s check-reset-x RESET_RTL="${sources/rtl\/playout.sv/$bad/rtl/playout.sv}" \
+sed 's/^\( *\)ref_valid <= 1.b0;/\1ref_valid <= ref_valid;/' "$rtl/playout.sv" > "$bad/rtl/playout.sv"
+reset_rtl=${sources/"$rtl/playout.sv"/$bad/rtl/playout.sv}
+if ! cmp -s "$rtl/playout.sv" "$bad/rtl/playout.sv" && [ "$reset_rtl" != "$sources" ]; then
+  expect reset_core 'unknown ref_valid' "${check[@]}" check-reset-x RESET_RTL="$reset_rtl" RESET_NETLIST="$reset_netlist" \
     RESET_DIR="$bad/reset_core"
   if grep -qE '^rtl: [1-9][0-9]* assertion failures' "$bad/reset_core.log"; then
     echo "reset_core: $(grep -E '^rtl: [0-9]+ assertion failures' "$bad/reset_core.log")"
@@ -110,7 +133,7 @@ if ! cmp -s rtl/playout.sv "$bad/rtl/playout.sv"; then
     accepted=$((accepted + 1))
   fi
 else
-  missing reset_core "the reset of ref_valid was not found in rtl/playout.sv"
+  missing reset_core "the reset of ref_valid was not found in $rtl/playout.sv"
 fi
 
 # ----------------------------------------------------------------------------
@@ -118,41 +141,48 @@ fi
 # ----------------------------------------------------------------------------
 
 # The ring's own fill-role assertion fires on the same writes, so the run
-# goes on past the first failure to reach the entry check.
+# goes on past the first failure to reach the entry check. The bench runs
+# from its own sources' folder, so the paths given to it are absolute.
 mkdir -p "$bad/ring_rtl"
-cp rtl/*.sv "$bad/ring_rtl/"
+cp "$rtl"/*.sv "$bad/ring_rtl/"
 perl -0 -i -pe 's/(SLOT_FILL: begin\n\s+if \(fill_end && \(fill_end_slot == 2.\(k\)\)\) begin\n\s+state_next\[k\] = )SLOT_DRAIN;/${1}SLOT_QUEUED;/' \
   "$bad/ring_rtl/symbol_ring.sv"
-if ! cmp -s rtl/symbol_ring.sv "$bad/ring_rtl/symbol_ring.sv"; then
+if ! cmp -s "$rtl/symbol_ring.sv" "$bad/ring_rtl/symbol_ring.sv"; then
   expect ring_entry 'entry_after_write: ring check: slot [0-2] takes a fill write' bash -c \
     'RTL=$0/ring_rtl BUILD=$0/ring_bench/verilator LOGS=$0/ring_bench BENCH_ARGS=+verilator+error+limit+100 \
-       tb/run_bench.sh core_reset; status=$?; cat $0/ring_bench/core_reset.log; exit $status' "$bad"
+       $1 core_reset; status=$?; cat $0/ring_bench/core_reset.log; exit $status' "$(realpath "$bad")" "${src}tb/run_bench.sh"
 else
-  missing ring_entry "the move from FILL to DRAIN was not found in rtl/symbol_ring.sv"
+  missing ring_entry "the move from FILL to DRAIN was not found in $rtl/symbol_ring.sv"
 fi
 
 # ----------------------------------------------------------------------------
 # Clock: the placed design, before any tree
 # ----------------------------------------------------------------------------
 
-expect clock 'FAIL: core_clk has no clock tree' make -s check-clock CLOCK_DB=$build/detail_place/hanley_ref.odb CLOCK_DIR="$bad/clock"
+placed_db=${PLACED_DB:-$build/detail_place/hanley_ref.odb}
+if [ -f "$placed_db" ]; then
+  expect clock 'FAIL: core_clk has no clock tree' "${check[@]}" check-clock CLOCK_DB="$placed_db" CLOCK_DIR="$bad/clock"
+else
+  missing clock "no placed database before the tree, $placed_db"
+fi
 
 # ----------------------------------------------------------------------------
 # Hold classes: a delay cell cut from its loads, and a layout without SPEF
 # ----------------------------------------------------------------------------
 
 hold_def=$(ls $build/{final,route}/hanley_ref.def 2>/dev/null | head -1)
+tree_def=${HOLD_TREE_DEF:-$build/cts/hanley_ref.def}
 if [ -n "$hold_def" ] && [ -f "${hold_def%.def}.spef" ]; then
   cell=$(awk '/^COMPONENTS/ { inside = 1 } inside && $3 ~ /^HB[0-9]xp67_/ { print $2; exit }' "$hold_def")
   sed "/^NETS/,/^END NETS/ s/ ( $cell Y )//" "$hold_def" > "$bad/cut.def"
   if [ -n "$cell" ] && ! cmp -s "$hold_def" "$bad/cut.def"; then
-    expect hold_cut "FAIL: 1 of [0-9]+ delay cells without a class" make -s hold-classes HOLD_DB="$bad/cut.def" \
-      HOLD_SPEF="${hold_def%.def}.spef" HOLD_DIR="$bad/hold_cut"
+    expect hold_cut "FAIL: 1 of [0-9]+ delay cells without a class" "${check[@]}" hold-classes HOLD_DB="$bad/cut.def" \
+      HOLD_SPEF="${hold_def%.def}.spef" HOLD_TREE_DEF="$tree_def" HOLD_DIR="$bad/hold_cut"
   else
     missing hold_cut "no delay cell output found in $hold_def"
   fi
-  expect hold_spef 'FAIL: no file for HOLD_SPEF' make -s hold-classes HOLD_DB="${hold_def%.def}.odb" \
-    HOLD_SPEF="$bad/none.spef" HOLD_DIR="$bad/hold_spef"
+  expect hold_spef 'FAIL: no file for HOLD_SPEF' "${check[@]}" hold-classes HOLD_DB="${hold_def%.def}.odb" \
+    HOLD_SPEF="$bad/none.spef" HOLD_TREE_DEF="$tree_def" HOLD_DIR="$bad/hold_spef"
 else
   missing hold_cut "no routed DEF with its SPEF"
   missing hold_spef "no routed DEF with its SPEF"
@@ -222,11 +252,12 @@ fi
 # Overflow: the route log with four gcell edges over after repair
 # ----------------------------------------------------------------------------
 
-if [ -f "$build/route/route.log" ]; then
-  sed -E 's/^(Overflow after repair: )[0-9]+ /\14 /' "$build/route/route.log" > "$bad/route.log"
-  expect overflow 'FAIL: overflow after repair' make -s check-overflow ROUTE_LOG="$bad/route.log"
+route_log=${ROUTE_LOG:-$build/route/route.log}
+if [ -f "$route_log" ]; then
+  sed -E 's/^(Overflow after repair: )[0-9]+ /\14 /' "$route_log" > "$bad/route.log"
+  expect overflow 'FAIL: overflow after repair' "${check[@]}" check-overflow ROUTE_LOG="$bad/route.log"
 else
-  missing overflow "no route log"
+  missing overflow "no route log $route_log"
 fi
 
 # ----------------------------------------------------------------------------
@@ -244,28 +275,28 @@ if [ -f "$views/hanley_ref_ss.lib" ] && [ -f "$views/hanley_ref.lef" ]; then
   done
   rm "$bad/views_missing/hanley_ref_ff.lib"
   expect views_missing 'FAIL: Liberty FF view .* is missing' \
-    make -s check-views VIEWS_DIR="$bad/views_missing" VIEWS_REPORT="$bad/views_missing.txt"
+    "${check[@]}" check-views VIEWS_DIR="$bad/views_missing" VIEWS_REPORT="$bad/views_missing.txt"
 
   rm "$bad/views_setup/hanley_ref_ss.lib"
   awk '!done && /timing_type : setup_rising;/ { shift = 1 }
        shift && /values\("/ { match($0, /-?[0-9.]+/); $0 = substr($0, 1, RSTART - 1) (substr($0, RSTART, RLENGTH) + 10) substr($0, RSTART + RLENGTH); shift = 0; done = 1 }
        { print }' "$views/hanley_ref_ss.lib" > "$bad/views_setup/hanley_ref_ss.lib"
   expect views_setup 'FAIL: hanley_ref_ss.lib: check .* setup .* at 0 ps' \
-    make -s check-views VIEWS_DIR="$bad/views_setup" VIEWS_REPORT="$bad/views_setup.txt"
+    "${check[@]}" check-views VIEWS_DIR="$bad/views_setup" VIEWS_REPORT="$bad/views_setup.txt"
 
   rm "$bad/views_blocked/hanley_ref.lef"
   awk '/^  OBS/ { blocked = 1 }
        blocked && /^  END/ { print "    LAYER M9 ;"; print "     RECT  0 0 299.376 200.88 ;"; blocked = 0 }
        { print }' "$views/hanley_ref.lef" > "$bad/views_blocked/hanley_ref.lef"
   expect views_blocked 'FAIL: LEF obstruction on M9 covers a supply pin' \
-    make -s check-views VIEWS_DIR="$bad/views_blocked" VIEWS_REPORT="$bad/views_blocked.txt"
+    "${check[@]}" check-views VIEWS_DIR="$bad/views_blocked" VIEWS_REPORT="$bad/views_blocked.txt"
 else
   missing views "no views in $views"
 fi
 
 # The frozen table's exceptions of change 1 against the ECO's patch report,
 # with one removed cell left out
-eco_report=$build/eco1/patch.txt
+eco_report=${ECO_REPORT:-$build/eco1/patch.txt}
 if [ -f "$eco_report" ]; then
   awk '/^    "_[0-9]+_",/ && !dropped { dropped = 1; next } { print }' signoff/hanley_ref_eco1.toml \
       > "$bad/eco1_frozen.toml"

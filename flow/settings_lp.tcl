@@ -1,0 +1,81 @@
+# ============================================================================
+# settings_lp.tcl    Power and area recovery implementation
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The flow's extracted setup slack lay 2.0 to 14.1 ps under the sign-off's
+# over release 1.2's 100 worst paths, so repairs aim at 0. At FF the flow
+# read hold up to 3.8 ps better than the sign-off, and hold at FF must stay
+# at 6.7 ps or more.
+set place_setup_margin 0
+set tree_setup_margin  0
+set route_setup_margin 0
+set eco_hold_margin    11
+# Two delay cells at WB0's data pins, placed at the macro's origin, drove
+# up to 84 um of wire and broke the slew limit by 10.5 ps (run 87).
+set eco_hold_at_pin    1
+set eco_repair_limits  1
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+# Pins stay where release 1.2 has them.
+set pin_places flow/pin_places_r12.txt
+
+# Global routing left 18 gcell edges one track over capacity south of R1B,
+# where the east-west wires of the south half pass under the wall, and 4
+# with the release's tree on this placement (runs 71 and 72). Cells there
+# at 30% of the rows, and 10.8 um to the west, left none on one tree and one
+# or two edges at the mouth of the R1 channel or under R1B on others (runs
+# 83, 85, 87 and 90). At 25%, with the mouth kept as thin, none were left;
+# at 20% the logic moved out to the strip's east end and overflowed there
+# (runs 91 and 92). With the pins of release 1.2 one edge beside R1B's
+# pin edge, 12 um below the channel, went over in the route stage's repair
+# (run 95), so the band beside that edge is kept as thin from the strip up.
+set wall_strip_density 25
+set wall_strip_reach   10.8
+set wall_mouth_density 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Each leaf gate drives its registers itself, where the ICGx1 of synthesis
+# took a BUFx16f behind it, and the gates are LVT. The buffers of both
+# trees and of the macro branches stay SLVT. With ICGx4 the registers were
+# reached so early that no branch came within 16 ps of R2A's target, even
+# from the root gate (runs 84 and 85). ICGx3 leaves the registers 10 to
+# 15 ps later for about 240 more tree buffers, and every macro within
+# 7 ps of its target at the tree stage (run 86).
+set leaf_gate_cell     ICGx3_ASAP7_75t_L
+set clock_tree_options {}
+# The branch to R1B came 10.8 ps later than foreseen from a tap near its
+# target, which no size at its pin made up (run 70).
+set macro_tap_early    10
+# R2A, the macro farthest from the root gates, came 10.6 ps after the
+# target of a 40 ps lead from its earliest tap with the ICGx3 tree (run
+# 94). The macros are clocked 35 ps before the registers' mean, and the
+# hold repair covers the 5 ps at their inputs.
+set macro_clock_lead   35
+
+# ----------------------------------------------------------------------------
+# Scan and spare cells
+# ----------------------------------------------------------------------------
+
+set scan_order_by_arrival 1
+set spares_before_route   1
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+
+# Recovery to 0 ps on the route stage's extraction left eight ends at up to
+# -2.9 ps once the ECO stage's delay cells and branch sizes were routed and
+# extracted again (run 70).
+set recover_power            1
+set recover_setup_margin     5
+set flavour_swaps_keep_wires 1
