@@ -794,3 +794,123 @@ cluster fits within 2.0 um of its centre, and the nearest to the tightest
 gcells of release 1.1 (119% over R2B below the ring channel) is play, 67 um
 away. The ECO stage prints the same figures for each cluster after the
 patch, from the router's grid of its own session.
+
+14 Change 2: power and area recovery
+====================================
+
+Change 2 implements release 1.2's logic afresh at release 1.2's floorplan
+and spends power and area only where a report shows the need. The sources
+are change 1's patched copy, the testbench of release 1.2 is kept as it is,
+and the outline, pins, macro places, power grid, clocks, modes, constraints
+and port budgets stay as released. The new implementation is built in
+``build/lp`` by the release's stage scripts with the settings of
+``flow/settings_lp.tcl`` over the release's, so that release 1.1's database
+and release 1.2's ECO still rebuild byte for byte. Its sign-off
+configuration, ``signoff/hanley_ref_lp.toml``, compares ports, pins, pin
+order, outline and the M8 and M9 layers with release 1.2's final DEF.
+
+14.1 Release 1.2 by measure
+---------------------------
+
+The analyses of ``flow/analysis.mk`` were run on release 1.2's layout
+(run 68) with the power runs of its own checks. At full load the standard
+cells take 16.76 mW at the typical corner, of which the clock group takes
+8.04 mW, the registers 3.86 mW and the other logic 4.86 mW. The table below
+splits the clock group by the region below each root gate. Wire is the part
+of the clock cells' switching power that charges wire capacitance.
+
+============== ======= ========== =========== ======= =======
+Region (mW)    Root    Buffers    Leaf gates  Wire    Total
+============== ======= ========== =========== ======= =======
+cg_ingress     0.004   1.636      0.430       0.239   2.308
+cg_fft         0.002   1.352      0.350       0.234   1.938
+cg_ring        0.004   1.540      0.420       0.308   2.272
+cg_play        0.003   0.199      0.036       0.036   0.274
+cg_tap_in      0.003   0.080      0.014       0.030   0.127
+ctrl_clk       --      0.278      0.049       0.054   0.381
+macro branches --      0.309      --          0.090   0.399
+core_clk trunk --      0.252      0.006       0.084   0.342
+============== ======= ========== =========== ======= =======
+
+Every one of the 3,920 clock cells is SLVT. Of the 1,650 leaf gates, 1,599
+drive a single BUFx16f, which drives the gate's eight or nine registers, so
+1,618 BUFx16f take most of the buffers' 5.6 mW. On the same database, with
+the same activity, sizing every BUFx16f and BUFx12f of the trees down to
+BUFx4 took the clock group from 8.04 to 6.55 mW, every clock cell in LVT
+then took it to 5.39 mW, and every other SLVT cell in LVT took the cells'
+total down by a further 0.21 mW. These changes were made in the timer
+alone, without timing, and bound what each measure can give.
+
+The SLVT share rose from 11.0% after synthesis to 16.1% through the tree
+stage (2,264 SLVT clock cells and 1,776 threshold changes to SLVT) and the
+route stage (2,161 more), while the repairs at detailed placement changed
+1,542 cells to LVT and 477 to SLVT. Of the 2,189 delay cells, 814 serve scan
+shift paths, 748 the registers of cg_ring and 263 the ports, and 2,184 of
+them come from the tree stage. Over the 100 worst setup endpoints at SS, the
+flow's extracted slack lies 2.0 to 14.1 ps (median 6.2 ps) under the
+sign-off's. Over the 100 worst hold endpoints at FF it lies between 1.1 ps
+under and 3.8 ps over the sign-off's.
+
+14.2 Measures
+-------------
+
+Each measure below answers a cause of section 14.1. The savings are those
+expected at full load from the bounds above.
+
+================================ ====================================== =================
+Measure                          Figure moved                           Expected saving
+================================ ====================================== =================
+Leaf gates ICGx3, each driving   leaf buffers (up to 1,600 fewer        1.5 mW or more
+its registers itself             BUFx16f), clock buffers' power
+Leaf gates LVT, a whole level    leaf gates' internal power and         0.6 to 0.8 mW
+across both trees                leakage, SLVT share
+Setup margin 0 ps at detailed    cells sized or changed in threshold    about 0.1 mW,
+placement, tree and route stages by each repair                         area
+Flavour recovery on the routed   SLVT logic cells, leakage              about 0.15 mW,
+database                                                                SLVT share
+Scan groups ordered by arrival   delay cells on shift paths             about 0.05 mW
+Functional hold: no new clock    delay cells against clock cells        none; no cost
+cells (PR-4)
+================================ ====================================== =================
+
+Together they are expected to take the standard cells from 16.76 mW to about
+14.0 mW, 84% of release 1.2's figure, against the target of 95%. The root
+gates and their places stay, so the idle figure keeps its tree.
+
+The tree buffers of both trees and the macro branches stay SLVT, a whole
+level, and the leaf gates of both trees are LVT, a whole level. The
+branches' model of arrival, measured on SLVT buffers, then still holds.
+Taps of the macro branches are chosen 10 ps ahead of the target, which
+delay buffers make up. With the leaf buffers gone the registers are
+reached earlier, and R2A, the macro farthest from the root gates, could
+not be clocked 40 ps ahead of them from any tap, so the macros' lead is
+35 ps in this implementation. Skew, insertion, the control tree's balance
+and the macros' lead are checked at SS and FF (``make check-clock`` and
+``make check-clock-fast``).
+
+South of the R1 and R2 wall the east-west wires of the south half pass
+through one strip, and beside R1's pin edge they climb to M6 to cross the
+wall. The new placement put one or two gcell edges there one track over
+capacity, so global placement keeps the cells in the strip, in 10.8 um to
+its west and in the band beside R1B's pin edge at 25% of the rows, with a
+partial blockage that is removed once the cells are placed. The pins are
+placed from a table of release 1.2's pin shapes (``flow/pin_places.py``).
+
+14.3 Margins
+------------
+
+Since the flow's extracted setup slack lies at least 2.0 ps under the
+sign-off's on the worst paths, the repairs at detailed placement, at the
+tree stage and after global routing aim at 0 ps, with the placement density
+kept at 0.50. The power recovery at the ECO stage swaps SLVT cells whose
+output has more than 15 ps of setup slack to LVT, in batches of 200, most
+slack first, and takes back any batch that leaves a path below 5 ps in the
+route stage's extraction. A recovery to 0 ps left eight endpoints at up to
+-2.9 ps once the ECO stage's delay cells and branch sizes were routed and
+extracted again (run 70), so the margin is 5 ps. Flavour swaps keep their
+pins and wires. ``repair_timing -recover_power`` sized 5,700 cells at once,
+fell below its margin and took all of them back (run 69), so it is not used.
+
+Hold at FF must stay at 6.7 ps or more at sign-off, and the flow reads hold
+at FF up to 3.8 ps better than the sign-off, so the ECO stage repairs hold
+to 11 ps at both corners.

@@ -43,6 +43,20 @@ Release 1.1 (commit 3f1d0a1, tag `v1.1`, layout of run 63) and release 1.0
 still rebuilds release 1.1's database byte for byte, and its own sign-off
 passed again in this release run with the figures of release 1.1.
 
+## Change 2 (release 1.3), in progress
+
+Change 2 implements release 1.2's logic afresh at its floorplan to recover
+power and area (specification, section 14). Landed at commit 787adb1: the
+analyses of release 1.2 (`flow/analysis.mk`), the implementation's settings
+(`flow/settings_lp.tcl`), its build in `build/lp` (`make lp`, `make
+lp-checks`), its sign-off configuration and `make lp-place lp-early` in
+`make ci`. It is not signed off and not released: the last full trial layout
+(run 95) ended with one gcell edge over capacity after the route stage's
+repair, the layout with the fix for it (run 96) was not built, and neither
+the whole sign-off nor the own checks have passed on a change 2 layout. The
+figures below are release 1.2's. The run records of change 2 are not yet
+written.
+
 ![Layout of release 1.2 with its spare clusters boxed](doc/layout_eco1.png)
 
 The picture above is `build/eco1/final/hanley_ref_spares.png` of `make eco1`
@@ -173,8 +187,9 @@ The other targets are listed below.
 |---|---|
 | `make final picture` | release 1.1's clock tree, routing, ECO stage, fill, GDS merge and layout picture, in `build/` |
 | `make eco1` | change 1: patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO on release 1.1's final database, with GDS and pictures, in `build/eco1/` |
-| `make views` | hand-off views of the ECO's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode (`make layout-views` builds them for release 1.1's) |
-| `make signoff` | release 1.1's layout and the ECO, the whole sign-off of both configurations (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) and `make eco1-checks`; fails when any fails |
+| `make views` | hand-off views of change 2's layout (`build/lp`): GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make eco1-views` builds release 1.2's |
+| `make signoff` | change 2's layout, its whole sign-off (`signoff/hanley_ref_lp.toml`) and `make lp-checks`; fails when either fails. Change 2 is not yet signed off (see Change 2 below) |
+| `make signoff-r12` | release 1.2's sign-off: release 1.1's layout and the ECO, both configurations (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) and `make eco1-checks` |
 | `make eco1-checks` | the project's own checks on the ECO's layout: frozen exceptions against the patch, utilization, gating share, SLVT share, clock skew, insertion and macro clocks, scan shift and chain balance, four-state reset, global-routing overflow, equivalence with the patched RTL, power shares, hand-off views against flat timing |
 | `make eco1-survey` | room, logic and global-route usage around the spare clusters, and the tightest gcells (`SURVEY_DB=` another database) |
 | `make checks` | the same own checks on release 1.1's layout |
@@ -186,7 +201,7 @@ The other targets are listed below.
 | `make scan-enable` | `scan_en` timed at the shift clock at SS and FF |
 | `make power-report LAYOUT_RUN=N` | clock regions of each load and the generated tables of doc/power.rst and of the integration notes |
 | `make pin-table LAYOUT_RUN=N` | pin, supply and chain tables of the integration notes |
-| `make check-fails` | each own check, and each proof, on an input that it must refuse (after `make checks shift-power power-report`) |
+| `make check-fails` | each own check, and each proof, on an input that it must refuse, on release 1.1's layout (after `make checks shift-power power-report`) and on change 2's (after `make lp-checks`); `make eco1-check-fails` does the same on release 1.2's |
 | `make window-trials` | window_late with later triggers, against a table of expected outcomes (about 40 s) |
 | `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator, with the ring's XFORM-entry check bound in (about 25 s) |
 
