@@ -241,12 +241,13 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # The whole sign-off of change 2's implementation, both modes at every
 # corner, with the project's own checks on its layout beside it. Both
 # always run, and the target fails when either fails. SIGNOFF_ARGS=--record
-# writes the figures to runs/signoff.csv.
+# writes the figures to runs/signoff.csv. Release 1.2's ECO is rebuilt as
+# well, since the frozen check compares against its final DEF.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-r12 checks
 
-signoff: lp views
+signoff: lp views eco1
 	status=0; \
 	$(MAKE) lp-checks > $(LP)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
