@@ -307,3 +307,18 @@ source flow/checks.tcl
 
 write_db  $build_dir/eco/$design.odb
 write_def $build_dir/eco/$design.def
+
+# ----------------------------------------------------------------------------
+# Timing of the written layout on extracted wires
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the results.
+if {$eco_extract_at_end} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco/$design.spef
+    read_spef $build_dir/eco/$design.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+

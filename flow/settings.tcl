@@ -223,6 +223,10 @@ set eco_hold_rounds   3
 # origin, and the ECO stage repairs slew and load after its delay cells
 set eco_hold_at_pin   0
 set eco_repair_limits 0
+# The ECO stage's checks time on the route stage's extraction, and nets
+# routed anew take the global route's estimate; with eco_extract_at_end the
+# written layout is extracted again before they run
+set eco_extract_at_end 0
 # Power recovery at the ECO stage, which keeps setup slack above its margin
 # in the route stage's extraction
 set recover_power            0

@@ -18,6 +18,10 @@ set eco_hold_margin    11
 # up to 84 um of wire and broke the slew limit by 10.5 ps (run 87).
 set eco_hold_at_pin    1
 set eco_repair_limits  1
+# One scan-enable net kept its pins and lost its route stage parasitics
+# through the ECO's incremental routing, and the stage's timing check then
+# stopped on it (run 97), so the written layout is extracted again.
+set eco_extract_at_end 1
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
