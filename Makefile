@@ -115,10 +115,21 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_TCL) flow/route.
 	$(call lay_out,route)
 
 # The ECO stage sizes the macros' clock buffers and repairs hold on the
-# route stage's extraction, and routes its changes.
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(FLOW_TCL) flow/eco.tcl
+# route stage's extraction, and routes its changes. With ECO_EXTRACT=openroad
+# the fast corner takes OpenROAD's extraction of the routed DEF instead.
+ECO_EXTRACT   ?=
+ECO_FAST_SPEF := $(if $(filter openroad,$(ECO_EXTRACT)),$(BUILD)/route/$(DESIGN).openroad.spef)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(ECO_FAST_SPEF) $(FLOW_TCL) flow/eco.tcl
 	mkdir -p $(@D)
-	$(call lay_out,eco)
+	$(if $(ECO_FAST_SPEF),ECO_FAST_SPEF=$(ECO_FAST_SPEF)) $(call lay_out,eco)
+
+$(BUILD)/route/$(DESIGN).openroad.spef: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl
+	BUILD_DIR=$(BUILD) EXTRACT_DEF=$(BUILD)/route/$(DESIGN).def EXTRACT_SPEF=$@.part \
+	    openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/route/extract.log 2>&1 \
+	    || { tail -20 $(BUILD)/route/extract.log; exit 1; }
+	grep '^extract:' $(BUILD)/route/extract.log
+	mv $@.part $@
 
 # The final stage writes the DEF, netlist and SPEF with the database.
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb $(FLOW_TCL) flow/final.tcl
@@ -445,7 +456,7 @@ eco1-check-fails:
 # flow/settings_lp.tcl over the release's
 LP       := $(BUILD)/lp
 LP_FINAL := $(LP)/final/$(DESIGN)
-LP_MAKE   = $(MAKE) BUILD=$(LP) FLOW_VARIANT=lp RTL_FILES="$(ECO1_RTL)" -o $(LP)/synth/$(DESIGN).v
+LP_MAKE   = $(MAKE) BUILD=$(LP) FLOW_VARIANT=lp ECO_EXTRACT=openroad RTL_FILES="$(ECO1_RTL)" -o $(LP)/synth/$(DESIGN).v
 
 .PHONY: lp lp-place lp-early views
 

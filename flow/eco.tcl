@@ -14,9 +14,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Each corner reads the route stage's extraction, since one read serves the
-# first corner alone.
+# first corner alone. ECO_FAST_SPEF names another extraction of the same
+# layout for the fast corner, where hold is judged.
 foreach corner $lib_corners {
-    read_spef -corner $corner $build_dir/route/$design.spef
+    set spef $build_dir/route/$design.spef
+    if {$corner eq "fast" && [info exists ::env(ECO_FAST_SPEF)] && $::env(ECO_FAST_SPEF) ne ""} {
+        set spef $::env(ECO_FAST_SPEF)
+    }
+    read_spef -corner $corner $spef
 }
 
 set block [ord::get_db_block]
