@@ -7,13 +7,18 @@
 # ----------------------------------------------------------------------------
 
 # The flow's extracted setup slack lay 2.0 to 14.1 ps under the sign-off's
-# over release 1.2's 100 worst paths, so repairs aim at 0. At FF the flow
-# read hold up to 3.8 ps better than the sign-off, and hold at FF must stay
-# at 6.7 ps or more.
+# over release 1.2's 100 worst paths, so repairs aim at 0. Hold at FF must
+# stay at 6.7 ps or more. The ECO stage times the fast corner on OpenROAD's
+# extraction (make's ECO_EXTRACT), as the sign-off does, since the route
+# stage's own extraction read hold at FF up to 9.2 ps better than the
+# sign-off (run 98). On it the ECO's own changes then cost up to 0.7 ps
+# (runs 99 and 100), so the ECO repairs hold to 9 ps (run 103: 9.0 ps).
+# A tree and route stage margin of 6 ps in place of 10 put one or two gcell
+# edges over capacity (runs 101 and 102).
 set place_setup_margin 0
 set tree_setup_margin  0
 set route_setup_margin 0
-set eco_hold_margin    11
+set eco_hold_margin    9
 # Two delay cells at WB0's data pins, placed at the macro's origin, drove
 # up to 84 um of wire and broke the slew limit by 10.5 ps (run 87).
 set eco_hold_at_pin    1
@@ -70,7 +75,13 @@ set macro_clock_lead   35
 # Scan and spare cells
 # ----------------------------------------------------------------------------
 
+# Groups are ordered by arrival in windows of eight leaf groups, where
+# windows of four left 673 rising joins and 896 delay cells on shift paths
+# (run 98); eight left 573 and 801 at the same margins, with no overflow
+# (run 100). A window keeps its order where that lengthens the walk by more
+# than its widest group's span.
 set scan_order_by_arrival 1
+set scan_order_window     8
 set spares_before_route   1
 
 # ----------------------------------------------------------------------------
