@@ -38,16 +38,18 @@ set pin_places flow/pin_places_r12.txt
 # Global routing left 18 gcell edges one track over capacity south of R1B,
 # where the east-west wires of the south half pass under the wall, and 4
 # with the release's tree on this placement (runs 71 and 72). Cells there
-# at 30% of the rows, and 10.8 um to the west, left none on one tree and one
-# or two edges at the mouth of the R1 channel or under R1B on others (runs
-# 83, 85, 87 and 90). At 25%, with the mouth kept as thin, none were left;
-# at 20% the logic moved out to the strip's east end and overflowed there
-# (runs 91 and 92). With the pins of release 1.2 one edge beside R1B's
-# pin edge, 12 um below the channel, went over in the route stage's repair
-# (run 95), so the band beside that edge is kept as thin from the strip up.
-set wall_strip_density 25
-set wall_strip_reach   10.8
-set wall_mouth_density 1
+# are kept below a share of the strip's rows while global placement runs.
+# At 25%, with the strip reaching 10.8 um to the west and a band beside
+# R1B's pin edge kept as thin, no edge was over capacity (run 103), but the
+# cells pushed out took 9% more wire and 5.7% of the die above 100% of what
+# detailed routing can fill, against release 1.2's 2.2%. Without the strip
+# 17 edges were over (run 105). The strip alone, without the reach and the
+# band, left none at 25% to 40%, with 3.4% to 2.2% of the die above 100%
+# (runs 110 to 112), and at 35% 2.0%, with less wire than release 1.2
+# (run 113).
+set wall_strip_density 35
+set wall_strip_reach   0
+set wall_mouth_density 0
 
 # ----------------------------------------------------------------------------
 # Clock tree
