@@ -891,10 +891,24 @@ and the macros' lead are checked at SS and FF (``make check-clock`` and
 South of the R1 and R2 wall the east-west wires of the south half pass
 through one strip, and beside R1's pin edge they climb to M6 to cross the
 wall. The new placement put one or two gcell edges there one track over
-capacity, so global placement keeps the cells in the strip, in 10.8 um to
-its west and in the band beside R1B's pin edge at 25% of the rows, with a
-partial blockage that is removed once the cells are placed. The pins are
+capacity, so global placement keeps the cells in the strip below 35% of its
+rows, with a partial blockage that is removed once the cells are placed.
+Thinner placement over a wider area also cleared the edges, but pushed
+cells far from their nets, for 9% more wire and 5.7% of the die above 100%
+of what detailed routing can fill (run record 17, section 4). The pins are
 placed from a table of release 1.2's pin shapes (``flow/pin_places.py``).
+
+Scan groups are ordered by clock arrival in windows of eight leaf groups
+of a chain's clock part, from the latest-clocked to the earliest, and a
+window keeps its stitched order where the new order lengthens the walk by
+more than its widest group's span. Chain membership, lengths, the lockup
+latch and the leaf grouping stay as released. Where the latest group of
+a chain's first window is clocked after the mean register arrival, from
+which the ``scan_in`` budget counts, the window's earliest group leads the
+chain instead (PR-1). The bound on delay cells on shift paths
+is 726, the count of run 113, the trial that left no gcell edge over
+capacity and kept hold at FF at 9.0 ps; windows of four gave 896 (run 98)
+and release 1.2 has 814.
 
 14.3 Margins
 ------------
@@ -911,6 +925,16 @@ extracted again (run 70), so the margin is 5 ps. Flavour swaps keep their
 pins and wires. ``repair_timing -recover_power`` sized 5,700 cells at once,
 fell below its margin and took all of them back (run 69), so it is not used.
 
-Hold at FF must stay at 6.7 ps or more at sign-off, and the flow reads hold
-at FF up to 3.8 ps better than the sign-off, so the ECO stage repairs hold
-to 11 ps at both corners.
+Hold at FF must stay at 6.7 ps or more at sign-off. On release 1.2 the
+flow read hold at FF up to 3.8 ps better than the sign-off, but on the new
+layout, where the leaf gates drive their registers over longer leaf wires,
+up to 9.2 ps better, and the first layout kept 11 ps in the flow and 4.4 ps
+at sign-off (run 98). The flow's extraction gives about 10% more
+capacitance than the sign-off's extraction by OpenROAD with the same rules.
+The ECO stage therefore times the fast corner on OpenROAD's extraction of
+the routed DEF (``flow/extract.tcl``), which gave the sign-off's three worst
+FF hold figures of run 98 within 0.1 ps, and the slow corner on the flow's
+own, which reads setup under the sign-off. Its own changes then cost up to
+0.7 ps (runs 99 and 100), so it repairs hold to 9 ps at both corners. In
+one trial they cost three input-port paths of ``u_ctrl`` up to 4.7 ps (run
+111), so the sign-off's FF hold is the only bound of the chosen layout.

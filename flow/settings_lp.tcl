@@ -78,7 +78,7 @@ set macro_clock_lead   35
 # ----------------------------------------------------------------------------
 
 # Groups are ordered by arrival in windows of eight leaf groups, where
-# windows of four left 673 rising joins and 896 delay cells on shift paths
+# windows of four left 724 rising joins and 896 delay cells on shift paths
 # (run 98); eight left 573 and 801 at the same margins, with no overflow
 # (run 100). A window keeps its order where that lengthens the walk by more
 # than its widest group's span.

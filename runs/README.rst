@@ -77,6 +77,51 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 66  ECO, cone medians (15)       eco1 final   +52.0     0        +8.5      0         0      -
 67  ECO, clock pins (15)         eco1 final   +51.6     0        +8.1      0         -      -
 68  ECO, isolation (15)          eco1 final   +79.9     0        +8.1      0         0      32,989
+69  LVT clock cells (17)          ECO          -         -        -         -         -      -
+70  Own recovery to 0 ps (17)    final        -2.9      -        -         -         -      -
+71  Recovery 5 ps, taps (17)     global route -         -        -         19        -      -
+72  Release tree (17)            global route -         -        -         4         -      -
+73  No spares (17)               global route -         -        -         29        -      -
+74  Root rule only (17)          global route -         -        -         12        -      -
+75  150 iterations (17)          global route -         -        -         12        -      -
+76  No critical nets (17)        global route -         -        -         13        -      -
+77  No scan order (17)           global route -         -        -         24        -      -
+78  Region adjustment (17)       global route -         -        -         449       -      -
+79  Routability placement (17)   global route -         -        -         18        -      -
+80  Strip 35% (17)               global route -         -        -         2         -      -
+81  Strip 25% (17)               global route -         -        -         2         -      -
+82  Strip 35%, reach (17)        global route -         -        -         1         -      -
+83  Strip 30%, reach (17)        global route -         -        -         0         -      -
+84  Run 83 in full (17)          final        -         -        -         0         -      -
+85  No slew aim (17)             global route -         -        -         1         -      -
+86  Leaf gate sizes (17)         clock tree   -         -        -         -         -      -
+87  ICGx3 in full (17)           final        -         -        -         1         -      -
+88  Pin keep-out (17)            global route -         -        -         2         -      -
+89  Layer adjustment (17)        global route -         -        -         3         -      -
+90  Mouth and strip 30% (17)     global route -         -        -         1         -      -
+91  Mouth and strip 25% (17)     global route -         -        -         0         -      -
+92  Mouth and strip 20% (17)     global route -         -        -         18        -      -
+93  Before pin table (17)        final        -         -        -         0         -      -
+94  Pin table (17)               final        -         -        -         0         -      -
+95  Macro lead 35 ps (17)        routing      -         -        -         1         -      -
+96  Band at R1B's pins (17)      not built    -         -        -         -         -      -
+97  Clean clone (17)             ECO          -         -        -         -         -      -
+98  ECO extraction (17)          final        +4.7      0        +11.0     0         0      32,918
+99  OpenROAD at FF (17)          final        +4.8      0        +7.9      0         0      32,921
+100 Windows of 8 (17)            final        +2.8      0        +8.6      0         0      32,797
+101 Margins 6 and 9 ps (17)      final        +3.8      0        +5.6      1         0      32,939
+102 Runs 100 and 101 (17)        routing      -         -        -         2         -      -
+103 Windows 8, ECO 9 ps (17)     final        +3.1      0        +7.7      0         0      32,788
+104 No arrival order (17)        global route -         -        -         1         -      -
+105 No strip (17)                global route -         -        -         17        -      -
+106 Release leaf gates (17)      global route -         -        -         1         -      -
+107 Strip 35%, reach (17)        global route -         -        -         3         -      -
+108 Strip 45%, reach (17)        global route -         -        -         1         -      -
+109 Band alone (17)              global route -         -        -         78        -      -
+110 Strip alone 25% (17)         final        +5.3      0        +8.1      0         0      32,782
+111 Strip alone 30% (17)         final        +4.4      0        +8.9      0         0      32,793
+112 Strip alone 40% (17)         global route -         -        -         0         -      -
+113 Strip alone 35% (17)         final        +3.9      0        +7.3      0         0      32,685
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -113,6 +158,16 @@ Runs 65 to 68 are the ECO of change 1 on run 63's database, with the patched
 RTL, and their figures are the ECO stage's after its last round of repair
 and routing. Run 68 is the layout of release 1.2, whose sign-off of both
 configurations is run record 16.
+Runs 69 to 113 are change 2, a new implementation of the patched RTL at
+release 1.2's floorplan (run record 17), all on eight threads. The figures
+of runs 69 to 96 are those noted from their logs at the time, which were
+not kept, so most are missing. Global-route rows give the overflow after
+the route stage's repair where it was read, and otherwise after the first
+route. Final rows give the flow's own figures after the final stage, on its
+own extraction, which reads setup under and hold at FF over the sign-off's;
+from run 99 the ECO stage repairs hold at FF on the sign-off's kind of
+extraction, and run record 17 gives hold at FF on it. Run 113 is the layout
+of release 1.3, whose release run is run record 18.
 
 RTL freeze
 ==========
