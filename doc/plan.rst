@@ -905,10 +905,12 @@ more than its widest group's span. Chain membership, lengths, the lockup
 latch and the leaf grouping stay as released. Where the latest group of
 a chain's first window is clocked after the mean register arrival, from
 which the ``scan_in`` budget counts, the window's earliest group leads the
-chain instead (PR-1). The bound on delay cells on shift paths
-is 726, the count of run 113, the trial that left no gcell edge over
-capacity and kept hold at FF at 9.0 ps; windows of four gave 896 (run 98)
-and release 1.2 has 814.
+chain instead (PR-1). A chain's last group stays the stitched one, which
+lies nearest its ``scan_out`` pin: with a far group last, the hand-off
+model's clock-to-output of ``scan_out[15]`` lay 5.7 ps from flat timing
+(run 113). The bound on delay cells on shift paths is 719, the count of run
+114, which left no gcell edge over capacity and kept sign-off hold at FF at
+9.0 ps; windows of four gave 896 (run 98) and release 1.2 has 814.
 
 14.3 Margins
 ------------
@@ -935,6 +937,8 @@ The ECO stage therefore times the fast corner on OpenROAD's extraction of
 the routed DEF (``flow/extract.tcl``), which gave the sign-off's three worst
 FF hold figures of run 98 within 0.1 ps, and the slow corner on the flow's
 own, which reads setup under the sign-off. Its own changes then cost up to
-0.7 ps (runs 99 and 100), so it repairs hold to 9 ps at both corners. In
-one trial they cost three input-port paths of ``u_ctrl`` up to 4.7 ps (run
-111), so the sign-off's FF hold is the only bound of the chosen layout.
+0.7 ps (runs 99 and 100), so it repairs hold to 9 ps at both corners.
+Paths from input ports read hold at FF up to 4.7 ps better in the flow than
+at sign-off (runs 111 and 113), since their budgets count from one register
+chosen for both corners at once, where the sign-off takes a register at
+each corner's own mean arrival; at FF they are repaired to 14 ps.

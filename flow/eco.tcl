@@ -188,12 +188,24 @@ if {$recover_power} {
 # front of it, up to eco_hold_rounds in all. repair_timing -hold on the
 # extracted wires put 2,104 delay cells on five endpoints (run 50), so the
 # cells are placed one by one.
+#
+# The port budgets count from one register chosen for both corners, while
+# the sign-off times each corner alone against a register at that corner's
+# own mean arrival. A path from an input port can then read hold at FF a
+# few ps better here than at sign-off, so at the fast corner it is repaired
+# to eco_port_hold_extra ps above the margin.
 proc hold_endpoints {margin} {
+    global eco_port_hold_extra
     set pins [dict create]
     foreach corner {slow fast} {
+        set extra [expr {$corner eq "fast" ? $eco_port_hold_extra : 0}]
         foreach path_end [find_timing_paths -path_delay min -scene $corner -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max $margin] {
+                              -endpoint_path_count 1 -slack_max [expr {$margin + $extra}]] {
             set pin [get_property $path_end endpoint]
+            if {$extra > 0 && [get_property $path_end slack] >= $margin &&
+                [string first / [get_full_name [get_property $path_end startpoint]]] >= 0} {
+                continue
+            }
             dict set pins [get_full_name $pin] $pin
         }
     }

@@ -71,8 +71,9 @@ proc walk_length {shapes order} {
 # data passes to an equally or earlier clocked flop. A window keeps its
 # order where that lengthens the walk by more than its widest group's span.
 # A chain's first group is clocked no later than the mean register
-# arrival, from which the scan_in budget counts.
-proc order_by_arrival {ranked clock chain_head} {
+# arrival, from which the scan_in budget counts. A chain's last group stays
+# the stitched one, which lies nearest its scan_out pin.
+proc order_by_arrival {ranked clock chain_head {chain_tail 0}} {
     global scan_order_window scan_order_rises
     set shapes {}
     foreach group $ranked {
@@ -93,6 +94,10 @@ proc order_by_arrival {ranked clock chain_head} {
                 set earliest [lindex $sorted end]
                 set sorted [concat [list $earliest] [lrange $sorted 0 end-1]]
             }
+        }
+        set last [expr {$count - 1}]
+        if {$chain_tail && [lindex $window end] == $last && [lindex $sorted end] != $last} {
+            set sorted [concat [lsearch -all -inline -not -exact $sorted $last] [list $last]]
         }
         set before [concat [lrange $order end end] $window [lrange [list $k] 0 [expr {$k < $count ? 0 : -1}]]]
         set after  [concat [lrange $order end end] $sorted [lrange [list $k] 0 [expr {$k < $count ? 0 : -1}]]]
@@ -118,7 +123,7 @@ proc order_by_arrival {ranked clock chain_head} {
 }
 
 # Leaf groups of one clock's part, in stitched order, walked nearest first
-proc regroup {flops {chain_head 0}} {
+proc regroup {flops {chain_head 0} {chain_tail 0}} {
     global block scan_order_by_arrival
     set groups [dict create]
     foreach flop $flops {
@@ -138,7 +143,7 @@ proc regroup {flops {chain_head 0}} {
 
     set ranked [lsort -real -index 0 $ranked]
     if {$scan_order_by_arrival} {
-        set ranked [order_by_arrival $ranked [lindex $flops 0 2] $chain_head]
+        set ranked [order_by_arrival $ranked [lindex $flops 0 2] $chain_head $chain_tail]
     }
 
     set order {}
@@ -267,7 +272,9 @@ dict for {chain flops} $stitched {
     set source_net $input_net
     set position 0
     set previous_leaf ""
+    set part_index 0
     foreach part $parts {
+        incr part_index
         if {$position > 0} {
             set latch [$block findInst [dict get $lockup_names $chain]]
             lappend old_nets [[$latch findITerm D] getNet]
@@ -277,7 +284,7 @@ dict for {chain flops} $stitched {
             puts $report "$chain lockup [$latch getName]"
             set previous_leaf ""
         }
-        foreach inst [regroup $part [expr {$position == 0}]] {
+        foreach inst [regroup $part [expr {$position == 0}] [expr {$part_index == [llength $parts]}]] {
             [$inst findITerm SI] connect $source_net
             puts $report "$chain $position [$inst getName] [lindex $part 0 2]"
             set source_net [[$inst findITerm QN] getNet]

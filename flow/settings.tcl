@@ -227,6 +227,8 @@ set eco_repair_limits 0
 # routed anew take the global route's estimate; with eco_extract_at_end the
 # written layout is extracted again before they run
 set eco_extract_at_end 0
+# Extra hold margin at FF of paths from input ports at the ECO stage, ps
+set eco_port_hold_extra 0
 # Power recovery at the ECO stage, which keeps setup slack above its margin
 # in the route stage's extraction
 set recover_power            0

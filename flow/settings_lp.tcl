@@ -19,6 +19,11 @@ set place_setup_margin 0
 set tree_setup_margin  0
 set route_setup_margin 0
 set eco_hold_margin    9
+# Paths from input ports read hold at FF up to 4.7 ps better in the ECO
+# stage than at sign-off (run 111: u_ctrl.read_address[2], 4.3 ps; run
+# 113: scan_in[8] to u_fill.entry_data[6][255], 6.6 ps at sign-off), since
+# their budgets count from a register chosen for both corners at once.
+set eco_port_hold_extra 5
 # Two delay cells at WB0's data pins, placed at the macro's origin, drove
 # up to 84 um of wire and broke the slew limit by 10.5 ps (run 87).
 set eco_hold_at_pin    1
@@ -46,7 +51,7 @@ set pin_places flow/pin_places_r12.txt
 # 17 edges were over (run 105). The strip alone, without the reach and the
 # band, left none at 25% to 40%, with 3.4% to 2.2% of the die above 100%
 # (runs 110 to 112), and at 35% 2.0%, with less wire than release 1.2
-# (run 113).
+# (run 113), and 1.9% with each chain's last group kept (run 114).
 set wall_strip_density 35
 set wall_strip_reach   0
 set wall_mouth_density 0
