@@ -226,7 +226,51 @@ R2 wall, where release 1.1's tightest gcells reach 119%, left no overflow
 (ECO run record). Firmware that compares the whole ID with 0x48520100 sees
 the new revision, and the integration notes give the revision field.
 
-5 Open points
+5 Change 2 review
+=================
+
+Change 2 (power and area recovery, a new implementation at release 1.2's
+floorplan, specification section 14) was reviewed in the same way before
+its first run, with the requirements, the plan and the released design's
+documents and run records as the inputs. Its findings are listed below,
+with the runs of run record 17 and the release run of run record 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Reordering the chains by clock arrival removed 440 delay cells in run 45, but put 2 gcell edges over capacity, 1.2% of the die over 100% and flow hold at +1.6 ps; a falling order puts the latest-clocked flop at the head of a chain, behind the worst FF hold path from ``scan_in``.
+     - high
+     - Chains keep the released leaf grouping, membership and lengths; leaf groups are ordered by arrival within windows of eight, a window keeping its order where the walk grows by more than its widest group's span; a chain's first window is led by its earliest group where its latest comes after the mean register arrival, and its last group stays the stitched one beside its ``scan_out`` pin; the bound on shift delay cells (719) comes from run 114, which left no overflow and sign-off hold at FF at 9.0 ps.
+     - Run record 17, sections 3 and 4 (shift delay cells, overflow and FF hold of each ordering); run record 18: shift delay cells, overflow after global route and repair, and sign-off hold at FF beside release 1.2's.
+   * - PR-2
+     - An LVT clock branch balanced at SS comes about 8 ps early at FF against the SLVT control tree and macro branches, and a latency change reaches the SoC's balance.
+     - high
+     - Clock cells change flavour a whole level at a time: every leaf gate of both trees is LVT and every buffer of both trees and the macro branches SLVT. Skew, control-tree balance and macro lead are checked at SS and FF; the integration notes give the new latency.
+     - ``make check-clock`` and ``make check-clock-fast`` on the new layout, sign-off hold at FF, and the latency in section 2 of the integration notes (run record 18).
+   * - PR-3
+     - The flow's setup gap is about 10% of capacitance at the median and none on low-capacitance paths, so recovery at about -8 ps pushes sign-off setup below zero; the FF hold gap runs the other way.
+     - high
+     - Repairs aim at 0 ps; recovery stops 5 ps above zero on the flow's own extraction, which reads setup under the sign-off. Hold at FF is repaired on OpenROAD's extraction, as the sign-off extracts, to 9 ps, and to 14 ps on paths from input ports, whose budgets the flow counts from one register for both corners (the flow's own extraction read FF hold up to 9.2 ps better than the sign-off in run 98, and port paths lost up to 4.7 ps in runs 111 and 113).
+     - Sign-off setup and hold at every corner of run 114, and ``make slack-gap`` over the 100 worst setup and FF hold endpoints (run record 18).
+   * - PR-4
+     - The functional delay cells sit between leaves about 43 ps apart at SS, against a tree spread of 27 ps; an added leaf buffer costs about as much power as 17 delay cells.
+     - medium
+     - Leaves are balanced only by moving sinks or sizing clock cells; no clock cell is added for hold.
+     - Clock cells and power by region, and functional delay cells by class, beside release 1.2's (run record 18).
+   * - PR-5
+     - The extra SLVT came from the repairs at detailed placement and at the tree stage, not from the route stage's, and the extra wire from the density of 0.50.
+     - medium
+     - The margin applies at detailed placement, the tree stage and after global routing, with the density kept at 0.50; the plan's account of causes is corrected in specification section 14.1.
+     - SLVT share and threshold changes by stage beside release 1.2's (``make stage-changes``, run record 18).
+
+6 Open points
 =============
 
 The points below were found by reasoning or by probes of the testbench, and

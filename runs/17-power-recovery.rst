@@ -1,5 +1,5 @@
 ============================================
-Runs 69 to 113: change 2, power and area
+Runs 69 to 114: change 2, power and area
 ============================================
 
 Change 2 implements release 1.2's logic afresh at release 1.2's floorplan
@@ -8,7 +8,7 @@ synthesis (55,445 cells, the netlist of run 68) and are built in
 ``build/lp`` on eight threads with ``flow/settings_lp.tcl``. Runs 69 to 96
 were trials; their figures below are those read from the stage logs at the
 time, and those logs were not kept. Runs 97 to 113 were judged on logs and
-reports that this record quotes. Run 113 is the layout of release 1.3,
+reports that this record quotes. Run 114 is the layout of release 1.3,
 whose release run is run record 18.
 
 1 Trials
@@ -226,6 +226,40 @@ read 4.3, 5.0 and 6.5 ps at ``u_ctrl.read_address[2]``, ``[9]`` and
 ``u_ctrl.write_data[5]``, behind the AXI4-Lite inputs. Its own changes, or
 the wires that it routed anew, cost those paths up to 4.7 ps; the cause was
 not traced, and the margin of 9 ps is not a bound for every placement. Run
-113 is the chosen layout. It repeats byte for byte from the committed
-settings (final DEF SHA-256 ``371647e2...``), and its whole sign-off and own
-checks are run record 18.
+113 was chosen and repeated byte for byte from the committed settings
+(final DEF SHA-256 ``371647e2...``).
+
+5 Runs 113 and 114: the first release run
+=========================================
+
+``make signoff`` from an empty build folder in a clean clone of commit
+8e83635 built run 113 and release 1.2's ECO and ran the whole sign-off and
+the own checks in 48 minutes. It ended with status 2. Every sign-off group
+but goals passed; goals failed on hold at FF, 6.618 ps against 6.7 ps, on
+the path from ``scan_in[8]`` to ``u_fill.entry_data[6][255]/SI``. Every own
+check passed but the views check, which found the SS model's clock-to-output
+of ``scan_out[15]`` and ``scan_out[1]`` up to 5.68 ps from flat timing,
+against 3 ps. Its other figures: setup +10.1 ps at SS, cell area 11,521
+um2, standard cells 14.83 mW at full load in the sign-off's power (14.950
+mW in the own power check), SLVT 2.88% of cells.
+
+The chain ends: the window of eight leaf groups had put a group far from
+the chain's pin last in chains 15 and 1, so the path from the last flop to
+``scan_out[15]`` crossed the die through four rebuffered inverters and a
+port buffer, about 260 ps of wire and cells, and the model, which is read
+between its table points and derated as a whole, no longer matched flat
+timing within 3 ps. The ordering now keeps a chain's stitched last group
+last. Input ports: the port budgets count from the register that the
+constraints choose at the mean clock arrival, one register for both corners
+in the flow's session, while the sign-off times each corner alone against a
+register at that corner's own mean. ``scan_in[8]``'s path read 9 ps at FF
+in the ECO stage and 6.6 ps at sign-off; in run 111 three ``u_ctrl`` port
+paths had lost up to 4.7 ps the same way. The ECO stage now repairs paths
+from input ports at FF to 5 ps over its margin.
+
+Run 114 is run 113 with both fixes. Its views check passed with 1.30 ps,
+``signoff run --only slack`` gave hold at FF of +9.0 ps and setup at SS of
++8.1 ps, it left 719 delay cells on shift paths (2,498 in all), no edge over
+capacity, and a fresh global route of its final placement found 119% and
+1.9% of the die above 100%. Run 114 is the layout of release 1.3, and its
+release run is run record 18.

@@ -122,6 +122,7 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 111 Strip alone 30% (17)         final        +4.4      0        +8.9      0         0      32,793
 112 Strip alone 40% (17)         global route -         -        -         0         -      -
 113 Strip alone 35% (17)         final        +3.9      0        +7.3      0         0      32,685
+114 Chain tails, ports (17)      final        +4.0      0        +7.7      0         0      32,690
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -166,8 +167,9 @@ the route stage's repair where it was read, and otherwise after the first
 route. Final rows give the flow's own figures after the final stage, on its
 own extraction, which reads setup under and hold at FF over the sign-off's;
 from run 99 the ECO stage repairs hold at FF on the sign-off's kind of
-extraction, and run record 17 gives hold at FF on it. Run 113 is the layout
-of release 1.3, whose release run is run record 18.
+extraction, and run record 17 gives hold at FF on it. Run 113 failed its
+first release run (run record 17, section 5), and run 114 is the layout of
+release 1.3, whose release run is run record 18.
 
 RTL freeze
 ==========
