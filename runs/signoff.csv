@@ -39,3 +39,24 @@ hanley_ref_eco1,timed_endpoints,64948
 hanley_ref_eco1,transform_cycles_at_two_butterflies,12493
 hanley_ref_eco1,trigger_latency_spread_cycles,0
 hanley_ref_eco1,wire_length_um,999434
+hanley_ref_lp,bench_butterflies,2
+hanley_ref_lp,bench_power_from_ns,120148
+hanley_ref_lp,bench_power_to_ns,155819
+hanley_ref_lp,bench_transform_cycles,12493
+hanley_ref_lp,bench_trigger_latency_cycles,9
+hanley_ref_lp,cell_area_um2,11525.8
+hanley_ref_lp,cell_power_mw,14.8449
+hanley_ref_lp,core_area_um2,57996.2
+hanley_ref_lp,die_area_um2,60138.7
+hanley_ref_lp,excepted_endpoints,16
+hanley_ref_lp,exceptions,6
+hanley_ref_lp,hold_slack_ns,0.008976
+hanley_ref_lp,max_delays_ns,0.941
+hanley_ref_lp,period_ns,0.941
+hanley_ref_lp,power_mw,65.8009
+hanley_ref_lp,setup_slack_ns,0.008106
+hanley_ref_lp,synth_cells,55445
+hanley_ref_lp,timed_endpoints,64948
+hanley_ref_lp,transform_cycles_at_two_butterflies,12493
+hanley_ref_lp,trigger_latency_spread_cycles,0
+hanley_ref_lp,wire_length_um,983488
