@@ -942,3 +942,16 @@ Paths from input ports read hold at FF up to 4.7 ps better in the flow than
 at sign-off (runs 111 and 113), since their budgets count from one register
 chosen for both corners at once, where the sign-off takes a register at
 each corner's own mean arrival; at FF they are repaired to 14 ps.
+
+14.4 Outcome
+------------
+
+The release run of the chosen layout (run 114, run record 18) measured the
+standard cells at 14.97 mW at full load, 89.3% of release 1.2's figure,
+against the expected 84%. The clock group fell from 8.04 to 6.62 mW, the
+logic from 4.86 to 4.58 mW and the registers from 3.86 to 3.76 mW. Cell
+area fell from 11,825 to 11,526 um2 and the SLVT share from 16.1% to 2.9%;
+setup at SS fell from +90.6 to +8.1 ps, and hold at FF rose from +6.7 to
++9.0 ps. Delay cells on shift paths fell from 814 to 719, while those at
+R1's inputs rose by 340, so the delay cells rose from 2,189 to 2,498 in
+all.
