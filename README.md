@@ -173,9 +173,9 @@ sign-off of the placed design, the proofs of the surviving mutants, the
 later-trigger trials of the window run, the same sign-off groups of
 change 1's configuration on the patched copy of the sources, and change 2's
 layout through detailed placement with its floorplan check and early
-sign-off. From an empty build folder in a clean clone CI took 837 seconds
-at commit eb0df79; later commits change the stages after detailed
-placement, documents and records.
+sign-off. From an empty build folder in a clean clone, with an empty
+HOME, `.ci/run` took 16.2 minutes on eight threads at commit b665dc5;
+later commits change only documents.
 
 The other targets are listed below.
 
