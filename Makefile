@@ -294,7 +294,7 @@ checks: check-vt check-clock check-scan check-reset-x check-util check-overflow 
 # Release 1.1's sources stay as they are. Every change to its RTL, testbench,
 # model and cases is a patch of eco/, applied in name order to a fresh copy.
 ECO1_SRC     := $(BUILD)/eco1/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/0*.patch))
 # eco/. stands for the folder, so that a removed patch renews the copy. The
 # name eco alone is the layout stage's target.
 ECO1_INPUTS  := design.json $(ECO1_PATCHES) $(wildcard eco/.) \
@@ -446,6 +446,52 @@ eco1-check-fails:
 	    PLACED_DB=$(BUILD)/detail_place/$(DESIGN).odb \
 	    OLD_FILES="$(ECO1_FINAL).odb $(ECO1)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Change 3: patched copy
+# ----------------------------------------------------------------------------
+
+# Change 3's RTL, model and bench changes are the patches eco/1*.patch,
+# applied in name order to a copy of change 1's patched copy, so that
+# release 1.1, release 1.2's ECO and release 1.3 rebuild as they are.
+ECO2_SRC     := $(BUILD)/eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco/1*.patch))
+
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               $(ECO2_SRC)/design.json)
+
+.PHONY: eco2-src eco2-synth signoff-function-eco2
+
+eco2-src:   $(ECO2_SRC)/design.json
+eco2-synth: $(BUILD)/eco2/synth/$(DESIGN).v
+
+# The names in the copy's design.json point into change 1's copy, and are
+# moved to change 3's.
+$(ECO2_SRC)/design.json: $(ECO1_SRC)/design.json $(ECO2_PATCHES) $(wildcard eco/.)
+	rm -rf $(ECO2_SRC).part && mkdir -p $(ECO2_SRC).part
+	cp -r $(ECO1_SRC)/. $(ECO2_SRC).part
+	find $(ECO2_SRC).part -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO2_PATCHES); do \
+	    echo "eco2: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 -d $(ECO2_SRC).part < $$patch \
+	        || { echo "eco2: $$patch does not apply exactly"; exit 1; }; \
+	done
+	sed -i 's#$(ECO1_SRC)/#$(ECO2_SRC)/#g' $(ECO2_SRC).part/design.json
+	rm -rf $(ECO2_SRC) && mv $(ECO2_SRC).part $(ECO2_SRC)
+
+$(BUILD)/eco2/rtl.sha256: $(ECO2_SRC)/design.json
+	sha256sum $(ECO2_RTL) > $@.part
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+# Same script and constraints as the release's synthesis
+$(BUILD)/eco2/synth/$(DESIGN).v: $(BUILD)/eco2/rtl.sha256 $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(FUNC_SDC),$(ECO2_RTL))
+
+# Sign-off of change 3's sources, in a folder of its own
+signoff-function-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_eco2
 
 # ----------------------------------------------------------------------------
 # Change 2: power and area recovery
