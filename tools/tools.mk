@@ -134,6 +134,10 @@ run_shift_harness = $(1)/shift_harness +activity=$(2)/activity > $(2)/sim.log 2>
 # $(call layout_check,SCRIPT,ENVIRONMENT,LOG): an OpenROAD script of the checks
 layout_check = $(2) BUILD_DIR=$(BUILD) laypnr -exit $(1) > $(3) 2>&1
 
+# $(call layout_check_at,SCRIPT,ENVIRONMENT,LOG,BUILD_FOLDER): as layout_check,
+# with another build folder
+layout_check_at = $(2) BUILD_DIR=$(4) laypnr -exit $(1) > $(3) 2>&1
+
 # Place of the design in the simulator's activity files
 POWER_SCOPE       = TOP/power_harness/bench/dut
 SHIFT_POWER_SCOPE = TOP/shift_power_harness/bench/dut
