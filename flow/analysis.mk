@@ -16,7 +16,7 @@ ANALYSIS_THREADS ?= $(CHECK_THREADS)
 # $(call analysis_run,SCRIPT,ENVIRONMENT,LOG): as layout_check, with the
 # analysis folder as build folder. A run with two corners writes renamed
 # macro libraries there, which must not land in the stage folders.
-analysis_run = THREADS=$(ANALYSIS_THREADS) $(2) BUILD_DIR=$(ANALYSIS_DIR) laypnr -exit $(1) > $(3) 2>&1
+analysis_run = $(call layout_check_at,$(1),THREADS=$(ANALYSIS_THREADS) $(2),$(3),$(ANALYSIS_DIR))
 
 analysis: power-breakdown stage-changes slack-gap
 
