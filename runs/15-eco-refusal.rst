@@ -8,7 +8,7 @@ to 55,454 cells and 14,362 registers, against release 1.1's 55,542 and
 14,345, so a second synthesis differs from the first in structure well away
 from the change. A first comparison of the two netlists, register by
 register, found 11,027 registers whose cones did not match, and 8,277 once
-buffers and inverter pairs were seen through: gatesyn's choices differ
+buffers and inverter pairs were seen through: the choices of synthesis differ
 across the whole block. The changed registers are therefore named from the
 RTL (read data bits 0 to 2 and 8 to 12, both read and both write response
 bits), and only their cones and those of the 17 new flops and the gate are
@@ -115,7 +115,7 @@ Checks of the method
 - The ECO repeats exactly at 8 threads: the release run's ECO DEF is byte
   for byte the checkout's run 68.
 - The floorplan check had never read a routed layout. On the ECO's DEF it
-  stopped on a wire method that laypnr lacks, and it counted fill as
+  stopped on a wire method that the router lacks, and it counted fill as
   utilization (92.7%). It now reads wires through the shape iterator and
   leaves fill out, and gives 56.8% on release 1.1's final DEF and 56.9% on
   the ECO's.

@@ -114,9 +114,9 @@ Own checks
    PASS: 2189 delay cells in 18 classes
    FIGURE views_deviation_ps 1.64
 
-The ECO's netlist was proved equal to the patched RTL by eqcheck, the
-four-state reset check found no unknown control output on the patched RTL
-or the ECO's netlist, and the shift simulation passed through all 16 chains
+The ECO's netlist was proved equal to the patched RTL by the equivalence
+checker, the four-state reset check found no unknown control output on the
+patched RTL or the ECO's netlist, and the shift simulation passed through all 16 chains
 (896 to 905 flops). After the run, ``make shift-power scan-enable
 power-report pin-table`` on the checkout's ECO build (the same layout) gave
 14.01 mW in scan shift and the tables of the power report and the

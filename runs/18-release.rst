@@ -84,9 +84,9 @@ Own checks
    PASS: 2498 delay cells in 18 classes
    FIGURE views_deviation_ps 1.30
 
-The final netlist was proved equal to the patched RTL by eqcheck, the
-four-state reset check found no unknown control output on the final
-netlist, and the shift simulation passed through all 16 chains (897 and
+The final netlist was proved equal to the patched RTL by the equivalence
+checker, the four-state reset check found no unknown control output on the
+final netlist, and the shift simulation passed through all 16 chains (897 and
 898 flops). After the run, on a copy of its ``build/lp`` in the checkout:
 ``make lp-check-fails`` refused all 17 bad inputs of the own checks; ``make
 lp-survey`` (with the same layout, run 114) and the analyses of
