@@ -247,7 +247,7 @@ with the runs of run record 17 and the release run of run record 18.
    * - PR-1
      - Reordering the chains by clock arrival removed 440 delay cells in run 45, but put 2 gcell edges over capacity, 1.2% of the die over 100% and flow hold at +1.6 ps; a falling order puts the latest-clocked flop at the head of a chain, behind the worst FF hold path from ``scan_in``.
      - high
-     - Chains keep the released leaf grouping, membership and lengths; leaf groups are ordered by arrival within windows of eight, a window keeping its order where the walk grows by more than its widest group's span; a chain's first window is led by its earliest group where its latest comes after the mean register arrival, and its last group stays the stitched one beside its ``scan_out`` pin; the bound on shift delay cells (719) comes from run 114, which left no overflow and sign-off hold at FF at 9.0 ps.
+     - Chains keep the released leaf grouping, membership and lengths; leaf groups are ordered by arrival within windows of eight, a window keeping its order where the walk grows by more than its widest group's span; a chain's first window is led by its earliest group where its latest comes after the mean register arrival, and its last group stays the stitched one beside its ``scan_out`` pin. The target is fewer than 813 shift delay cells; 719 is the count of the release layout (run 114), recorded after that run, which left no overflow and sign-off hold at FF at 9.0 ps.
      - Run record 17, sections 3 and 4 (shift delay cells, overflow and FF hold of each ordering); run record 18: shift delay cells, overflow after global route and repair, and sign-off hold at FF beside release 1.2's.
    * - PR-2
      - An LVT clock branch balanced at SS comes about 8 ps early at FF against the SLVT control tree and macro branches, and a latency change reaches the SoC's balance.

@@ -908,9 +908,12 @@ which the ``scan_in`` budget counts, the window's earliest group leads the
 chain instead (PR-1). A chain's last group stays the stitched one, which
 lies nearest its ``scan_out`` pin: with a far group last, the hand-off
 model's clock-to-output of ``scan_out[15]`` lay 5.7 ps from flat timing
-(run 113). The bound on delay cells on shift paths is 719, the count of run
-114, which left no gcell edge over capacity and kept sign-off hold at FF at
-9.0 ps; windows of four gave 896 (run 98) and release 1.2 has 814.
+(run 113). The target met was fewer than 813 delay cells on shift paths.
+The figure of 719 is the count of the release layout (run 114), recorded
+after that run, and not a bound set before it. That layout left no gcell
+edge over capacity and kept sign-off hold at FF at 9.0 ps. The trial before
+it gave 726 (run 113), windows of four gave 896 (run 98), and release 1.2
+has 814.
 
 14.3 Margins
 ------------

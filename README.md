@@ -79,7 +79,7 @@ layout (`make lp-checks`) the rest. Release 1.2's figure follows.
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | same | sign-off drc, lvs, routing |
 | Final netlist equal to the RTL | proved | proved against the patched RTL | proved | sign-off equiv and rtl, `make lp-checks` |
 | SLVT share of cells | < 16.1% (limit 28%) | 2.93% | 16.1% | `make lp-checks` |
-| Delay cells on scan shift paths | < 813, within the bound of 719 | 719 | 814 | `make lp-checks` (hold classes) |
+| Delay cells on scan shift paths | < 813 | 719 (count of run 114, recorded after it) | 814 | `make lp-checks` (hold classes) |
 | Core clock skew, SS / FF | <= 80 ps / recorded | 40.0 / 28.2 ps | 29.9 / 27.8 ps | `make lp-checks` |
 | Core clock insertion delay, SS / FF | <= 350 ps / recorded | 262.9 / 170.1 ps | 267.6 / 176.3 ps | `make lp-checks` |
 | Macro clocks against their target, SS / FF | within 10 ps / recorded | 7.3 / 24.7 ps | 8.1 / 19.5 ps | `make lp-checks` |
@@ -114,8 +114,8 @@ Closed at release 1.3:
   section 5).
 - The analyses of release 1.2 (power by group, region and flavour, delay
   cells by class, threshold changes by stage, the flow-to-sign-off gap) and
-  the measures, margins and shift delay cell bound that follow from them are
-  in specification section 14.
+  the measures and margins that follow from them are in specification
+  section 14.
 - Release 1.1's database and release 1.2's ECO still rebuild byte for byte
   from the checkout, and `make signoff-r12` signs release 1.2 off again.
 - `make check-fails` runs the own checks' bad inputs on release 1.1's layout
