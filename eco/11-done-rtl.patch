@@ -139,7 +139,7 @@ index e3f7ab8..a03b328 100644
    // Cadence of 122.88 Msps from 1.0625 GHz
    parameter int CADENCE_STEP    = 6144;
 diff --git a/rtl/playout.sv b/rtl/playout.sv
-index eba6496..4b8e63a 100644
+index eba6496..30bbf7e 100644
 --- a/rtl/playout.sv
 +++ b/rtl/playout.sv
 @@ -29,6 +29,7 @@ module playout
@@ -150,17 +150,14 @@ index eba6496..4b8e63a 100644
  
    // Ring
    output logic         active,
-@@ -341,6 +342,14 @@ module playout
+@@ -341,6 +342,11 @@ module playout
      end
    end
  
-+  // The cycle after a capture's last sample left the output register, with
-+  // running already clear, so that PLAYING clears at the next edge. A capture
-+  // that an underrun ends has running set while its last sample leaves, and
-+  // one that a disarm cuts has no sample there, so neither sets it.
-+  always_ff @(posedge clk) begin
-+    capture_done <= stage_valid[STAGES] && !running;
-+  end
++  // PLAYING clears at the next edge, and neither an underrun (pulsed at that
++  // edge) nor a disarm ended the capture. A disarm in the cycle of the last
++  // sample's beat on ref_valid, or in the cycle after, counts as one.
++  assign capture_done = playing && !playing_now && arm && !underrun;
 +
    // Staged with the refusal pulse
    always_ff @(posedge clk) begin
