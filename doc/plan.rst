@@ -958,3 +958,170 @@ setup at SS fell from +90.6 to +8.1 ps, and hold at FF rose from +6.7 to
 +9.0 ps. Delay cells on shift paths fell from 814 to 719, while those at
 R1's inputs rose by 340, so the delay cells rose from 2,189 to 2,498 in
 all.
+
+15 Change 3: metal-only revision
+================================
+
+Change 3 adds the event bit ERRORS.DONE and sets the ID revision to 2
+(interface specification, sections 4.3 and 6). After asking the SoC for a
+capture, firmware sees STATUS.PLAYING only while the capture runs, which a
+poll can miss on a short capture, and a refused trigger leaves PLAYING clear
+just as a finished capture does. DONE tells firmware that the capture it
+asked for has delivered its last sample.
+
+The change is made in the metal layers alone, on release 1.3's routed
+database and with its spare cells, so that the procedure of the integration
+notes, section 11.2, is tried on the block before an SoC relies on it.
+No cell is added, removed, moved, resized or changed in threshold flavour,
+and the fill stays. The RTL, model and testbench changes are patches in
+``eco/`` over change 1's, applied in name order to a copy under
+``build/eco2/src``, so that release 1.1, release 1.2's ECO and release 1.3
+still rebuild as they are. Release 1.3 stays the signed-off release until
+change 3 meets the targets of section 15.4.
+
+15.1 Function
+-------------
+
+The two registers that change are listed below.
+
+======= ========== ====== ============ ==========================================
+Address Register   Access Reset        Change
+======= ========== ====== ============ ==========================================
+0x000   ID         RO     0x48520102   revision 2 in bits 7:0, where release
+                                       1.3 reads 0x48520101
+0x00C   ERRORS     RW1C   0x00000000   bit 4 DONE added, bits 3:0 as before
+======= ========== ====== ============ ==========================================
+
+DONE is an event bit without a counter. It is set at the core clock edge at
+which a capture that delivered its last sample ends, which is the edge at
+which STATUS.PLAYING clears. Writing 1 to it clears it, and so does a core
+reset. A capture ended by an underrun or a disarm does not set it. Like the
+rest of ERRORS it is a core-side resource, so a control reset alone keeps it.
+A clear in the cycle of the setting edge follows the rule of the other
+ERRORS bits, and the event may or may not remain. The testbench tests both
+outcomes. Every other register, port, mode and timing of release 1.3 stays
+as it is.
+
+The trigger for which both not armed and playout running hold has had no
+test so far. It gets one in this change, and the model gives it outcome
+code 1, the lowest code that holds.
+
+15.2 Logic
+----------
+
+The set term is decoded in ``u_play`` from signals that release 1.3
+already has, and DONE is the only new register, as the table below gives.
+
+=================== ===== ======== ==============================================
+Signal              Bits  Clock    Function
+=================== ===== ======== ==============================================
+u_play.capture_done 1     --       PLAYING's register set, its next state clear,
+                                   ARM set and the underrun pulse clear
+u_ctrl.done_clear   1     --       a committed write to ERRORS with bit 4 of its
+                                   write data set
+u_status.done       1     core_clk cleared by a core reset or ``done_clear``,
+                                   else set by ``capture_done``, else held
+=================== ===== ======== ==============================================
+
+``capture_done`` is high in the cycle before PLAYING clears, so DONE is set
+at the same edge. A capture that an underrun ends has the underrun pulse
+high in that cycle. A disarm that the core sees in the cycle in which the
+last sample is on ``ref_data``, or in the cycle after, ends the capture as a
+disarm, and DONE stays clear.
+
+``done_clear`` is combinational in ``u_ctrl``. Since ``ctrl_clk`` is
+``core_clk`` divided by two with aligned edges, it lasts one control cycle,
+and DONE takes it at both core edges of that cycle. Its path from the
+control registers to DONE, and DONE's path through the read multiplexer to
+``axil_rdata``, are timed over one core period, as the other paths between
+the two clocks are. The read of ERRORS returns DONE in bit 4, and the ID
+constant becomes 0x48520102, so read data bits 0, 1 and 4 change their
+next state.
+
+15.3 Method
+-----------
+
+The patched copy is synthesized with the release's script and constraints,
+which gives the new register and the changed cones. A scripted stage, built
+in ``build/eco2/``, starts from release 1.3's final database and maps them
+onto named spares of release 1.3's ``ctrl`` cluster, centred at (277.56,
+7.56) um, and onto new connections of existing gates, as the table below
+gives.
+
+=============================== ================================================
+Term                            Cells used
+=============================== ================================================
+DONE                            one spare SDFHx1
+set term (``capture_done``)     one INVx1, two NOR2x1 and one NAND2x1
+clear (``done_clear`` or core   two NAND2x1
+reset)
+DONE's next state               one AOI21x1, with the hold term and the clear
+read data bit 4                 one OAI21x1, adding ERRORS selected and DONE to
+                                the bit's multiplexer
+read data bit 1                 one AO22x1, adding the ID select
+read data bit 0                 no cell: one input pin of its OR gate moves
+                                from the ID select onto another input's net
+=============================== ================================================
+
+SDFHx1 has no reset or enable pin, so the core reset enters through D and
+the hold term is in D, and equivalence proves the flop as a register with
+an enable. The spare is already clocked by ``clknet_leaf_18_core_clk``, an
+ungated leaf, so no clock gate can miss an event. The leaf's slew and skew
+and the slack of every tapped net are measured on release 1.3's layout
+before the script is committed.
+
+On release 1.3's layout (run 114) the read multiplexer and the
+``axil_rdata`` registers lie at x 264 to 276 um and y 2 to 11 um, beside the
+cluster, while the read data's port pins lie elsewhere on the south edge.
+The write data register of bit 4 lies at (160.4, 3.5) um, so one new route
+of about 120 um runs along the strip south of the R1 and R2 wall, where the
+tightest gcells are. A fix that cannot route there without moving a cell
+stops the method, and its run record says so.
+
+DONE joins ``core_clk`` chain 14, of 897 flops, through its SI and SE pins,
+at a place where the clock arrivals before and after it need no delay cell.
+Chain 14 is the only chain of 897 ``core_clk`` flops that passes the
+cluster, so a second spare flop would have made a chain of 899. Chain 14
+then holds 898 flops and no longer inverts. The longest chain stays at 898 flops. The new
+length and inversion go into the integration notes and the scan data of the
+hand-off.
+
+Only nets whose pins changed are rerouted, and any net that detailed
+routing must rip up is listed. No repair may add a cell, so setup and hold
+are met by routing and the choice of spares. The final netlist is proved
+equal to the patched RTL, and the GDS is compared with release 1.3's layer
+by layer, where only metal and via layers may differ.
+
+15.4 Budgets and targets
+------------------------
+
+The targets below are set in ``signoff/hanley_ref_eco2.toml``, whose frozen
+table compares base_layers, ports, pins, pin order, outline and the M8 and
+M9 layers with release 1.3's final DEF, with no exceptions, or are measured
+by release 1.3's own checks on the new layout.
+
+================================== ============== ==================================
+Figure                             Bound          Reason
+================================== ============== ==================================
+sign-off of ``hanley_ref_eco2``    SIGNOFF PASS   frozen table included
+setup and hold, every corner       >= 0
+hold at FF, func                   >= +6.7 ps     release 1.2's figure, for the
+                                                  top's flat timing
+setup slack of a path through a    about 40 ps    one added load cost 36 ps of
+tapped released net, SS            or more        setup in change 1 (run record 15,
+                                                  run 67), and release 1.3 has
+                                                  +8.1 ps
+cells added, removed, moved,       0              metal only
+resized
+standard-cell area                 11,525.8 um2   release 1.3's, since no cell
+                                                  changes
+own checks of release 1.3          pass           on the new layout, each with its
+                                                  bad inputs
+spare survey                       recorded       spares used and left in each
+                                                  cluster after the change
+================================== ============== ==================================
+
+Power, the SLVT share, skew, insertion and the macros' lead are recorded
+beside release 1.3's figures. A target that three well-founded attempts
+miss stays open, with its figure and cause, and release 1.4 is then not
+signed off. Release 1.3 stays the signed-off release.
