@@ -308,6 +308,8 @@ A capture ends after its last sample. It also ends, with no further sample,
 when it reaches a symbol that is not held (an underrun, counted in
 UNDERRUNS), on a disarm, and on a core reset. When a capture ends, the
 symbols that it was reading or needed next become ordinary held symbols.
+Only a capture that ends after its last sample sets ERRORS.DONE
+(section 6).
 
 5 Clocks, resets and modes
 ==========================
@@ -358,10 +360,10 @@ returns OKAY and changes nothing, and a read of TWIDDLE_DATA returns zero.
 ============ ================== ====== ============ ===============================================
 Address      Register           Access Reset        Content
 ============ ================== ====== ============ ===============================================
-0x000        ID                 RO     0x48520101   bits 31:8 block identifier 0x485201, bits 7:0 revision
+0x000        ID                 RO     0x48520102   bits 31:8 block identifier 0x485201, bits 7:0 revision
 0x004        CONTROL            RW     0x00000000   bit 0 ARM, bits 6:4 CHAIN
 0x008        STATUS             RO     -            bit 0 ARMED, 1 ARMING, 2 PLAYING, 3 BUSY, 4 CORE_RESET
-0x00C        ERRORS             RW1C   0x00000000   bit 0 SLOT_DROP, 1 FRAME_DROP, 2 TRIGGER_REFUSED, 3 UNDERRUN
+0x00C        ERRORS             RW1C   0x00000000   bit 0 SLOT_DROP, 1 FRAME_DROP, 2 TRIGGER_REFUSED, 3 UNDERRUN, 4 DONE
 0x010        N_RB               RW     0x00000111   bits 8:0, 1 to 273
 0x014        SHIFT_MASK         RW     0x00000FFF   bits 11:0, bit t - 1 for stage t
 0x018        CAPTURE_LENGTH     RW     0x00001120   bits 19:0, samples per capture
@@ -381,12 +383,22 @@ waits for its slot boundaries. Both read as zero while the core is in reset. PLA
 set while any symbol is being filled, is waiting for the transform or is
 being transformed. CORE_RESET is set while the core domain is in reset.
 
-ID: the revision is 1 in this release and 0 in the first release, whose ID
-read 0x48520100. Software that identifies the block should compare bits 31:8.
+ID: the revision is 2 in this release. It was 1 in releases 1.2 and 1.3
+(0x48520101) and 0 in the first release (0x48520100). Software that
+identifies the block should compare bits 31:8.
 
 ERRORS: each bit is set by its event and stays set. Writing 1 to a bit clears
-it and its counter. The four counters stop at 65,535. An event in the same
-cycle as the clear may or may not be counted.
+it, and bits 0 to 3 also clear their counter. The four counters stop at
+65,535. An event in the same cycle as the clear may or may not be counted.
+
+DONE (bit 4) is an event bit without a counter. It is set at the
+``core_clk`` edge at which a capture that delivered its last sample ends,
+the edge at which STATUS.PLAYING clears. A capture ended by an underrun, a
+disarm or a core reset does not set it, and a disarm that the core sees in
+the cycle in which the last sample is on ``ref_data``, or in the cycle
+after, ends the capture as a disarm. Writing 1 to DONE clears it (section
+6.1 gives a clear that meets the setting edge). A core reset clears DONE,
+and a control reset alone keeps it.
 
 CONTROL: a write that changes CHAIN while ARM is set returns SLVERR and changes
 nothing. A write that keeps CHAIN, such as one that only clears ARM, is
@@ -443,6 +455,8 @@ Beat in the first cycle after a core reset      accepted; a data beat is ignored
 AXI4-Lite access in the first cycle after a     accepted normally
 control reset
 ERRORS clear in the cycle of an event           the event may or may not remain counted
+ERRORS.DONE clear in the cycle of the edge that  DONE may or may not remain set
+sets it
 ERRORS.TRIGGER_REFUSED clear in the cycle of a   the refusal remains in both TRIGGER_REFUSALS and
 refusal                                         REFUSAL, or in neither
 REFUSAL access during a core reset              SLVERR, a read returns zero
