@@ -249,16 +249,28 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of change 2's implementation, both modes at every
-# corner, with the project's own checks on its layout beside it. Both
-# always run, and the target fails when either fails. SIGNOFF_ARGS=--record
-# writes the figures to runs/signoff.csv. Release 1.2's ECO is rebuilt as
-# well, since the frozen check compares against its final DEF.
+# The whole sign-off of change 3's ECO, both modes at every corner, with
+# the project's own checks on its layout beside it. Both always run, and
+# the target fails when either fails. SIGNOFF_ARGS=--record writes the
+# figures to runs/signoff.csv. The frozen check compares against release
+# 1.3's final DEF, which the ECO starts from.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-r12 checks
+.PHONY: signoff signoff-r13 signoff-r12 checks
 
-signoff: lp views eco1
+signoff: eco2 views
+	status=0; \
+	$(MAKE) eco2-checks > $(ECO2)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    || { echo "signoff: the sign-off of $(DESIGN)_eco2 failed"; status=1; }; \
+	wait $$checks || { echo "signoff: an own check of the ECO's layout failed"; status=1; }; \
+	grep -E '^(PASS|FAIL|FIGURE|Gated|Floorplan check|Cells|Nets)|failed|rror' $(ECO2)/checks.log; \
+	exit $$status
+
+# Release 1.3's sign-off: change 2's implementation with its own checks.
+# Release 1.2's ECO is rebuilt as well, since the frozen check compares
+# against its final DEF.
+signoff-r13: lp lp-views eco1
 	status=0; \
 	$(MAKE) lp-checks > $(LP)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
@@ -504,7 +516,7 @@ LP       := $(BUILD)/lp
 LP_FINAL := $(LP)/final/$(DESIGN)
 LP_MAKE   = $(MAKE) BUILD=$(LP) FLOW_VARIANT=lp ECO_EXTRACT=openroad RTL_FILES="$(ECO1_RTL)" -o $(LP)/synth/$(DESIGN).v
 
-.PHONY: lp lp-place lp-early views
+.PHONY: lp lp-place lp-early lp-views
 
 # The new implementation starts from the patched copy's synthesis, which is
 # remade only when the patched RTL changes.
@@ -514,8 +526,8 @@ $(LP)/synth/$(DESIGN).v: $(ECO1)/synth/$(DESIGN).v
 lp: eco1-src $(LP)/synth/$(DESIGN).v
 	$(LP_MAKE) final picture
 
-# The hand-off views, from the new layout
-views: lp
+# Release 1.3's hand-off views, from change 2's layout
+lp-views: lp
 	$(LP_MAKE) layout-views
 
 lp-place: eco1-src $(LP)/synth/$(DESIGN).v
@@ -564,6 +576,105 @@ lp-check-fails:
 # global route
 lp-survey: lp
 	$(MAKE) eco1-survey SURVEY_DB=$(LP_FINAL).odb SURVEY_DIR=$(LP)
+
+# ----------------------------------------------------------------------------
+# Change 3: metal-only ECO on release 1.3's spare cells
+# ----------------------------------------------------------------------------
+
+ECO2       := $(BUILD)/eco2
+ECO2_FINAL := $(ECO2)/final/$(DESIGN)
+ECO2_EDITS := flow/eco2_edit.tcl flow/eco2_patch.tcl
+
+.PHONY: eco2-survey
+
+.PHONY: eco2 eco2-views views
+
+# The ECO stage moves pins of release 1.3's final database onto its spare
+# cells, routes the nets whose pins moved and times the changed paths on
+# extracted wires. The release's rules of GDS, picture, views and checks
+# then serve its layout from a make of their own.
+ECO2_MAKE = $(MAKE) BUILD=$(ECO2) FLOW_VARIANT=lp RTL_FILES="$(ECO2_RTL)" -o $(ECO2_FINAL).odb \
+                -o $(ECO2)/cts/scan_chains.txt
+
+eco2: lp eco2-src $(ECO2_FINAL).odb
+	$(ECO2_MAKE) $(ECO2_FINAL).gds $(ECO2_FINAL).png
+
+# The hand-off views, from the ECO's layout
+eco2-views: eco2
+	$(ECO2_MAKE) layout-views
+
+views: eco2-views
+
+$(ECO2_FINAL).odb: $(LP_FINAL).odb $(LP)/cts/scan_chains.txt $(ECO2)/synth/$(DESIGN).v $(FLOW_TCL) flow/eco2.tcl \
+                   $(ECO2_EDITS)
+	rm -rf $(ECO2)/views $(ECO2)/checks $(ECO2)/equiv_final $(ECO2_FINAL).gds $(ECO2_FINAL).png
+	mkdir -p $(@D)
+	ECO2_START_DB=$(LP_FINAL).odb ECO2_START_CHAINS=$(LP)/cts/scan_chains.txt $(call lay_out,eco2)
+
+$(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).spef $(ECO2)/cts/scan_chains.txt: $(ECO2_FINAL).odb
+
+# Own checks on the ECO's layout, as on release 1.3's. The comparison with
+# release 1.3's DEF lists the rerouted nets, the ECO has no repair step of
+# global routing, and hold delay cells are classed against release 1.3's
+# tree stage.
+.PHONY: eco2-checks
+
+eco2-checks: eco2-views
+	mkdir -p $(ECO2)/checks
+	status=0; \
+	python3 flow/eco2_compare.py $(LP_FINAL).def $(ECO2_FINAL).def --touched $(ECO2)/touched.txt \
+	    > $(ECO2)/checks/compare.txt || status=1; \
+	grep -E '^(PASS|FAIL|Cells|Nets)' $(ECO2)/checks/compare.txt; \
+	$(call check_layout,$(ECO2_FINAL).def,$(ECO2)/checks/floorplan.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Floorplan check)' $(ECO2)/checks/floorplan.txt; \
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
+	    $(ECO2)/checks/floorplan.txt; \
+	$(call check_gating,GATING_DEF=$(ECO2_FINAL).def,$(ECO2)/checks/gating.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Gated)' $(ECO2)/checks/gating.txt; \
+	$(ECO2_MAKE) -k $(LP_CHECKS) POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(ECO2_FINAL).v \
+	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def || status=1; \
+	$(ECO2_MAKE) check-views || status=1; \
+	$(ECO2_MAKE) figures || status=1; \
+	exit $$status
+
+# Bad inputs of the own checks on the ECO's layout, from the results of
+# eco2-checks. The ECO has no placed or tree stage of its own, so the scan
+# case cuts its final netlist, the clock case takes release 1.3's placed
+# database and the hold cases class against release 1.3's tree stage.
+.PHONY: eco2-check-fails
+
+eco2-check-fails:
+	test -f $(ECO2)/checks/power/report.txt || { echo "eco2-check-fails: no power run, make eco2-checks first"; exit 1; }
+	status=0; \
+	for load in full_load idle partial_load; do \
+	    test -f $(ECO2)/checks/power/$$load/clock_regions.txt || \
+	        $(ECO2_MAKE) clock-regions CLOCK_LOAD=$$load POWER_SRC=$(ECO2_SRC) || status=1; \
+	done; \
+	BUILD=$(ECO2) SOURCES=$(ECO2_SRC) CHAIN_NETLIST=$(ECO2_FINAL).v RESET_NETLIST=$(ECO2_FINAL).v \
+	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def \
+	    PLACED_DB=$(LP)/detail_place/$(DESIGN).odb ECO_REPORT=$(ECO1)/patch.txt FLOW_VARIANT=lp \
+	    ECO2_START_DEF=$(LP_FINAL).def \
+	    OLD_FILES="$(ECO2_FINAL).odb $(ECO2)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
+	exit $$status
+
+# OpenROAD's extraction of release 1.3's final DEF, for hold at FF
+$(ECO2)/start/$(DESIGN).openroad.spef: $(LP_FINAL).def flow/extract.tcl
+	mkdir -p $(@D)
+	BUILD_DIR=$(LP) EXTRACT_DEF=$< EXTRACT_SPEF=$@.part \
+	    openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	    || { tail -20 $(@D)/extract.log; exit 1; }
+	grep '^extract:' $(@D)/extract.log
+	mv $@.part $@
+
+# The nets that the change taps, the spares left, the spare flops' clock
+# leaf, and a trial route and timing of the changed nets, on release 1.3's
+# layout. Nothing is written back.
+eco2-survey: lp $(ECO2)/start/$(DESIGN).openroad.spef flow/eco2_survey.tcl $(ECO2_EDITS)
+	mkdir -p $(ECO2)/survey
+	$(call layout_check,flow/eco2_survey.tcl,ECO2_START_DB=$(LP_FINAL).odb ECO2_START_SPEF=$(LP_FINAL).spef \
+	    ECO2_FAST_SPEF=$(ECO2)/start/$(DESIGN).openroad.spef ECO2_SURVEY_DIR=$(ECO2)/survey,$(ECO2)/survey/survey.txt) \
+	    || { tail -20 $(ECO2)/survey/survey.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO|\[WARNING)' $(ECO2)/survey/survey.txt
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
@@ -755,12 +866,13 @@ check-util: check-floorplan
 	    $(BUILD)/check_floorplan/report.txt | grep FIGURE
 
 # Global-route overflow before and after the repairs of the route stage
-ROUTE_LOG ?= $(BUILD)/route/route.log
+ROUTE_LOG      ?= $(BUILD)/route/route.log
+OVERFLOW_STEPS ?= global_route repair
 
 check-overflow:
 	test -f $(ROUTE_LOG) || { echo "check-overflow: no $(ROUTE_LOG)"; exit 1; }
 	status=0; \
-	for step in global_route repair; do \
+	for step in $(OVERFLOW_STEPS); do \
 	    edges=$$(sed -nE "s/^Overflow after $${step/_/ }: ([0-9]+) gcell edges$$/\1/p" $(ROUTE_LOG) | tail -n 1); \
 	    if [ -z "$$edges" ]; then echo "FAIL: no overflow count after $$step in $(ROUTE_LOG)"; status=1; continue; fi; \
 	    echo "FIGURE overflow_after_$$step $$edges gcell edges"; \
@@ -789,11 +901,12 @@ check-views: $(FLAT_REPORTS)
 	    status=$$?; cat $(VIEWS_REPORT); exit $$status
 
 # Each check above on an input that it must refuse, on release 1.1's
-# layout and on change 2's
+# layout, on change 2's and on change 3's ECO
 check-fails:
 	bash tests/bad_inputs.sh
 	$(MAKE) proofs-fail
 	$(MAKE) lp-check-fails
+	$(MAKE) eco2-check-fails
 
 figures:
 	python3 flow/collect_figures.py $(CHECKS) --power $(POWER_DIR) > $(CHECKS)/figures.txt; status=$$?; cat $(CHECKS)/figures.txt; exit $$status

@@ -1053,9 +1053,11 @@ Term                            Cells used
 =============================== ================================================
 DONE                            one spare SDFHx1
 set term (``capture_done``)     one INVx1, two NOR2x1 and one NAND2x1
-clear (``done_clear`` or core   two NAND2x1
-reset)
-DONE's next state               one AOI21x1, with the hold term and the clear
+hold term and core reset        two NAND2x1
+write clear (``done_clear``)    one OAI21x1 with its A pins joined, which is a
+                                NAND2, one INVx1 and one NOR2x1, for the
+                                ERRORS address and write data bit 4
+DONE's next state               one AOI21x1, which takes the write commit last
 read data bit 4                 one OAI21x1, adding ERRORS selected and DONE to
                                 the bit's multiplexer
 read data bit 1                 one AO22x1, adding the ID select
@@ -1075,16 +1077,19 @@ On release 1.3's layout (run 114) the read multiplexer and the
 cluster, while the read data's port pins lie elsewhere on the south edge.
 The write data register of bit 4 lies at (160.4, 3.5) um, so one new route
 of about 120 um runs along the strip south of the R1 and R2 wall, where the
-tightest gcells are. A fix that cannot route there without moving a cell
+tightest gcells are. The write commit's AND3 with the ERRORS address, at
+(260.9, 7.0) um, reaches DONE 21 ps late over the core period (a trial
+route of the first mapping), so the commit is taken from its buffered net
+before the AND3 and the address and data are combined early. A fix that cannot route there without moving a cell
 stops the method, and its run record says so.
 
 DONE joins ``core_clk`` chain 14, of 897 flops, through its SI and SE pins,
 at a place where the clock arrivals before and after it need no delay cell.
 Chain 14 is the only chain of 897 ``core_clk`` flops that passes the
 cluster, so a second spare flop would have made a chain of 899. Chain 14
-then holds 898 flops and no longer inverts. The longest chain stays at 898 flops. The new
-length and inversion go into the integration notes and the scan data of the
-hand-off.
+then holds 898 flops and no longer inverts, and the longest chain stays at
+898 flops. The new length and inversion go into the integration notes and
+the scan data of the hand-off.
 
 Only nets whose pins changed are rerouted, and any net that detailed
 routing must rip up is listed. No repair may add a cell, so setup and hold

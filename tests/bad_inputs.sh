@@ -249,13 +249,18 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Overflow: the route log with four gcell edges over after repair
+# Overflow: the route log with four gcell edges over after its last step
 # ----------------------------------------------------------------------------
 
+# A stage without a repair step of its own, such as change 3's ECO, names
+# its steps in OVERFLOW_STEPS.
 route_log=${ROUTE_LOG:-$build/route/route.log}
+steps=${OVERFLOW_STEPS:-global_route repair}
+last=${steps##* }
 if [ -f "$route_log" ]; then
-  sed -E 's/^(Overflow after repair: )[0-9]+ /\14 /' "$route_log" > "$bad/route.log"
-  expect overflow 'FAIL: overflow after repair' "${check[@]}" check-overflow ROUTE_LOG="$bad/route.log"
+  sed -E "s/^(Overflow after ${last/_/ }: )[0-9]+ /\\14 /" "$route_log" > "$bad/route.log"
+  expect overflow "FAIL: overflow after $last" "${check[@]}" check-overflow ROUTE_LOG="$bad/route.log" \
+    OVERFLOW_STEPS="$steps"
 else
   missing overflow "no route log $route_log"
 fi
@@ -303,6 +308,17 @@ if [ -f "$eco_report" ]; then
   expect eco1_frozen 'FAIL: the except list' python3 flow/eco1_frozen.py "$eco_report" "$bad/eco1_frozen.toml" --check
 else
   missing eco1_frozen "no patch report in $eco_report"
+fi
+
+# Change 3's cell comparison against release 1.3, with one cell moved by a
+# site
+if [ -n "${ECO2_START_DEF:-}" ] && [ -f "$build/final/hanley_ref.def" ] && [ -f "$build/touched.txt" ]; then
+  awk '/^COMPONENTS/ { inside = 1 } inside && !done && /\+ PLACED \( [0-9]+ / {
+         match($0, /\+ PLACED \( [0-9]+/); x = substr($0, RSTART + 11, RLENGTH - 11) + 54
+         $0 = substr($0, 1, RSTART + 10) x substr($0, RSTART + RLENGTH); done = 1 } { print }' \
+      "$build/final/hanley_ref.def" > "$bad/eco2_moved.def"
+  expect eco2_moved 'FAIL [0-9]+ cells differ' python3 flow/eco2_compare.py "$ECO2_START_DEF" "$bad/eco2_moved.def" \
+    --touched "$build/touched.txt"
 fi
 
 # check-util only reads the floorplan check's report, and no bad input of
