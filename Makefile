@@ -48,10 +48,11 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-# Change 1's sign-off and change 2's placement come last, so that a miss of
-# the patched copy stops none of the release's checks.
+# Change 1's sign-off, change 2's placement and change 3's sign-off of its
+# sources come last, so that a miss of a patched copy stops none of the
+# release's checks.
 ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
-    proofs window-trials signoff-function-eco1 lp-place lp-early
+    proofs window-trials signoff-function-eco1 lp-place lp-early signoff-function-eco2 done-faults
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -236,9 +237,12 @@ $(BUILD)/equiv/pass: $(BUILD)/detail_place/$(DESIGN).odb $(RTL_FILES) tools/equi
 	touch $@
 
 # The same proof on the final layout, after the tree stage's scan regrouping
-# and every repair
+# and every repair. A metal-only ECO keeps the register names of the
+# synthesis that its layout came from, so it names that synthesis's hints.
+EQUIV_HINTS ?= $(BUILD)/synth/hints
+
 $(BUILD)/equiv_final/pass: $(BUILD)/final/$(DESIGN).odb $(RTL_FILES) tools/equiv.yaml.in tools/equiv_netlist.tcl
-	$(call prove_equal,$(@D),$(BUILD)/final/$(DESIGN).odb,$(RTL_FILES),$(BUILD)/synth/hints)
+	$(call prove_equal,$(@D),$(BUILD)/final/$(DESIGN).odb,$(RTL_FILES),$(EQUIV_HINTS))
 	touch $@
 
 early: $(BUILD)/detail_place/$(DESIGN).odb
@@ -505,6 +509,17 @@ signoff-function-eco2: $(ECO2_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_eco2
 
+# Faults of the DONE logic and the revision that the patched bench must
+# fail, run in the patched copy, since the sign-off's mutants drew none
+# there. Change 1's refusal faults run the same way.
+.PHONY: done-faults refusal-faults
+
+done-faults: $(ECO2_SRC)/design.json
+	cd $(ECO2_SRC) && bash tests/cases/done_faults.sh $(abspath $(BUILD))/done_faults
+
+refusal-faults: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC) && bash tests/cases/refusal_faults.sh $(abspath $(BUILD))/refusal_faults
+
 # ----------------------------------------------------------------------------
 # Change 2: power and area recovery
 # ----------------------------------------------------------------------------
@@ -598,6 +613,11 @@ ECO2_MAKE = $(MAKE) BUILD=$(ECO2) FLOW_VARIANT=lp RTL_FILES="$(ECO2_RTL)" -o $(E
 
 eco2: lp eco2-src $(ECO2_FINAL).odb
 	$(ECO2_MAKE) $(ECO2_FINAL).gds $(ECO2_FINAL).png
+	$(MAKE) $(ECO2_FINAL)_spares.png
+
+# The ECO's picture with the spare cluster that it used boxed
+$(ECO2_FINAL)_spares.png: $(ECO2_FINAL).png flow/mark_picture.py
+	python3 flow/mark_picture.py $< $@ --die 299.376 200.880 ctrl:277.56:7.56
 
 # The hand-off views, from the ECO's layout
 eco2-views: eco2
@@ -632,7 +652,8 @@ eco2-checks: eco2-views
 	$(call check_gating,GATING_DEF=$(ECO2_FINAL).def,$(ECO2)/checks/gating.txt) || status=1; \
 	grep -E '^(PASS|FAIL|Gated)' $(ECO2)/checks/gating.txt; \
 	$(ECO2_MAKE) -k $(LP_CHECKS) POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(ECO2_FINAL).v \
-	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def || status=1; \
+	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def \
+	    EQUIV_HINTS=$(LP)/synth/hints || status=1; \
 	$(ECO2_MAKE) check-views || status=1; \
 	$(ECO2_MAKE) figures || status=1; \
 	exit $$status
@@ -656,6 +677,36 @@ eco2-check-fails:
 	    ECO2_START_DEF=$(LP_FINAL).def \
 	    OLD_FILES="$(ECO2_FINAL).odb $(ECO2)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
 	exit $$status
+
+# The same survey on the ECO's layout, without the trial: the slack of the
+# tapped nets after the change, and the spares left in each cluster
+.PHONY: eco2-spares
+
+$(ECO2)/final/$(DESIGN).openroad.spef: $(ECO2_FINAL).def flow/extract.tcl
+	BUILD_DIR=$(ECO2) EXTRACT_DEF=$< EXTRACT_SPEF=$@.part \
+	    openroad -no_init -threads $(THREADS) -exit flow/extract.tcl > $(ECO2)/final/extract.log 2>&1 \
+	    || { tail -20 $(ECO2)/final/extract.log; exit 1; }
+	grep '^extract:' $(ECO2)/final/extract.log
+	mv $@.part $@
+
+eco2-spares: eco2 $(ECO2)/final/$(DESIGN).openroad.spef flow/eco2_survey.tcl
+	mkdir -p $(ECO2)/checks
+	$(call layout_check,flow/eco2_survey.tcl,ECO2_START_DB=$(ECO2_FINAL).odb ECO2_START_SPEF=$(ECO2_FINAL).spef \
+	    ECO2_FAST_SPEF=$(ECO2)/final/$(DESIGN).openroad.spef ECO2_SURVEY_DIR=$(ECO2)/checks ECO2_SURVEY_TRIAL=0,\
+	    $(ECO2)/checks/spares.txt) || { tail -20 $(ECO2)/checks/spares.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO|\[WARNING)' $(ECO2)/checks/spares.txt
+
+# Hold paths into R1A's and R1B's inputs at FF on release 1.3's layout, with
+# launch and capture clocks, lead and delay cells for each pin (run record 19)
+MACRO_HOLD_DIR ?= $(ECO2)/macro_hold
+
+.PHONY: macro-hold-paths
+
+macro-hold-paths: lp
+	mkdir -p $(MACRO_HOLD_DIR)
+	$(call layout_check_at,flow/macro_hold_paths.tcl,MACRO_HOLD_DB=$(LP_FINAL).odb MACRO_HOLD_SPEF=$(LP_FINAL).spef,\
+	    $(MACRO_HOLD_DIR)/report.txt,$(LP)) || { tail -20 $(MACRO_HOLD_DIR)/report.txt; exit 1; }
+	grep -E '^FIGURE' $(MACRO_HOLD_DIR)/report.txt
 
 # OpenROAD's extraction of release 1.3's final DEF, for hold at FF
 $(ECO2)/start/$(DESIGN).openroad.spef: $(LP_FINAL).def flow/extract.tcl

@@ -110,26 +110,24 @@ foreach cluster {ctrl play ring tap fill} {
 
 puts ""
 set leaf [get_nets clknet_leaf_18_core_clk]
-foreach scene $lib_corners {
-    set arrivals {}
-    set slews {}
-    foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
-        lappend arrivals [get_property $pin arrival_max_rise]
-        lappend slews [get_property $pin slew_max_rise]
-    }
-    set arrivals [lsort -real $arrivals]
-    puts [format "Leaf clknet_leaf_18_core_clk at %s: %d sinks, arrival %.1f to %.1f ps, slew up to %.1f ps" \
-              $scene [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
-              [lindex [lsort -real $slews] end]]
+set arrivals {}
+set slews {}
+foreach pin [get_pins -of_objects $leaf -filter "direction == input"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend slews [get_property $pin slew_max_rise]
 }
+set arrivals [lsort -real $arrivals]
+puts [format "Leaf clknet_leaf_18_core_clk at SS: %d sinks, arrival %.1f to %.1f ps, slew up to %.1f ps" \
+          [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [lindex [lsort -real $slews] end]]
 foreach name {spare_ctrl_flop_0 u_status.error_count\[16\]\$_DFFE_PP_ u_status.error_count\[24\]\$_DFFE_PP_} {
-    set pin [get_pins $name/CLK]
-    puts [format "  %-36s CLK arrival %s ps (SS), %s ps (FF)" $name \
-              [format %.1f [lindex [get_property $pin arrival_max_rise] 0]] ""]
+    puts "Arrival at $name/CLK, FF (rise, early:late):"
+    report_arrival -scene fast -digits 1 [get_pins $name/CLK]
 }
-report_arrival -scene fast -digits 1 [get_pins spare_ctrl_flop_0/CLK]
-report_arrival -scene fast -digits 1 [get_pins u_status.error_count\[16\]\$_DFFE_PP_/CLK]
-report_arrival -scene fast -digits 1 [get_pins u_status.error_count\[24\]\$_DFFE_PP_/CLK]
+
+# The ECO's own layout is surveyed without a trial.
+if {[info exists ::env(ECO2_SURVEY_TRIAL)] && !$::env(ECO2_SURVEY_TRIAL)} {
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Trial route of the changed nets

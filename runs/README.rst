@@ -123,6 +123,9 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 112 Strip alone 40% (17)         global route -         -        -         0         -      -
 113 Strip alone 35% (17)         final        +3.9      0        +7.3      0         0      32,685
 114 Chain tails, ports (17)      final        +4.0      0        +7.7      0         0      32,690
+115 First mapping trial (19)    global route -21.4 est -         +21.0     0         -      -
+116 DONE from QN (19)           ECO          +4.0      0        +7.7      0         0      32,690
+117 DONE from INVx2 (19)        ECO          +4.0      0        +7.7      0         0      32,690
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
