@@ -89,6 +89,39 @@ define prove_equal
 	    [ $$status -eq 0 ] || { echo "equivalence: eqcheck exit $$status"; exit 1; }
 endef
 
+# $(call prove_synthesis,OUT_DIR,NETLIST,SOURCES,HINTS): a synthesized
+# netlist, before the scan chains are stitched, against the RTL
+define prove_synthesis
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top hanley_ref $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib)) \
+	    --ignore-assertions --findings $(1)/in/ref.findings \
+	    -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(4) $(1)/in/hints
+	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|; s|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -15 eqcheck.log; \
+	    [ $$status -eq 0 ] || { echo "equivalence: eqcheck exit $$status"; exit 1; }
+endef
+
+# $(call prove_netlist,OUT_DIR,NETLIST_DB,GOLDEN_NETLIST,RENAMES): a layout's
+# netlist against the synthesized netlist that it implements, without hints.
+# RENAMES (OLD=NEW ...) names spare cells after the registers they stand for.
+define prove_netlist
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top hanley_ref $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib)) \
+	    --ignore-assertions --remove-port scan_out --findings $(1)/in/ref.findings \
+	    -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	BUILD_DIR=$(BUILD) EQUIV_DB=$(2) EQUIV_NETLIST=$(1)/in/net.v EQUIV_RENAME='$(4)' \
+	    laypnr -exit tools/equiv_netlist.tcl > $(1)/net.log 2>&1 || { tail -20 $(1)/net.log; exit 1; }
+	sed -e 's|@LIBS@|$(EQUIV_LIB_LIST)|; s|@THREADS@|$(THREADS)|' -e '/^hints:/d' tools/equiv.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -15 eqcheck.log; \
+	    [ $$status -eq 0 ] || { echo "equivalence: eqcheck exit $$status"; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
