@@ -237,12 +237,9 @@ $(BUILD)/equiv/pass: $(BUILD)/detail_place/$(DESIGN).odb $(RTL_FILES) tools/equi
 	touch $@
 
 # The same proof on the final layout, after the tree stage's scan regrouping
-# and every repair. A metal-only ECO keeps the register names of the
-# synthesis that its layout came from, so it names that synthesis's hints.
-EQUIV_HINTS ?= $(BUILD)/synth/hints
-
+# and every repair
 $(BUILD)/equiv_final/pass: $(BUILD)/final/$(DESIGN).odb $(RTL_FILES) tools/equiv.yaml.in tools/equiv_netlist.tcl
-	$(call prove_equal,$(@D),$(BUILD)/final/$(DESIGN).odb,$(RTL_FILES),$(EQUIV_HINTS))
+	$(call prove_equal,$(@D),$(BUILD)/final/$(DESIGN).odb,$(RTL_FILES),$(BUILD)/synth/hints)
 	touch $@
 
 early: $(BUILD)/detail_place/$(DESIGN).odb
@@ -633,6 +630,34 @@ $(ECO2_FINAL).odb: $(LP_FINAL).odb $(LP)/cts/scan_chains.txt $(ECO2)/synth/$(DES
 
 $(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).spef $(ECO2)/cts/scan_chains.txt: $(ECO2_FINAL).odb
 
+# The ECO's netlist is proved equal to the patched RTL in two steps: the
+# patched synthesis against the patched RTL with its hints, and the ECO's
+# final netlist against the patched synthesis. The hints are the stages of
+# one synthesis, and the ECO's layout comes from release 1.3's, so a single
+# proof with either synthesis's hints did not conclude (run record 19).
+ECO2_RENAMES = spare_ctrl_flop_0=u_status.done$$_DFFE_PP_
+
+.PHONY: eco2-equiv
+
+eco2-equiv: $(ECO2)/equiv_synth/pass $(ECO2)/equiv_layout/pass
+
+$(ECO2)/equiv_synth/pass: $(ECO2)/synth/$(DESIGN).v tools/equiv.yaml.in
+	$(call prove_synthesis,$(@D),$(ECO2)/synth/$(DESIGN).v,$(ECO2_RTL),$(ECO2)/synth/hints)
+	touch $@
+
+$(ECO2)/equiv_layout/pass: $(ECO2_FINAL).odb $(ECO2)/synth/$(DESIGN).v tools/equiv.yaml.in tools/equiv_netlist.tcl
+	$(MAKE) eco2-equiv-layout
+	touch $@
+
+# The second step alone, with another golden netlist for its bad input
+ECO2_EQUIV_GOLDEN ?= $(ECO2)/synth/$(DESIGN).v
+ECO2_EQUIV_DIR    ?= $(ECO2)/equiv_layout
+
+.PHONY: eco2-equiv-layout
+
+eco2-equiv-layout:
+	$(call prove_netlist,$(ECO2_EQUIV_DIR),$(ECO2_FINAL).odb,$(ECO2_EQUIV_GOLDEN),$(ECO2_RENAMES))
+
 # Own checks on the ECO's layout, as on release 1.3's. The comparison with
 # release 1.3's DEF lists the rerouted nets, the ECO has no repair step of
 # global routing, and hold delay cells are classed against release 1.3's
@@ -651,9 +676,9 @@ eco2-checks: eco2-views
 	    $(ECO2)/checks/floorplan.txt; \
 	$(call check_gating,GATING_DEF=$(ECO2_FINAL).def,$(ECO2)/checks/gating.txt) || status=1; \
 	grep -E '^(PASS|FAIL|Gated)' $(ECO2)/checks/gating.txt; \
-	$(ECO2_MAKE) -k $(LP_CHECKS) POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(ECO2_FINAL).v \
-	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def \
-	    EQUIV_HINTS=$(LP)/synth/hints || status=1; \
+	$(MAKE) eco2-equiv || status=1; \
+	$(ECO2_MAKE) -k $(filter-out equiv-final,$(LP_CHECKS)) POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(ECO2_FINAL).v \
+	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def || status=1; \
 	$(ECO2_MAKE) check-views || status=1; \
 	$(ECO2_MAKE) figures || status=1; \
 	exit $$status
@@ -674,7 +699,7 @@ eco2-check-fails:
 	BUILD=$(ECO2) SOURCES=$(ECO2_SRC) CHAIN_NETLIST=$(ECO2_FINAL).v RESET_NETLIST=$(ECO2_FINAL).v \
 	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def \
 	    PLACED_DB=$(LP)/detail_place/$(DESIGN).odb ECO_REPORT=$(ECO1)/patch.txt FLOW_VARIANT=lp \
-	    ECO2_START_DEF=$(LP_FINAL).def \
+	    ECO2_START_DEF=$(LP_FINAL).def ECO2_WRONG_GOLDEN=$(LP)/synth/$(DESIGN).v \
 	    OLD_FILES="$(ECO2_FINAL).odb $(ECO2)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
 	exit $$status
 

@@ -270,7 +270,51 @@ with the runs of run record 17 and the release run of run record 18.
      - The margin applies at detailed placement, the tree stage and after global routing, with the density kept at 0.50; the plan's account of causes is corrected in specification section 14.1.
      - SLVT share and threshold changes by stage beside release 1.2's (``make stage-changes``, run record 18).
 
-6 Open points
+6 Change 3 review
+=================
+
+Change 3 (ERRORS.DONE and ID revision 2 in the metal layers alone,
+specification section 15) was reviewed in the same way before its RTL and
+its first run, with the requirements, the plan, the integration notes, the
+RTL of playout and the control registers and release 1.3's run records as
+the inputs. Its findings are listed below, with the runs of run record 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - A DONE bit in STATUS, cleared at a trigger's decision, reads the previous capture's completion until the next trigger comes 13.2 to 35.7 us later, and a clear tied to the refusal count fails once TRIGGER_REFUSALS has stopped at 65,535.
+     - high
+     - DONE is ERRORS bit 4, an event bit without a counter, set at the edge at which PLAYING clears after a capture that delivered its last sample and cleared by writing 1 or by a core reset; firmware clears it before asking for a capture (integration notes, section 7).
+     - The patched testbench: a whole capture, an underrun, a disarm, refused and accepted triggers, core and control resets, the firmware sequence and a sweep of the clear across the setting edge (runs ``stream_rules``, ``disarm_review``, ``core_reset``, ``ctrl_reset``); ``make done-faults``.
+   * - MR-2
+     - A spare flop on a gated leaf misses DONE's events, holds its value where the register changes and fails equivalence; change 1's run 66 broke the slew limit with a spare's clock pin 60 um from its leaf.
+     - high
+     - DONE is ``spare_ctrl_flop_0``, already on the ungated leaf ``clknet_leaf_18_core_clk`` (19 sinks, arrivals 258.1 to 259.4 ps and slews up to 37.7 ps at SS, measured before the script), with the core reset and the hold term in D.
+     - ``make eco2-survey``; sign-off equiv, rtl, clocks and electrical on run 117; ``make check-clock`` and ``check-clock-fast`` on the ECO's layout (run record 19).
+   * - MR-3
+     - A spare flop added to the 898-flop chain makes a chain of 899, and one added to a chain of 897 changes its inversion; a second spare flop would need a second chain of 897 near the cluster, which release 1.3 does not have.
+     - medium
+     - One state bit only, so DONE's set term comes from PLAYING's clearing edge with ARM set and no underrun. The flop joins chain 14 (897 flops) between two flops of the same leaf; chain 14 becomes 898 flops and no longer inverts, which the integration notes give.
+     - The own shift simulation through all 16 chains and the chain-balance check on run 117, and sign-off hold in shift mode (run record 19).
+   * - MR-4
+     - No spare cluster is within 90 um of the read data's port pins, and routes to them cross the strip south of the R1 and R2 wall.
+     - medium
+     - The survey found the read multiplexer and the ``axil_rdata`` registers at x 264 to 276 um, 4 to 15 um from the ctrl cluster; only write data bit 4 is 120 um away. Its trial global route and the ECO left no gcell edge over capacity and no routing violation.
+     - ``make eco2-survey`` and the ECO's log; sign-off routing and ``make check-overflow`` on run 117 (run record 19).
+   * - MR-5
+     - A load added to a released net on a thin setup margin (+8.1 ps at SS) cannot be repaired with a new buffer in a metal-only change.
+     - high
+     - No tapped net was within 40 ps of its critical slack (the least was 74.0 ps, ARM's QN, and 51.4 ps after the change). The write commit's AND3, 21.4 ps short over the core period (run 115), was bypassed, and write data bit 4 was taken from its INVx2 after the register's QN broke the slew limit (run 116).
+     - Sign-off slack and electrical at every corner on run 117, with setup +8.1 ps and hold at FF +9.0 ps as in release 1.3; the changed paths' slack in the ECO's log (run record 19).
+
+7 Open points
 =============
 
 The points below were found by reasoning or by probes of the testbench, and
@@ -288,7 +332,9 @@ Change 1 leaves these points open:
   whether or not the disarm has stopped the playout in that cycle, and the
   open cycle of the stop does not matter. The model and the testbench of
   release 1.2 are locked for change 2, so the case stays untested and the
-  model's refusal of it stays.
+  model's refusal of it stays. Change 3 closes this point: the patched
+  testbench drives the case (run ``disarm_review``), and the model gives code
+  1, with "refused, code 2 or 1" only inside a disarm's open window.
 - With the reset of ``u_play.trigger_armed_q`` removed, all twelve runs still
   pass. The proof armed_reset (Proofs of the surviving mutants, section 1)
   shows that the mutant changes no output of ``playout`` or ``event_status``
@@ -301,3 +347,16 @@ Change 1 leaves these points open:
   REFUSAL in disarm_review is judged under a mask.
 - The power runs of the ECO's checks use release 1.1's cases. Their loads
   are the same, and only the final register reads differ.
+
+Change 3 leaves these points open:
+
+- A disarm that the core sees in the cycle of a capture's last sample on
+  ``ref_data``, or in the cycle after, leaves DONE clear although the last
+  sample was delivered, since DONE's set term reads ARM at PLAYING's
+  clearing edge. The interface specification states the rule, and the
+  testbench's disarm sweep judges it.
+- The disarm sweep's rule that its edges fall at the same step assumes that
+  a disarm write takes the same number of cycles to reach the core in both
+  sweeps, which the specification does not state.
+- The sign-off's mutant draw placed no mutant in the DONE logic; the nine
+  faults of ``make done-faults`` stand in for it.

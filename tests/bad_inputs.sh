@@ -321,6 +321,13 @@ if [ -n "${ECO2_START_DEF:-}" ] && [ -f "$build/final/hanley_ref.def" ] && [ -f 
     --touched "$build/touched.txt"
 fi
 
+# Change 3's equivalence step against release 1.3's synthesis, which lacks
+# DONE and reads the old revision
+if [ -n "${ECO2_WRONG_GOLDEN:-}" ] && [ -f "$ECO2_WRONG_GOLDEN" ]; then
+  expect eco2_equiv 'equivalence: eqcheck exit [1-9]' make -s eco2-equiv-layout \
+    ECO2_EQUIV_GOLDEN="$ECO2_WRONG_GOLDEN" ECO2_EQUIV_DIR="$bad/eco2_equiv"
+fi
+
 # check-util only reads the floorplan check's report, and no bad input of
 # its own is made for the utilization limit there.
 echo "util: no bad input, the utilization limit is the floorplan check's"
