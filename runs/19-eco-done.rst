@@ -237,3 +237,27 @@ Two points stay open: the repair padded about 3.4 pins for each pin under
 its margin, and release 1.2's tree stage placed 54 cells where its saved
 database shows no pin under the margin. Neither was traced. No fix is made,
 since the base layers are closed.
+
+7 Trial of make signoff (run 118)
+=================================
+
+``make signoff SIGNOFF_JOBS=12`` in the checkout's build at commit e8ea5c0
+ran the whole sign-off of ``hanley_ref_eco2`` with ``make eco2-checks``
+beside it, in 44 minutes. Every check passed but record, which needs a row
+of ``runs/signoff.csv`` that only a run with ``--record`` writes, so the
+verdict was SIGNOFF FAIL on that item alone:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 362 s
+   PASS  mutants      2 of 2 items passed, 2464 s
+   PASS  gatesim      24 of 24 items passed, 2638 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hanley_ref_eco2: run once with --record, and commit it
+   SIGNOFF FAIL hanley_ref_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every own check of ``make eco2-checks`` passed, the two-step equivalence
+included. ``make eco2-check-fails`` was not run. The release run, from an
+empty build folder in a clean clone with ``SIGNOFF_ARGS=--record``, has not
+been made.

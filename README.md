@@ -1,5 +1,14 @@
 # Hanley-REF
 
+
+> **Change 3 (release 1.4) is built but not released.** ERRORS.DONE and ID
+> revision 2 are made on release 1.3's spare cells in the metal layers alone
+> (`make eco2`, run record 19). A trial `make signoff` in the checkout's build
+> (run 118, commit e8ea5c0) passed 29 sign-off checks of `hanley_ref_eco2` and
+> every own check; its record item needs the release run's `--record`. The
+> release run, `make eco2-check-fails` and the tag v1.4 are still to come, so
+> release 1.3 below remains the signed-off release. `make signoff` now signs
+> off `hanley_ref_eco2`; `make signoff-r13` signs off release 1.3.
 Hanley-REF is the transmit-monitor reference reconstructor of a 5G radio-unit
 SoC. It takes the frequency-domain layers from a copy of the fronthaul stream,
 weights them with the beam weights of the selected transmit chain, adds the
