@@ -699,7 +699,7 @@ eco2-check-fails:
 	BUILD=$(ECO2) SOURCES=$(ECO2_SRC) CHAIN_NETLIST=$(ECO2_FINAL).v RESET_NETLIST=$(ECO2_FINAL).v \
 	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def \
 	    PLACED_DB=$(LP)/detail_place/$(DESIGN).odb ECO_REPORT=$(ECO1)/patch.txt FLOW_VARIANT=lp \
-	    ECO2_START_DEF=$(LP_FINAL).def ECO2_WRONG_GOLDEN=$(LP)/synth/$(DESIGN).v \
+	    ECO2_START_DEF=$(LP_FINAL).def ECO2_WRONG_GOLDEN=$(LP)/synth/$(DESIGN).v ECO2_TOP_BUILD=$(BUILD) \
 	    OLD_FILES="$(ECO2_FINAL).odb $(ECO2)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
 	exit $$status
 

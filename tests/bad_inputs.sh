@@ -310,10 +310,13 @@ else
   missing eco1_frozen "no patch report in $eco_report"
 fi
 
-# Change 3's cell comparison against release 1.3, with one cell moved by a
-# site
-if [ -n "${ECO2_START_DEF:-}" ] && [ -f "$build/final/hanley_ref.def" ] && [ -f "$build/touched.txt" ]; then
-  awk '/^COMPONENTS/ { inside = 1 } inside && !done && /\+ PLACED \( [0-9]+ / {
+# Change 3's cell comparison against release 1.3, with the first logic cell
+# (not a filler, tap or spare) moved by a site
+if [ -n "${ECO2_START_DEF:-}" ] && ! { [ -f "$ECO2_START_DEF" ] && [ -f "$build/final/hanley_ref.def" ] \
+                                        && [ -f "$build/touched.txt" ]; }; then
+  missing eco2_moved "no start DEF, final DEF or touched list in $build"
+elif [ -n "${ECO2_START_DEF:-}" ]; then
+  awk '/^COMPONENTS/ { inside = 1 } inside && !done && /\+ PLACED \( [0-9]+ / && $2 ~ /^_[0-9]+_$/ {
          match($0, /\+ PLACED \( [0-9]+/); x = substr($0, RSTART + 11, RLENGTH - 11) + 54
          $0 = substr($0, 1, RSTART + 10) x substr($0, RSTART + RLENGTH); done = 1 } { print }' \
       "$build/final/hanley_ref.def" > "$bad/eco2_moved.def"
@@ -322,10 +325,15 @@ if [ -n "${ECO2_START_DEF:-}" ] && [ -f "$build/final/hanley_ref.def" ] && [ -f 
 fi
 
 # Change 3's equivalence step against release 1.3's synthesis, which lacks
-# DONE and reads the old revision
-if [ -n "${ECO2_WRONG_GOLDEN:-}" ] && [ -f "$ECO2_WRONG_GOLDEN" ]; then
-  expect eco2_equiv 'equivalence: eqcheck exit [1-9]' make -s eco2-equiv-layout \
-    ECO2_EQUIV_GOLDEN="$ECO2_WRONG_GOLDEN" ECO2_EQUIV_DIR="$bad/eco2_equiv"
+# DONE and reads the old revision. Its make runs in the top build folder
+# (ECO2_TOP_BUILD), where the ECO's database is build/eco2/final.
+if [ -n "${ECO2_WRONG_GOLDEN:-}" ]; then
+  if [ -f "$ECO2_WRONG_GOLDEN" ] && [ -n "${ECO2_TOP_BUILD:-}" ]; then
+    expect eco2_equiv 'equivalence: eqcheck exit [1-9]' make -s eco2-equiv-layout BUILD="$ECO2_TOP_BUILD" \
+      ECO2_EQUIV_GOLDEN="$ECO2_WRONG_GOLDEN" ECO2_EQUIV_DIR="$bad/eco2_equiv"
+  else
+    missing eco2_equiv "no golden netlist $ECO2_WRONG_GOLDEN or no ECO2_TOP_BUILD"
+  fi
 fi
 
 # check-util only reads the floorplan check's report, and no bad input of
