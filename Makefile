@@ -677,6 +677,7 @@ eco2-checks: eco2-views
 	$(call check_gating,GATING_DEF=$(ECO2_FINAL).def,$(ECO2)/checks/gating.txt) || status=1; \
 	grep -E '^(PASS|FAIL|Gated)' $(ECO2)/checks/gating.txt; \
 	$(MAKE) eco2-equiv || status=1; \
+	$(MAKE) eco2-masks-check || status=1; \
 	$(ECO2_MAKE) -k $(filter-out equiv-final,$(LP_CHECKS)) POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(ECO2_FINAL).v \
 	    ROUTE_LOG=$(ECO2)/eco2.log OVERFLOW_STEPS=global_route HOLD_TREE_DEF=$(LP)/cts/$(DESIGN).def || status=1; \
 	$(ECO2_MAKE) check-views || status=1; \
@@ -702,6 +703,23 @@ eco2-check-fails:
 	    ECO2_START_DEF=$(LP_FINAL).def ECO2_WRONG_GOLDEN=$(LP)/synth/$(DESIGN).v ECO2_TOP_BUILD=$(BUILD) \
 	    OLD_FILES="$(ECO2_FINAL).odb $(ECO2)/cts/scan_chains.txt" bash tests/bad_inputs.sh || status=1; \
 	exit $$status
+
+# Masks that differ between release 1.3's GDS and the ECO's, every layer
+# flat: only metal and via layers may (flow/eco2_masks.py). ECO2_MASKS_GDS
+# gives another GDS in place of the ECO's, for the bad input.
+ECO2_MASKS_GDS ?= $(ECO2_FINAL).gds
+ECO2_MASKS_OUT ?= $(ECO2)/checks/masks.txt
+
+.PHONY: eco2-masks eco2-masks-check
+
+eco2-masks: eco2
+	$(MAKE) eco2-masks-check
+
+eco2-masks-check:
+	mkdir -p $(dir $(ECO2_MASKS_OUT))
+	python3 flow/eco2_masks.py $(LP_FINAL).gds $(ECO2_MASKS_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    > $(ECO2_MASKS_OUT) 2>&1 || { cat $(ECO2_MASKS_OUT); exit 1; }
+	grep -E '^(Cells|Masks|PASS)' $(ECO2_MASKS_OUT)
 
 # The same survey on the ECO's layout, without the trial: the slack of the
 # tapped nets after the change, and the spares left in each cluster

@@ -336,6 +336,27 @@ if [ -n "${ECO2_WRONG_GOLDEN:-}" ]; then
   fi
 fi
 
+# Change 3's mask comparison, with a square of 1 um added to the Active
+# layer of the ECO's GDS. Its make runs in the top build folder.
+if [ -n "${ECO2_TOP_BUILD:-}" ]; then
+  if [ -f "$build/final/hanley_ref.gds" ]; then
+    python3 - "$build/final/hanley_ref.gds" "$bad/eco2_masks.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cells()[0]
+active = layout.layer(11, 0)
+top.shapes(active).insert(db.DBox(100.0, 100.0, 101.0, 101.0))
+layout.write(sys.argv[2])
+PYTHON
+    expect eco2_masks 'FAIL layer 11/0 \(Active\) differs' make -s eco2-masks-check BUILD="$ECO2_TOP_BUILD" \
+      ECO2_MASKS_GDS="$bad/eco2_masks.gds" ECO2_MASKS_OUT="$bad/eco2_masks.txt"
+  else
+    missing eco2_masks "no GDS in $build/final"
+  fi
+fi
+
 # check-util only reads the floorplan check's report, and no bad input of
 # its own is made for the utilization limit there.
 echo "util: no bad input, the utilization limit is the floorplan check's"
