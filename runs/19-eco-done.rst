@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 19: ERRORS.DONE in the metal layers (runs 115-117)
-=====================================================
+======================================================
 
 Change 3 (specification, section 15) adds ERRORS bit 4 DONE and ID revision
 2 to release 1.3's routed database on its spare cells alone. The stage is
@@ -181,23 +181,23 @@ fails.
 
 The table below sets run 117 beside release 1.3 (run 114, its release run).
 
-================================== ============== ==============
-Figure                             Release 1.3    Run 117
-================================== ============== ==============
-Setup, func SS                     +8.1 ps        +8.1 ps
-Hold, func FF / SS / TT            +9.0 / +15.6 / +12.5 ps  same
-Cell area                          11,525.8 um2   11,525.8 um2
-Block power (sign-off, TT)         65.80 mW       65.80 mW
-Full-load cell power (own check)   14.968 mW      14.968 mW
-Idle / partial load                10.1% / 67.1%  10.1% / 67.1%
-SLVT share                         2.93%          2.93%
-core_clk skew / insertion, SS      40.0 / 262.9 ps  40.0 / 263.0 ps
-core_clk skew / insertion, FF      28.2 / 170.1 ps  28.2 / 170.1 ps
-Macro lead, least, SS / FF         27.7 / 10.3 ps  27.7 / 10.3 ps
-Wire length                        983,488 um     983,759 um
-Scan chains                        897 to 898     897 to 898 (chain 14: 898)
-Delay cells                        2,498          2,498
-================================== ============== ==============
+================================== ======================= ==========================
+Figure                             Release 1.3             Run 117
+================================== ======================= ==========================
+Setup, func SS                     +8.1 ps                 +8.1 ps
+Hold, func FF / SS / TT            +9.0 / +15.6 / +12.5 ps +9.0 / +15.7 / +12.5 ps
+Cell area                          11,525.8 um2            11,525.8 um2
+Block power (sign-off, TT)         65.80 mW                65.80 mW
+Full-load cell power (own check)   14.968 mW               14.968 mW
+Idle / partial load                10.1% / 67.1%           10.1% / 67.1%
+SLVT share                         2.93%                   2.93%
+core_clk skew / insertion, SS      40.0 / 262.9 ps         40.0 / 263.0 ps
+core_clk skew / insertion, FF      28.2 / 170.1 ps         28.2 / 170.1 ps
+Macro lead, least, SS / FF         27.7 / 10.3 ps          27.7 / 10.3 ps
+Wire length                        983,488 um              983,759 um
+Scan chains                        897 to 898              897 to 898 (chain 14: 898)
+Delay cells                        2,498                   2,498
+================================== ======================= ==========================
 
 The own equivalence check (the equivalence checker on the final netlist
 against the patched RTL) did not conclude on run 117: with the hints of
@@ -258,6 +258,6 @@ verdict was SIGNOFF FAIL on that item alone:
    SIGNOFF FAIL hanley_ref_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 Every own check of ``make eco2-checks`` passed, the two-step equivalence
-included. ``make eco2-check-fails`` was not run. The release run, from an
-empty build folder in a clean clone with ``SIGNOFF_ARGS=--record``, has not
-been made.
+included. The release run, from an empty build folder in a clean clone with
+``SIGNOFF_ARGS=--record``, and ``make eco2-check-fails`` on the same layout
+followed; run record 20 gives both.

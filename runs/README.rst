@@ -123,9 +123,10 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 112 Strip alone 40% (17)         global route -         -        -         0         -      -
 113 Strip alone 35% (17)         final        +3.9      0        +7.3      0         0      32,685
 114 Chain tails, ports (17)      final        +4.0      0        +7.7      0         0      32,690
-115 First mapping trial (19)    global route -21.4 est -         +21.0     0         -      -
-116 DONE from QN (19)           ECO          +4.0      0        +7.7      0         0      32,690
-117 DONE from INVx2 (19)        ECO          +4.0      0        +7.7      0         0      32,690
+115 First mapping trial (19)     global route -21.4     -        +21.0     0         -      -
+116 DONE from QN (19)            ECO          +4.0      0        +7.7      0         0      32,690
+117 DONE from INVx2 (19)         ECO          +4.0      0        +7.7      0         0      32,690
+118 Trial sign-off (19)          sign-off     +8.1      0        +9.0      0         0      -
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -173,6 +174,13 @@ from run 99 the ECO stage repairs hold at FF on the sign-off's kind of
 extraction, and run record 17 gives hold at FF on it. Run 113 failed its
 first release run (run record 17, section 5), and run 114 is the layout of
 release 1.3, whose release run is run record 18.
+Runs 115 to 118 are change 3, the metal-only ECO on run 114's database
+(run record 19), on eight threads. Run 115 stopped at the trial global
+route of the changed nets, and its WNS is the changed path's on the
+router's estimate. Runs 116 and 117 give the ECO stage's own figures. Run
+118 Trial sign-off (19)          sign-off     +8.1      0        +9.0      0         0      -
+gives the sign-off's setup at SS and hold at FF. Run 117 is the layout of
+release 1.4, whose release run is run record 20.
 
 RTL freeze
 ==========

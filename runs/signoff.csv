@@ -39,6 +39,26 @@ hanley_ref_eco1,timed_endpoints,64948
 hanley_ref_eco1,transform_cycles_at_two_butterflies,12493
 hanley_ref_eco1,trigger_latency_spread_cycles,0
 hanley_ref_eco1,wire_length_um,999434
+hanley_ref_eco2,bench_butterflies,2
+hanley_ref_eco2,bench_power_from_ns,120148
+hanley_ref_eco2,bench_power_to_ns,155819
+hanley_ref_eco2,bench_transform_cycles,12493
+hanley_ref_eco2,bench_trigger_latency_cycles,9
+hanley_ref_eco2,cell_area_um2,11525.8
+hanley_ref_eco2,core_area_um2,57996.2
+hanley_ref_eco2,die_area_um2,60138.7
+hanley_ref_eco2,excepted_endpoints,16
+hanley_ref_eco2,exceptions,6
+hanley_ref_eco2,hold_slack_ns,0.008976
+hanley_ref_eco2,max_delays_ns,0.941
+hanley_ref_eco2,period_ns,0.941
+hanley_ref_eco2,power_mw,65.8011
+hanley_ref_eco2,setup_slack_ns,0.008106
+hanley_ref_eco2,synth_cells,55591
+hanley_ref_eco2,timed_endpoints,64952
+hanley_ref_eco2,transform_cycles_at_two_butterflies,12493
+hanley_ref_eco2,trigger_latency_spread_cycles,0
+hanley_ref_eco2,wire_length_um,983759
 hanley_ref_lp,bench_butterflies,2
 hanley_ref_lp,bench_power_from_ns,120148
 hanley_ref_lp,bench_power_to_ns,155819

@@ -1,14 +1,5 @@
 # Hanley-REF
 
-
-> **Change 3 (release 1.4) is built but not released.** ERRORS.DONE and ID
-> revision 2 are made on release 1.3's spare cells in the metal layers alone
-> (`make eco2`, run record 19). A trial `make signoff` in the checkout's build
-> (run 118, commit e8ea5c0) passed 29 sign-off checks of `hanley_ref_eco2` and
-> every own check; its record item needs the release run's `--record`. The
-> release run, `make eco2-check-fails` and the tag v1.4 are still to come, so
-> release 1.3 below remains the signed-off release. `make signoff` now signs
-> off `hanley_ref_eco2`; `make signoff-r13` signs off release 1.3.
 Hanley-REF is the transmit-monitor reference reconstructor of a 5G radio-unit
 SoC. It takes the frequency-domain layers from a copy of the fronthaul stream,
 weights them with the beam weights of the selected transmit chain, adds the
@@ -17,14 +8,56 @@ cyclic prefix and phase compensation, from a capture trigger, as the reference
 for the transmit-monitor correlator. It is one flat block, `hanley_ref`, on
 ASAP7 at 1.0625 GHz, with nine SRAM macros and 55,445 synthesized cells.
 
-![Layout of hanley_ref, release 1.3: SRAM columns and clock tree](doc/layout_lp.png)
+![Layout of hanley_ref, release 1.4: SRAM columns, clock tree, and the spare cluster that change 3 used, boxed](doc/layout_eco2.png)
 
-The picture is release 1.3's `build/lp/final/hanley_ref.png` of `make lp`
-(signal wires, supplies and fill hidden). From the west: the weight banks WB0 and WB1, ring
-macros R0A and R0B, the transform's twiddle table TW against the north edge,
-and the ring macros R1 and R2 back to back, with a channel between their
-upper and lower macros that holds wires and no cells. Tap pins are on the west edge,
-trigger and reference pins on the east, control, clocks and scan on the south.
+The picture is release 1.4's `build/eco2/final/hanley_ref_spares.png` of
+`make eco2` (signal wires, supplies and fill hidden), with the `ctrl` spare
+cluster that change 3 used boxed at the south-east corner. From the west:
+the weight banks WB0 and WB1, ring macros R0A and R0B, the transform's
+twiddle table TW against the north edge, and the ring macros R1 and R2 back
+to back, with a channel between their upper and lower macros that holds
+wires and no cells. Tap pins are on the west edge, trigger and reference
+pins on the east, control, clocks and scan on the south.
+
+## Release 1.4
+
+Release 1.4 is commit 2f173e8 (tag `v1.4`). It is change 3 (specification
+section 15): ERRORS bit 4 DONE and ID revision 2 (0x48520102), made on
+release 1.3's routed database in the metal layers alone (run records 19
+and 20). Against release 1.3:
+
+- DONE is set at the edge at which STATUS.PLAYING clears after a capture
+  that delivered its last sample, and is cleared by writing 1 to it and by
+  a core reset; an underrun, a refused trigger or a disarm leaves it clear
+  (interface specification; firmware sequence in section 7 of the
+  integration notes). A disarm in the cycle of the last sample or the
+  cycle after also leaves it clear.
+- The logic is one spare SDFHx1 and twelve spare gates of the `ctrl`
+  cluster, with 35 nets routed anew; detailed routing ripped up and
+  rerouted three other nets with the same pins. No cell was added,
+  removed, moved or resized.
+- The masks that differ are M2 to M7 and V1 to V6. The hand-off LEF is
+  byte for byte release 1.3's; the Liberty views differ on the control
+  port's arcs by at most 0.2 ps.
+- Scan chain 14 holds 898 flops (897 before), with no inversion from
+  `scan_in` to `scan_out`; the longest chain stays at 898 (integration
+  notes, section 14).
+- The RTL, model and testbench changes are the patches `eco/11` to
+  `eco/13`, applied to a copy over change 1's, so the sources of releases
+  1.1 to 1.3 are unchanged.
+
+Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14` from
+an empty build folder in a clean clone of that commit, rebuilt change 2's
+layout (byte for byte run 114's final DEF), the ECO (byte for byte run
+117's final DEF) and its views, ran the whole sign-off of
+`hanley_ref_eco2` and the own checks on the ECO's layout (`make
+eco2-checks`) beside it, and ended in 49.1 minutes with SIGNOFF PASS: 29
+checks passed, frozen included, and antenna, rebuilt, levels, faults and
+record not applicable (record because the run wrote the figures to
+`runs/signoff.csv`). Every own check passed and `make signoff` exited with
+status 0. No sign-off item is pending. After the run, `make
+eco2-check-fails` refused every bad input on the same layout, and the mask
+comparison found only metal and via layers changed (run record 20).
 
 ## Release 1.3
 
@@ -68,53 +101,80 @@ Release 1.2 (commit f051c3c, tag `v1.2`, the ECO of run 68), release 1.1
 
 ## Targets and results
 
-The figures below come from the release run on change 2's layout (run 114).
-Sign-off measures the first group, and the project's own checks on the same
-layout (`make lp-checks`) the rest. Release 1.2's figure follows.
+The figures below come from release 1.4's release run of commit 2f173e8 on
+the ECO's layout (run 117, run record 20): sign-off measures the sign-off rows, and the
+project's own checks on the same layout (`make eco2-checks`) the rest.
+Release 1.3's figures (run 114, run record 18) follow.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Source |
+| Target | Limit | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +8.1 ps | +90.6 ps | sign-off slack |
-| Hold slack, SS and FF | >= 0; FF >= +6.7 ps | +15.6 ps SS, +9.0 ps FF | +22.0, +6.7 ps | sign-off slack, goals |
-| Standard-cell power, full load, typical | <= 95% of 16.76 mW | 14.968 mW, 89.3% (sign-off: 14.845 mW) | 16.759 (16.64) mW | `make lp-checks`, sign-off goals |
-| Standard-cell area | < 11,825 um2 | 11,525.8 um2 | 11,825.3 um2 | sign-off goals |
-| Cells | about 50,000 | 55,445 synthesized | 55,445 | sign-off size |
-| Outline | die at most 60,139 um2 | 299.376 x 200.880 um, 56.4% placed | same, 56.9% | sign-off goals, frozen, placement |
-| Released floorplan kept | frozen table | ports, pins, pin order, outline, M8 and M9 as release 1.2 | - | sign-off frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `make signoff` |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +8.1 ps | +8.1 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0; FF >= +6.7 ps | +15.7 ps SS, +9.0 ps FF | +15.6, +9.0 ps | sign-off slack, goals |
+| Release 1.3's layout kept | frozen table, no exception | base layers, ports, pins, pin order, outline, M8 and M9 unchanged | (against release 1.2) | sign-off frozen |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | - | sign-off goals, `flow/eco2_compare.py` |
+| Masks that differ | metal and via layers only | M2 to M7, V1 to V6 | - | `make eco2-masks` (after the run) |
+| Hand-off LEF | equal to release 1.3's | byte for byte | - | run record 19 |
+| Standard-cell power, full load, typical | <= 95% of 16.76 mW | 14.968 mW, 89.3% | 14.968 mW (sign-off: 14.845 mW) | `make eco2-checks` |
+| Standard-cell area | equal to release 1.3's | 11,525.8 um2 | 11,525.8 um2 | sign-off figures |
+| Cells | about 50,000 | 55,591 synthesized from the patched RTL; the layout keeps release 1.3's 55,445 and its spares | 55,445 synthesized | sign-off size and figures |
+| Outline | die at most 60,139 um2 | 299.376 x 200.880 um, 56.4% placed | same | sign-off goals, frozen, placement |
 | Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | same | sign-off goals (testbench) |
 | Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | same | sign-off goals (testbench) |
 | Static IR drop per rail | <= 3% | 1.17% | 1.17% | sign-off ir |
-| Line and branch coverage; mutants | >= 90%; >= 85%, >= 70% control | pass | pass | sign-off coverage, mutants |
+| Line and branch coverage; mutants | >= 90%; >= 85%, >= 70% control | 99.71%, 99.69%; 96.7%, 90% | 99.71%, 99.69%; 96.7%, 90% | sign-off coverage, mutants |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | same | sign-off drc, lvs, routing |
-| Final netlist equal to the RTL | proved | proved against the patched RTL | proved | sign-off equiv and rtl, `make lp-checks` |
-| SLVT share of cells | < 16.1% (limit 28%) | 2.93% | 16.1% | `make lp-checks` |
-| Delay cells on scan shift paths | < 813 | 719 (count of run 114, recorded after it) | 814 | `make lp-checks` (hold classes) |
-| Core clock skew, SS / FF | <= 80 ps / recorded | 40.0 / 28.2 ps | 29.9 / 27.8 ps | `make lp-checks` |
-| Core clock insertion delay, SS / FF | <= 350 ps / recorded | 262.9 / 170.1 ps | 267.6 / 176.3 ps | `make lp-checks` |
-| Macro clocks against their target, SS / FF | within 10 ps / recorded | 7.3 / 24.7 ps | 8.1 / 19.5 ps | `make lp-checks` |
-| Macro clock lead, least, SS / FF | recorded | 27.7 / 10.3 ps | 31.9 / 20.5 ps | `make lp-checks` |
-| Flops behind clock gates | >= 90% | 97.4% | 97.3% | `make lp-checks` |
-| Idle standard-cell power | <= 15% of full load | 10.1% | 10.6% | `make lp-checks` |
-| Partial-load standard-cell power | <= 75% of full load | 67.1% | 67.7% | `make lp-checks` |
-| Scan | 16 chains within 10 flops | 897 to 898 flops, spread 1 | 896 to 905 | `make lp-checks` |
-| Control outputs after reset, four-state | none unknown | none | none | `make lp-checks` |
-| Timing views against flat timing | within 3 ps | 1.30 ps | 1.64 ps | `make lp-checks` |
-| Global-routing overflow | none | none | none | `make lp-checks` |
-| Fresh global route of the final placement | tightest <= 119%, <= 2.2% over 100% | 119%, 1.9% | 119%, 2.2% | `make lp-survey` |
+| Final netlist equal to the RTL | proved | proved against change 3's patched RTL in two steps | proved | sign-off equiv and rtl, `make eco2-equiv` |
+| SLVT share of cells | < 16.1% (limit 28%) | 2.93% | 2.93% | `make eco2-checks` |
+| Delay cells | recorded | 2,498 | 2,498 | `make eco2-checks` (hold classes) |
+| Core clock skew, SS / FF | <= 80 ps / recorded | 40.0 / 28.2 ps | 40.0 / 28.2 ps | `make eco2-checks` |
+| Core clock insertion delay, SS / FF | <= 350 ps / recorded | 263.0 / 170.1 ps | 262.9 / 170.1 ps | `make eco2-checks` |
+| Macro clocks against their target, SS / FF | within 10 ps / recorded | 7.3 / 24.7 ps | 7.3 / 24.7 ps | `make eco2-checks` |
+| Macro clock lead, least, SS / FF | recorded | 27.7 / 10.3 ps | 27.7 / 10.3 ps | `make eco2-checks` |
+| Flops behind clock gates | >= 90% | 97.4% | 97.4% | `make eco2-checks` |
+| Idle standard-cell power | <= 15% of full load | 10.1% | 10.1% | `make eco2-checks` |
+| Partial-load standard-cell power | <= 75% of full load | 67.1% | 67.1% | `make eco2-checks` |
+| Scan shift power | recorded | 12.681 mW | 12.680 mW | `make eco2-checks` |
+| Scan | 16 chains within 10 flops, longest 898 | 897 to 898 flops, spread 1 (chain 14: 898) | 897 to 898 | `make eco2-checks` |
+| Control outputs after reset, four-state | none unknown | none | none | `make eco2-checks` |
+| Timing views against flat timing | within 3 ps | 1.30 ps | 1.30 ps | `make eco2-checks` |
+| Global-routing overflow | none | none | none | `make eco2-checks` |
+| Bad inputs of the own checks | all refused | 20 of 20 | 17 of 17 | `make eco2-check-fails` (after the run) |
 
 Full-load power of the block is 65.8 mW at the typical corner in the
-sign-off, of which the macro figures take about 51 mW (67.5 mW in release 1.2).
-The latency change (core_clk's mean arrival 4.9 ps earlier at SS) and the
-narrower `scan_en` window are in section 13 of the integration notes.
+sign-off, as in release 1.3, of which the macro figures take about 51 mW.
+The ECO's changed paths have at least +120 ps of setup at SS and +21 ps of
+hold at FF (run record 19, section 3). The spare survey after the change is
+in section 14.5 of the integration notes: the `ctrl` cluster has 3 SDFHx1
+and 8 gates left, and the other four clusters all of theirs.
 
 ## Closed and open
 
 The RTL of release 1.1 is frozen at commit a0c9f8d (runs/07-closure.rst),
-and change 1 is the only change since, as the patches in `eco/`; change 2
-changes no RTL. The outline is a core of 295.056 by 196.560 um in a die of
+and changes 1 and 3 are the only changes since, as the patches in `eco/`
+(`eco/0*` and `eco/1*`); change 2 changes no RTL. The outline is a core of 295.056 by 196.560 um in a die of
 299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
 specification. The layout settings hold it as fixed figures, and the
 floorplan check fails on any other.
+
+Closed at release 1.4:
+
+- Every target of change 3 is met in the release run, frozen table
+  included, with the review rows MR-1 to MR-5 fixed and covered
+  (doc/design_review.rst, section 6).
+- The survey, trials and chosen ECO, the spares used, the rerouted nets,
+  the changed paths' timing, the masks and the Liberty differences are in
+  run record 19; the register, firmware sequence, masks, chains, timing and
+  spares left in section 14 of the integration notes.
+- The R1A and R1B hold cause is traced: their write data registers are
+  clocked 10.6 and 6.2 ps earlier at FF, directly by ICGx3 leaf gates (run
+  record 19, section 6).
+- `make eco2-check-fails` refuses every bad input of the own checks on the
+  ECO's layout (20 of 20), and `make done-faults` nine planted faults of
+  the DONE logic.
+- The untested trigger for which both not armed and playout running hold
+  is now driven by the patched testbench, with the model giving code 1.
+- Release 1.3's sign-off stays a make target (`make signoff-r13`).
 
 Closed at release 1.3:
 
@@ -146,21 +206,36 @@ Open points, each written down where it is tracked:
   sign-off because their budgets count from one register for both corners,
   and are repaired to 14 ps. The 9 ps margin rests on four layouts (runs 99
   to 114), not on a bound (run record 17).
-- Delay cells grew from 2,189 to 2,498: shift paths took 95 fewer, but the
-  inputs of R1A and R1B took 340 more, with the macros clocked 35 ps ahead
-  of the registers in place of 40; the cause at R1 was not traced (run
-  record 18).
+- Delay cells grew from 2,189 to 2,498 in release 1.3: shift paths took 95
+  fewer, but the inputs of R1A and R1B took 340 more. The cause is traced
+  (above), but two points are not: the hold repair padded about 3.4 pins for
+  each pin under its margin, and release 1.2's tree stage placed 54 cells
+  where its saved database shows no pin under the margin (run record 19,
+  section 6). The base layers are closed, so no fix is made.
 - The saving is 10.7% of the standard cells' power, against the 16%
   estimated in specification section 14.2 from timer-only bounds.
-- The rtl check rests 574 of 45,183 compare points on random cycles; the
+- The rtl check rests 573 of 45,186 compare points on random cycles; the
   proofs of the three surviving mutants leave the other blocks and the
   macros free and join the ring proof to the engine proofs by an argument
   (tests/proofs/README.rst).
-- The testbench has no trigger for which both not armed and playout running
-  hold, and the power runs use change 1's cases (doc/design_review.rst,
-  section 6).
-- A metal-only fix with the spare cells is described in the integration
-  notes (section 11.2) but was not tried.
+- Change 3's own points (doc/design_review.rst, section 7): a disarm in the
+  cycle of a capture's last sample, or the cycle after, leaves DONE clear;
+  the disarm sweep assumes equal write latency in both sweeps; the
+  sign-off's mutant draw put no mutant in the DONE logic, for which `make
+  done-faults` stands in.
+- Hold at SS reads +15.7 ps against release 1.3's +15.6 ps on the same
+  untouched path from `scan_in[8]`; the 0.1 ps was not traced (run record
+  20).
+- The `ctrl` spare cluster has no NAND2, NOR2 or OAI21 left, so a later
+  metal-only fix near the control registers must use the `play` cluster,
+  74 um to the north (integration notes, section 14.5).
+- The equivalence of the ECO's netlist with the patched RTL is proved in
+  two steps, through the patched synthesis; a single proof did not conclude
+  (run record 19, section 5).
+- The first `make eco2-check-fails` refused 18 of 19 bad inputs: its
+  equivalence case was not made; it was fixed and the mask comparison's
+  case added after the release run, so the release commit's
+  `make eco2-checks` does not include the mask comparison.
 - The kit has no antenna rules, so antennas are unchecked. The macros have
   typical timing views only, so paths through them are estimates at SS and
   FF, and the Liberty views say so. The kit has no LVS deck: sign-off traces
@@ -180,24 +255,33 @@ the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants, the
 later-trigger trials of the window run, the same sign-off groups of
-change 1's configuration on the patched copy of the sources, and change 2's
-layout through detailed placement with its floorplan check and early
-sign-off. From an empty build folder in a clean clone, with an empty
-HOME, `.ci/run` took 16.2 minutes on eight threads at commit b665dc5;
-later commits change only documents.
+change 1's and of change 3's configurations on their patched copies of the
+sources, the planted DONE faults, and change 2's layout through detailed
+placement with its floorplan check and early sign-off. `.ci/run` gives the
+sign-off runs every core. CI's run from a clean clone with an empty HOME
+took 21.0 minutes at commit 2f173e8, over the aim of 20 minutes.
 
 The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make final picture` | release 1.1's clock tree, routing, ECO stage, fill, GDS merge and layout picture, in `build/` |
-| `make eco1` | change 1: patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO on release 1.1's final database, with GDS and pictures, in `build/eco1/` |
-| `make views` | hand-off views of change 2's layout (`build/lp`): GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make eco1-views` builds release 1.2's |
+| `make signoff` | release 1.4: release 1.3's layout, change 3's ECO and its views, the whole sign-off of `signoff/hanley_ref_eco2.toml` and `make eco2-checks` beside it; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make eco2` | change 3: patched copy of the sources in `build/eco2/src`, its synthesis, and the metal-only ECO on release 1.3's final database, with GDS and pictures, in `build/eco2/` |
+| `make views` | hand-off views of change 3's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make lp-views` and `make eco1-views` build release 1.3's and release 1.2's |
+| `make eco2-checks` | the own checks on the ECO's layout: cell and wire comparison with release 1.3, floorplan, gating, the two-step equivalence, the mask comparison, and release 1.3's checks (`make lp-checks`) without their placed-netlist equivalence |
+| `make eco2-check-fails` | the own checks' bad inputs on the ECO's layout, after `make eco2-checks` |
+| `make eco2-equiv` | the ECO's netlist proved equal to the patched RTL in two steps, through the patched synthesis |
+| `make eco2-masks` | the GDS layers that differ from release 1.3's; only metal and via layers may |
+| `make eco2-survey`, `make eco2-spares` | the nets that change 3 taps with their slack, the spares of each cluster and a trial route of the changed nets on release 1.3's layout; the spares left and the tapped nets' slack on the ECO's |
+| `make done-faults` | nine planted faults of the DONE logic, which the patched testbench must fail (`make refusal-faults` does the same for change 1's REFUSAL) |
+| `make macro-hold-paths` | hold paths into R1A's and R1B's inputs at FF on release 1.3's layout, with their clocks and delay cells |
+| `make signoff-r13` | release 1.3's sign-off: change 2's layout and views, release 1.2's ECO (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_lp.toml` and `make lp-checks` |
 | `make lp` | change 2: its layout in `build/lp` from the patched copy's synthesis with `flow/settings_lp.tcl`, to GDS and picture |
-| `make signoff` | release 1.3: change 2's layout and views, release 1.2's ECO (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_lp.toml` and `make lp-checks`; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make lp-checks` | the own checks on change 2's layout, as `make eco1-checks` lists them, with the clock check at FF as well and the delay cells by class |
 | `make lp-check-fails` | the own checks' bad inputs on change 2's layout, after `make lp-checks` |
 | `make lp-survey` | the spare clusters and the tightest gcells of a fresh global route of change 2's final placement |
+| `make final picture` | release 1.1's clock tree, routing, ECO stage, fill, GDS merge and layout picture, in `build/` |
+| `make eco1` | change 1: patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO on release 1.1's final database, with GDS and pictures, in `build/eco1/` |
 | `make power-breakdown stage-changes slack-gap` | analyses of a layout (`flow/analysis.mk`; `ANALYSIS_BUILD=build/lp FLOW_VARIANT=lp` for change 2's, `GAP_SIGNOFF=` its sign-off folder) |
 | `make signoff-r12` | release 1.2's sign-off: release 1.1's layout and the ECO, both configurations (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) and `make eco1-checks` |
 | `make eco1-checks` | the project's own checks on the ECO's layout: frozen exceptions against the patch, utilization, gating share, SLVT share, clock skew, insertion and macro clocks, scan shift and chain balance, four-state reset, global-routing overflow, equivalence with the patched RTL, power shares, hand-off views against flat timing |
@@ -211,7 +295,7 @@ The other targets are listed below.
 | `make scan-enable` | `scan_en` timed at the shift clock at SS and FF |
 | `make power-report LAYOUT_RUN=N` | clock regions of each load and the generated tables of doc/power.rst and of the integration notes |
 | `make pin-table LAYOUT_RUN=N` | pin, supply and chain tables of the integration notes |
-| `make check-fails` | each own check, and each proof, on an input that it must refuse, on release 1.1's layout (after `make checks shift-power power-report`) and on change 2's (after `make lp-checks`); `make eco1-check-fails` does the same on release 1.2's |
+| `make check-fails` | each own check, and each proof, on an input that it must refuse, on release 1.1's layout (after `make checks shift-power power-report`), on change 2's (after `make lp-checks`) and on change 3's (after `make eco2-checks`); `make eco1-check-fails` does the same on release 1.2's |
 | `make window-trials` | window_late with later triggers, against a table of expected outcomes (about 40 s) |
 | `bash tb/run_bench.sh` | the twelve testbench runs on the RTL in Verilator, with the ring's XFORM-entry check bound in (about 25 s) |
 
@@ -226,17 +310,17 @@ installed; only its verdict SIGNOFF PASS counts as signed off. The synthesis,
 layout, simulation and equivalence tools, their versions and the step that
 each runs are listed in `tools/README.rst`, which also holds the only files
 that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
-(pictures, and the extraction at FF of change 2's ECO stage) and KLayout
+(pictures, the extraction at FF of change 2's ECO stage and of change 3's survey) and KLayout
 (GDS merge) are the open tools used.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins |
+| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins, change 3's function, method and budgets |
 | `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
 | `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
-| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points |
+| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points, change 3 (register, masks, chains, timing, spares left) |
 | `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `tests/cases/README.rst` | testbench cases and the reference model |
