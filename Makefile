@@ -54,6 +54,16 @@ check-gating:    $(BUILD)/check_gating/pass
 ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
     proofs window-trials signoff-function-eco1 lp-place lp-early signoff-function-eco2 done-faults
 
+# The same targets in two lanes that share no build folder, which .ci/run
+# runs side by side once the patched copies that both read are made.
+.PHONY: ci-sources ci-function ci-layout
+
+ci-sources: eco1-src eco2-src
+
+ci-function: signoff-function proofs window-trials signoff-function-eco1 signoff-function-eco2 done-faults
+
+ci-layout: place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early lp-place lp-early
+
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
 SIGNOFF_JOBS ?= 8
