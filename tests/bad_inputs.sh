@@ -329,7 +329,7 @@ fi
 # (ECO2_TOP_BUILD), where the ECO's database is build/eco2/final.
 if [ -n "${ECO2_WRONG_GOLDEN:-}" ]; then
   if [ -f "$ECO2_WRONG_GOLDEN" ] && [ -n "${ECO2_TOP_BUILD:-}" ]; then
-    expect eco2_equiv 'equivalence: eqcheck exit [1-9]' make -s eco2-equiv-layout BUILD="$ECO2_TOP_BUILD" \
+    expect eco2_equiv 'equivalence: [a-z]+ exit [1-9]' make -s eco2-equiv-layout BUILD="$ECO2_TOP_BUILD" \
       ECO2_EQUIV_GOLDEN="$ECO2_WRONG_GOLDEN" ECO2_EQUIV_DIR="$bad/eco2_equiv"
   else
     missing eco2_equiv "no golden netlist $ECO2_WRONG_GOLDEN or no ECO2_TOP_BUILD"
