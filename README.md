@@ -257,9 +257,13 @@ sign-off of the placed design, the proofs of the surviving mutants, the
 later-trigger trials of the window run, the same sign-off groups of
 change 1's and of change 3's configurations on their patched copies of the
 sources, the planted DONE faults, and change 2's layout through detailed
-placement with its floorplan check and early sign-off. `.ci/run` gives the
-sign-off runs every core. CI's run from a clean clone with an empty HOME
-took 21.0 minutes at commit 2f173e8, over the aim of 20 minutes.
+placement with its floorplan check and early sign-off. `.ci/run` runs the
+same targets in two lanes side by side (`make ci-function` and `make
+ci-layout`), after the patched copies that both read. From an empty build
+folder in a clean clone, with an empty HOME, it took 17.0 minutes on this
+machine's 15 cores at commit ee38e64 and passed; CI's run of the earlier
+single lane took 21.0 minutes at commit 2f173e8, over the aim of 20
+minutes.
 
 The other targets are listed below.
 
