@@ -40,8 +40,9 @@ and 20). Against release 1.3:
   byte for byte release 1.3's; the Liberty views differ on the control
   port's arcs by at most 0.2 ps.
 - Scan chain 14 holds 898 flops (897 before), with no inversion from
-  `scan_in` to `scan_out`; the longest chain stays at 898 (integration
-  notes, section 14).
+  `scan_in` to `scan_out` where release 1.3's inverted, so the SoC's
+  patterns for chain 14 change; the longest chain stays at 898
+  (integration notes, section 14).
 - The RTL, model and testbench changes are the patches `eco/11` to
   `eco/13`, applied to a copy over change 1's, so the sources of releases
   1.1 to 1.3 are unchanged.
