@@ -31,7 +31,8 @@ endif
 
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+FLOW_TCL  := flow/settings.tcl flow/load.tcl flow/checks.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl) \
+             $(if $(filter compact,$(FLOW_VARIANT)),flow/settings_lp.tcl)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -779,6 +780,47 @@ eco2-survey: lp $(ECO2)/start/$(DESIGN).openroad.spef flow/eco2_survey.tcl $(ECO
 	    ECO2_FAST_SPEF=$(ECO2)/start/$(DESIGN).openroad.spef ECO2_SURVEY_DIR=$(ECO2)/survey,$(ECO2)/survey/survey.txt) \
 	    || { tail -20 $(ECO2)/survey/survey.txt; exit 1; }
 	grep -vE '^(read |generated-by|\[INFO|\[WARNING)' $(ECO2)/survey/survey.txt
+
+# ----------------------------------------------------------------------------
+# Change 4: compact derivative
+# ----------------------------------------------------------------------------
+
+# A new implementation of release 1.4's logic (change 3's patched sources)
+# in the SoC's 240 by 200.88 um slot, in a build folder of its own, with
+# the settings of flow/settings_compact.tcl over change 2's.
+COMPACT       := $(BUILD)/compact
+COMPACT_FINAL := $(COMPACT)/final/$(DESIGN)
+COMPACT_MAKE   = $(MAKE) BUILD=$(COMPACT) FLOW_VARIANT=compact ECO_EXTRACT=openroad RTL_FILES="$(ECO2_RTL)" \
+                     -o $(COMPACT)/synth/$(DESIGN).v
+
+.PHONY: compact compact-place compact-route compact-views compact-budget
+
+# It starts from change 3's synthesis, which is remade only when the
+# patched RTL changes.
+$(COMPACT)/synth/$(DESIGN).v: $(BUILD)/eco2/synth/$(DESIGN).v
+	rm -rf $(COMPACT)/synth && mkdir -p $(COMPACT) && cp -r $(BUILD)/eco2/synth $(COMPACT)/synth
+
+compact: eco2-src $(COMPACT)/synth/$(DESIGN).v
+	$(COMPACT_MAKE) final picture
+
+compact-place: eco2-src $(COMPACT)/synth/$(DESIGN).v
+	$(COMPACT_MAKE) place
+
+# Through the route stage, where a trial is judged by its global route
+compact-route: eco2-src $(COMPACT)/synth/$(DESIGN).v
+	$(COMPACT_MAKE) route
+
+compact-views: compact
+	$(COMPACT_MAKE) layout-views
+
+# The figures of the floorplan budget (specification, section 16.1), from
+# release 1.4's final DEF
+COMPACT_BUDGET_DEF ?= $(ECO2_FINAL).def
+
+compact-budget: flow/compact_budget.py
+	mkdir -p $(COMPACT)
+	python3 flow/compact_budget.py $(COMPACT_BUDGET_DEF) $(filter %.lef,$(LEF_FILES)) > $(COMPACT)/budget.txt
+	cat $(COMPACT)/budget.txt
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure

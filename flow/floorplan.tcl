@@ -203,6 +203,17 @@ if {$pin_places ne ""} {
             continue
         }
         lassign $line name layer x1 y1 x2 y2
+        # A table from a wider die: east pins keep their heights at this
+        # die's east edge, and south pins move by south_pin_shift.
+        if {$pin_places_die ne ""} {
+            if {abs($x2 - $pin_places_die) < 1e-6} {
+                set x1 [expr {$x1 + $die_ux - $pin_places_die}]
+                set x2 [expr {$x2 + $die_ux - $pin_places_die}]
+            } elseif {abs($y1) < 1e-6} {
+                set x1 [expr {$x1 + $south_pin_shift}]
+                set x2 [expr {$x2 + $south_pin_shift}]
+            }
+        }
         place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
             -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
         incr placed

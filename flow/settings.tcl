@@ -88,8 +88,12 @@ set tap_distance      25
 
 set pin_layer_h       M4
 set pin_layer_v       M5
-# Table of pin shapes to keep (empty: pins are placed)
+# Table of pin shapes to keep (empty: pins are placed), the width of the
+# die that it was taken from where that differs, and the move of the south
+# pins along their edge in um
 set pin_places        ""
+set pin_places_die    ""
+set south_pin_shift   0
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -1,0 +1,53 @@
+# ============================================================================
+# settings_compact.tcl    Compact derivative in a 240 by 200.88 um slot
+# ============================================================================
+
+# The derivative is a new implementation of release 1.4's logic with
+# release 1.3's flow, so change 2's settings come first and these follow.
+# Section 16 of the specification derives the figures below.
+source flow/settings_lp.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The slot is at most 240.000 by 200.880 um. The core is 4,364 sites of
+# 0.054 um wide, the widest that fits with the 2.16 um margin, and keeps
+# the block's height.
+set core_width        235.656
+set core_height       196.560
+set die_width         239.976
+set die_height        200.880
+# Bounds of the derivative's own floorplan check, in place of the block's
+# 1.5:1 aspect and 52 to 65% utilization (specification, section 16.1):
+# the die within the slot, the aspect of this core, and the utilization of
+# cells and macros in the core from the placed netlist (about 66%) to the
+# routed one (about 71%) with room for repair.
+set slot_width        240.000
+set slot_height       200.880
+set aspect            1.199
+set target_util       0.62
+set max_place_util    0.76
+
+# ----------------------------------------------------------------------------
+# Columns
+# ----------------------------------------------------------------------------
+
+# WB and R0 stand back to back, which frees the 8.28 um blocked gap. The
+# west and east logic columns lose most of the width, since they were
+# filled to about 25% in release 1.4 against 45% between R0 and R1.
+set wb_column_x       22.0
+set r0_column_x       38.72
+set r2_column_east    22.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Release 1.3's pins (release 1.2's table). West pins keep their places,
+# east pins their heights at the new east edge, and the south pins move
+# along the narrower edge in their order by south_pin_shift um, which
+# brings core_clk to the middle of the south edge on an M5 track.
+set pin_places          flow/pin_places_r12.txt
+set pin_places_die      299.376
+set south_pin_shift     -29.760
