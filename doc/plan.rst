@@ -1130,3 +1130,214 @@ Power, the SLVT share, skew, insertion and the macros' lead are recorded
 beside release 1.3's figures. A target that three well-founded attempts
 miss stays open, with its figure and cause, and release 1.4 is then not
 signed off. Release 1.3 stays the signed-off release.
+
+16 Change 4: compact derivative
+===============================
+
+Release 2.0 is a new implementation of release 1.4's logic in the SoC's
+cost-down slot, a die of at most 240.000 by 200.880 um with the same
+ports and the same pins on the same edges in the same order. The function,
+clocks, modes, constraints, port budgets and every limit of the block but
+the die area stay, and so do the macros' orientations, the power grid's
+layers and pitches and the 16 scan chains. The slot replaces the 1.5:1
+aspect and the 52% starting utilization of section 12.1 for the derivative
+only. Release 1.4 keeps them and stays buildable (``make signoff-r14``).
+The derivative is built by ``make compact`` in ``build/compact/`` with the
+settings of ``flow/settings_compact.tcl`` over release 1.3's, starting from
+change 3's synthesis.
+
+16.1 Outline
+------------
+
+The core is 4,364 sites wide, the widest that fits the slot with the
+2.16 um margin, and keeps the block's height.
+
+============================ ===================== =====================
+Figure                       Release 1.4           Derivative
+============================ ===================== =====================
+die                          299.376 x 200.880 um  239.976 x 200.880 um
+die area                     60,138.7 um2          48,206.4 um2
+core                         295.056 x 196.560 um  235.656 x 196.560 um
+core aspect                  1.501                 1.199
+starting utilization         52.0% (frozen RTL)    65.2%
+rows after halos and cuts    32,805.2 um2          22,548.6 um2
+routed cells in the rows     35.1%                 about 51%
+============================ ===================== =====================
+
+The starting utilization counts change 3's synthesized cells (9,218.8 um2)
+and the macros (20,971.4 um2). The rows are those of the floorplan stage,
+after the macro halos, the cut across the ring channel and the narrow
+pieces without taps. The derivative's floorplan check holds the die within
+the slot, the core to 235.656 by 196.560 um at an aspect of 1.199, and the
+utilization of cells and macros in the core to 62% to 76%, from the placed
+netlist to the routed one with room for repair.
+
+16.2 Units and their connections
+--------------------------------
+
+``make compact-budget`` reads release 1.4's final DEF and gives the
+standard-cell area of each unit. Cells that synthesis and repair left
+unnamed go to the unit of most of their neighbours on nets of up to 24 pins.
+
+=============== ========= ============ =====
+Unit            Cells     Area (um2)   Share
+=============== ========= ============ =====
+u_fft           19,800    3,310.4      28.7%
+u_ring          15,817    2,814.4      24.4%
+u_fill          11,459    2,032.1      17.6%
+u_weight        5,772     880.5        7.6%
+clock tree      3,199     839.1        7.3%
+u_ctrl          4,489     729.0        6.3%
+u_play          3,634     534.3        4.6%
+u_tap           1,525     208.6        1.8%
+u_status        487       69.9         0.6%
+spare cells     139       15.7         0.1%
+unattributed    564       91.7         0.8%
+=============== ========= ============ =====
+
+Each ring macro has 522 nets to ``u_ring``, the weight banks 141 and 172
+to ``u_weight`` and 133 and 134 to ``u_tap``, and TW 128 to ``u_fft`` and
+138 to ``u_ctrl``. The tap pins have 90 nets to ``u_tap``, the trigger and
+reference pins 52 to ``u_play``, and the control pins 106 to ``u_ctrl``.
+Every other pair has none. The pin groups thus set the west and east
+columns' contents, and the ring multiplexers, with three times 1,044 nets
+to the ring macros, set the centre's.
+
+16.3 Columns
+------------
+
+The columns keep release 1.4's order, since the ring's three macros all
+face the ring multiplexers and no other order puts more than two pin edges
+against them. The logic columns were filled very unevenly in release 1.4,
+as the table below shows, so they are not shrunk in proportion.
+
+==================== ============================ ============================
+Column               Release 1.4: width, cells    Derivative: width, rows
+                     in rows
+==================== ============================ ============================
+west of WB           45.0 um, 25.2%               18.0 um, 3,166 um2
+WB to R0             8.28 um, blocked             0 (abutted)
+R0 to R1             82.3 um, 46.9%               75.2 um, 12,201 um2
+east of R2           43.0 um, 28.6%               26.0 um, 4,719 um2
+south of the wall    19.92 um, 19.8%              19.92 um, 1,167 um2
+south of WB and R0   28.13 um, 31.9%              28.13 um, 1,295 um2
+==================== ============================ ============================
+
+The moves, each with what it gains:
+
+- WB and R0 stand back to back, which frees the blocked 8.28 um gap and
+  the halos on both sides of it, about 2,000 um2 of rows in all.
+- The west column loses 27 um. It held 2,132 um2 of cells, mostly
+  ``u_weight`` and ``u_ring``'s written-word maps, at 25% of its rows.
+- The east column loses 17 um. It holds ``u_play``, much of ``u_ctrl`` and
+  R2's 1,044 pin wires. With 22 um on each side, two gcell edges stayed
+  over capacity, and R2's pin edge used 84 to 93% of its vertical tracks;
+  26 um east and 18 um west left none (run record 21, trials 1 and 2).
+- The centre loses 7.1 um and keeps TW against the north edge. A 256x128
+  macro is 84 um tall and fits no strip in R0 or MY, so TW cannot move
+  south of the others.
+
+16.4 Crossings of the R1 and R2 wall
+------------------------------------
+
+In release 1.4, 1,113 nets have pins on both sides of the R1 and R2 wall.
+Over the macros, M6 is the only horizontal signal layer. The derivative
+keeps the block's height, so the wall and its track supply stay, and the
+crossings stay with the column order.
+
+======================== ========== ======================================
+Way across               Nets       Horizontal tracks
+======================== ========== ======================================
+M6 over the macros       690        2,625 over 168 um, less the straps
+ring channel (8.64 um)   147        224 M2, 180 M4, 135 M6
+south strip (19.92 um)   258        about 510 M2, 415 M4, 310 M6, shared
+                                    with the strip's cells
+======================== ========== ======================================
+
+The remaining 18 nets cross in the top margin. The supply holds the
+demand, but the wires that climb to M6 meet R1's pin wires at R1's pin
+edge, and those that take the channel meet there at its west mouth.
+
+16.5 Local density and placement
+--------------------------------
+
+The cells south of the wall stay below 35% of the strip's rows, as in
+release 1.3, and the soft keep-out beside R1's pin edge stays 2.16 um
+wide. The west mouth of the ring channel, 12 um west of R1's halo and 6 um
+beyond the channel to north and south, is kept below 30%: without it, one
+or two gcell edges went over capacity there, at 5 to 11 um from R1's halo
+(trial 5). Global placement asks for a density of 0.50; the placer raises it
+to the least that fits, 0.52, since the cells fill 47% of the free rows at
+placement. Release 1.2's 0.60 overflowed at the ring multiplexers and at
+R1's pin edge, so no higher density is asked for.
+
+16.6 Pins
+---------
+
+The west pins keep release 1.3's places. The east pins keep their heights
+on the new east edge. The south pins move 29.760 um west along the edge,
+in their order and at their pitch, which puts ``core_clk``'s centre at
+119.964 um, 0.024 um from the middle of the south edge on an M5 track. The
+frozen table of ``signoff/hanley_ref_compact.toml`` compares ports and
+pin order with release 1.3's final DEF, and the derivative's floorplan
+check compares every west and east pin centre with release 1.3's.
+
+16.7 Clock, hold and power
+--------------------------
+
+The trees keep release 1.3's structure. Each macro's branch aims at the
+arrival of the registers that launch into that macro, in place of the mean
+of all registers: with L_ss and L_ff the launchers' mean arrivals and r
+the ratio of the fast to the slow mean register arrival, the target at SS
+is min(L_ss, L_ff / r) less the lead, so that the macro leads its own
+launchers by the lead at SS and by the lead times r at FF. The counts of
+delay cells at each macro are given beside release 1.3's.
+
+The figures expected before the power and drop of the derivative were
+read are below. The global routes of the first trials gave 1.12 to 1.19
+million um of wire against release 1.3's 1.16 million, since the shorter
+spans are spent on detours around the denser centre.
+
+================================= ============== ===========================
+Figure                            Release 1.4    Expected
+================================= ============== ===========================
+standard-cell power, full load    14.968 mW      14.6 to 15.2 mW: wire about
+                                                 unchanged, fewer macro delay
+                                                 cells, less power recovery
+static IR drop, worse rail        1.17%          1.5 to 1.7%: the same power
+                                                 on 80% of the area
+core_clk insertion, SS            263.0 ps       250 to 265 ps: trunks up to
+                                                 59 um shorter
+================================= ============== ===========================
+
+16.8 Targets
+------------
+
+The targets are set in ``signoff/hanley_ref_compact.toml``, which includes
+the locked limits with the die area at most 48,212 um2, or are measured by
+release 1.3's own checks on the derivative's layout (``make
+compact-checks``), each with its bad inputs (``make compact-check-fails``).
+
+================================== ============== ==================================
+Figure                             Bound          Reason
+================================== ============== ==================================
+sign-off of ``hanley_ref_compact`` SIGNOFF PASS   frozen ports and pin order
+die                                <= 240.000 x   the slot; own floorplan check
+                                   200.880 um
+west and east pin centres          release 1.3's  own floorplan check
+setup and hold, every corner       >= 0           5% OCV
+hold at FF, func                   >= +6.7 ps     release 1.2's figure
+standard-cell power, full load     <= 15.267 mW   102% of release 1.4's
+global-route overflow              0 edges        after the first route and
+                                                  after repair
+detailed routing                   no violation
+every other target of the block    as section 12  SLVT, skew, insertion, idle,
+                                                  partial load, gating, latency,
+                                                  IR drop, chains
+================================== ============== ==================================
+
+Cell area, SLVT share, delay cells by class and at each macro, wire length,
+the fresh global route, skew, insertion and the macros' lead are recorded
+beside release 1.4's. A target that three well-founded attempts miss stays
+in ``signoff/pending`` and the README with its figure and cause, and
+release 2.0 is then not signed off.
