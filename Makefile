@@ -53,7 +53,8 @@ check-gating:    $(BUILD)/check_gating/pass
 # sources come last, so that a miss of a patched copy stops none of the
 # release's checks.
 ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
-    proofs window-trials signoff-function-eco1 lp-place lp-early signoff-function-eco2 done-faults
+    proofs window-trials signoff-function-eco1 lp-place lp-early signoff-function-eco2 done-faults \
+    signoff-function-compact compact-place compact-check-floorplan compact-check-floorplan-fails
 
 # The same targets in two lanes that share no build folder, which .ci/run
 # runs side by side once the patched copies that both read are made.
@@ -61,9 +62,11 @@ ci: signoff-function place check-floorplan check-floorplan-fails check-gating ch
 
 ci-sources: eco1-src eco2-src
 
-ci-function: signoff-function proofs window-trials signoff-function-eco1 signoff-function-eco2 done-faults
+ci-function: signoff-function proofs window-trials signoff-function-eco1 signoff-function-eco2 done-faults \
+             signoff-function-compact
 
-ci-layout: place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early lp-place lp-early
+ci-layout: place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early lp-place lp-early \
+           compact-place compact-check-floorplan compact-check-floorplan-fails
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -118,7 +121,8 @@ final:   $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 layout-views: $(VIEWS)
 picture: $(BUILD)/final/$(DESIGN).png
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl flow/scan_reorder.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/detail_place/$(DESIGN).odb $(FLOW_TCL) flow/cts.tcl flow/scan_reorder.tcl \
+                            flow/macro_launch.tcl
 	mkdir -p $(@D)
 	$(call lay_out,cts)
 
@@ -132,7 +136,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb $(FLOW_TCL) flow/route.
 ECO_EXTRACT   ?=
 ECO_FAST_SPEF := $(if $(filter openroad,$(ECO_EXTRACT)),$(BUILD)/route/$(DESIGN).openroad.spef)
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(ECO_FAST_SPEF) $(FLOW_TCL) flow/eco.tcl
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb $(ECO_FAST_SPEF) $(FLOW_TCL) flow/eco.tcl flow/macro_launch.tcl
 	mkdir -p $(@D)
 	$(if $(ECO_FAST_SPEF),ECO_FAST_SPEF=$(ECO_FAST_SPEF)) $(call lay_out,eco)
 
@@ -261,16 +265,27 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of change 3's ECO, both modes at every corner, with
-# the project's own checks on its layout beside it. Both always run, and
-# the target fails when either fails. SIGNOFF_ARGS=--record writes the
-# figures to runs/signoff.csv. The frozen check compares against release
-# 1.3's final DEF, which the ECO starts from.
+# The whole sign-off of change 4's derivative, both modes at every corner,
+# with the project's own checks on its layout beside it. Both always run,
+# and the target fails when either fails. SIGNOFF_ARGS=--record writes the
+# figures to runs/signoff.csv. The frozen check compares the ports and pin
+# order with release 1.3's final DEF, whose pins release 1.4 keeps.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-r13 signoff-r12 checks
+.PHONY: signoff signoff-r14 signoff-r13 signoff-r12 checks
 
-signoff: eco2 views
+signoff: compact views lp
+	status=0; \
+	$(MAKE) compact-checks > $(COMPACT)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    || { echo "signoff: the sign-off of $(DESIGN)_compact failed"; status=1; }; \
+	wait $$checks || { echo "signoff: an own check of the derivative's layout failed"; status=1; }; \
+	grep -E '^(PASS|FAIL|FIGURE|Gated|Floorplan check|Spare cluster ctrl:)|failed|rror' $(COMPACT)/checks.log; \
+	exit $$status
+
+# Release 1.4's sign-off: change 3's ECO on release 1.3's layout, with its
+# own checks
+signoff-r14: eco2 eco2-views
 	status=0; \
 	$(MAKE) eco2-checks > $(ECO2)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
@@ -517,6 +532,14 @@ signoff-function-eco2: $(ECO2_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_eco2
 
+# The derivative's lock and design groups. Its function is release 1.4's,
+# whose bench, coverage and mutants run under change 3's configuration.
+.PHONY: signoff-function-compact
+
+signoff-function-compact: $(ECO2_SRC)/design.json
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_compact
+
 # Faults of the DONE logic and the revision that the patched bench must
 # fail, run in the patched copy, since the sign-off's mutants drew none
 # there. Change 1's refusal faults run the same way.
@@ -627,11 +650,9 @@ eco2: lp eco2-src $(ECO2_FINAL).odb
 $(ECO2_FINAL)_spares.png: $(ECO2_FINAL).png flow/mark_picture.py
 	python3 flow/mark_picture.py $< $@ --die 299.376 200.880 ctrl:277.56:7.56
 
-# The hand-off views, from the ECO's layout
+# Release 1.4's hand-off views, from the ECO's layout
 eco2-views: eco2
 	$(ECO2_MAKE) layout-views
-
-views: eco2-views
 
 $(ECO2_FINAL).odb: $(LP_FINAL).odb $(LP)/cts/scan_chains.txt $(ECO2)/synth/$(DESIGN).v $(FLOW_TCL) flow/eco2.tcl \
                    $(ECO2_EDITS)
@@ -813,14 +834,160 @@ compact-route: eco2-src $(COMPACT)/synth/$(DESIGN).v
 compact-views: compact
 	$(COMPACT_MAKE) layout-views
 
+# The derivative's floorplan check on its placed layout. It reads the
+# derivative's settings whatever FLOW_VARIANT this make runs with.
+.PHONY: compact-check-floorplan compact-check-floorplan-fails
+
+COMPACT_PLACED := $(COMPACT)/detail_place/$(DESIGN).def
+COMPACT_FAULTS := $(COMPACT)/check_floorplan
+
+compact-check-floorplan: compact-place
+	$(MAKE) $(COMPACT)/check_floorplan/pass
+
+$(COMPACT)/check_floorplan/pass: $(COMPACT_PLACED) flow/check_floorplan.tcl flow/settings.tcl \
+                                 flow/settings_lp.tcl flow/settings_compact.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	FLOW_VARIANT=compact $(call check_layout,$(COMPACT_PLACED),$(@D)/report.txt) \
+	    || { grep -E '^(FAIL|Floorplan check)|rror' $(@D)/report.txt; exit 1; }
+	grep -E '^(PASS|Floorplan check)' $(@D)/report.txt
+	touch $@
+
+# $(call compact_refuses,CASE,PATTERN): the check must fail on CASE.def,
+# with a FAIL line that matches PATTERN
+define compact_refuses
+	if FLOW_VARIANT=compact $(call check_layout,$(COMPACT_FAULTS)/$(1).def,$(COMPACT_FAULTS)/$(1).txt); then \
+	    echo "compact-check-floorplan passed $(1).def"; exit 1; fi
+	grep -E '^FAIL' $(COMPACT_FAULTS)/$(1).txt
+	grep -qE '^FAIL: $(2)' $(COMPACT_FAULTS)/$(1).txt \
+	    || { echo "compact-check-floorplan refused $(1).def without its fault"; exit 1; }
+endef
+
+# The check must refuse the placed layout with a die of 244.080 by 197.400
+# um (within the area limit, too wide for the slot) and one of 236.520 by
+# 203.760 um, with a west and an east pin moved three M4 tracks along
+# their edge, with the top 40 rows cut from the core, and with a copy of
+# every standard cell, which takes utilization above the bound.
+compact-check-floorplan-fails: compact-place
+	mkdir -p $(COMPACT_FAULTS)
+
+	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;/DIEAREA ( 0 0 ) ( 244080 197400 ) ;/' \
+	    $(COMPACT_PLACED) > $(COMPACT_FAULTS)/wide.def
+	grep -q '^DIEAREA ( 0 0 ) ( 244080 197400 ) ;' $(COMPACT_FAULTS)/wide.def \
+	    || { echo "wide.def has no wider die"; exit 1; }
+	$(call compact_refuses,wide,die width 244.080 um exceeds the slot width 240.000 um)
+
+	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;/DIEAREA ( 0 0 ) ( 236520 203760 ) ;/' \
+	    $(COMPACT_PLACED) > $(COMPACT_FAULTS)/tall.def
+	grep -q '^DIEAREA ( 0 0 ) ( 236520 203760 ) ;' $(COMPACT_FAULTS)/tall.def \
+	    || { echo "tall.def has no taller die"; exit 1; }
+	$(call compact_refuses,tall,die height 203.760 um exceeds the slot height 200.880 um)
+
+	awk -v prefix=tap_ -v step=144 -v record=$(COMPACT_FAULTS)/west.pin \
+	    '/^PINS /{ pins = 1 } /^END PINS/{ pins = 0 } \
+	     pins && name == "" && $$1 == "-" && index($$2, prefix) == 1 { name = $$2 } \
+	     name != "" && !done && $$2 == "FIXED" { $$5 += step; done = 1; print name > record } { print }' \
+	    $(COMPACT_PLACED) > $(COMPACT_FAULTS)/west.def
+	test -s $(COMPACT_FAULTS)/west.pin || { echo "west.def has no moved pin"; exit 1; }
+	$(call compact_refuses,west,1 west or east pins off their release 1.3 places)
+	grep -qF "$$(cat $(COMPACT_FAULTS)/west.pin)" $(COMPACT_FAULTS)/west.txt
+
+	awk -v prefix=ref_ -v step=-144 -v record=$(COMPACT_FAULTS)/east.pin \
+	    '/^PINS /{ pins = 1 } /^END PINS/{ pins = 0 } \
+	     pins && name == "" && $$1 == "-" && index($$2, prefix) == 1 { name = $$2 } \
+	     name != "" && !done && $$2 == "FIXED" { $$5 += step; done = 1; print name > record } { print }' \
+	    $(COMPACT_PLACED) > $(COMPACT_FAULTS)/east.def
+	test -s $(COMPACT_FAULTS)/east.pin || { echo "east.def has no moved pin"; exit 1; }
+	$(call compact_refuses,east,1 west or east pins off their release 1.3 places)
+	grep -qF "$$(cat $(COMPACT_FAULTS)/east.pin)" $(COMPACT_FAULTS)/east.txt
+
+	awk 'FNR == NR { if (/^ROW / && $$5 > top) top = $$5; next } \
+	     /^ROW / && $$5 > top - 40 * 270 { next } { print }' \
+	    $(COMPACT_PLACED) $(COMPACT_PLACED) > $(COMPACT_FAULTS)/short.def
+	test $$(grep -c '^ROW' $(COMPACT_FAULTS)/short.def) -lt $$(grep -c '^ROW' $(COMPACT_PLACED)) \
+	    || { echo "short.def has no rows cut"; exit 1; }
+	$(call compact_refuses,short,core aspect [0-9.]+$(comma) target 1.20)
+
+	awk 'FNR == 1 { pass++ } /^COMPONENTS /{ inside = 1 } /^END COMPONENTS/{ inside = 0 } \
+	     pass == 1 { if (inside && $$1 == "-" && $$3 !~ /^fakeram/) copies++; next } \
+	     /^COMPONENTS / { print "COMPONENTS", $$2 + copies, ";"; next } \
+	     inside && $$1 == "-" && $$3 !~ /^fakeram/ { line = $$0; sub(/- /, "- copy_", line); copy[++made] = line } \
+	     /^END COMPONENTS/ { for (i = 1; i <= made; i++) print copy[i] } { print }' \
+	    $(COMPACT_PLACED) $(COMPACT_PLACED) > $(COMPACT_FAULTS)/copied.def
+	grep -q '^ *- copy_' $(COMPACT_FAULTS)/copied.def || { echo "copied.def has no copied cells"; exit 1; }
+	$(call compact_refuses,copied,utilization [0-9.]+% outside 62% to 76%)
+
+# The hand-off views are the derivative's; release 1.4's are make eco2-views.
+views: compact-views
+
+# Own checks on the derivative's layout, as on release 1.3's, with the
+# derivative's floorplan bounds, the spare survey with its ctrl cluster,
+# the delay cells at each macro and the budget's figures on its layout
+.PHONY: compact-checks compact-check-fails compact-survey
+
+compact-checks: compact-views
+	mkdir -p $(COMPACT)/checks
+	status=0; \
+	FLOW_VARIANT=compact $(call check_layout,$(COMPACT_FINAL).def,$(COMPACT)/checks/floorplan.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Floorplan check)' $(COMPACT)/checks/floorplan.txt; \
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (derivative bounds 62% to 76%)/p' \
+	    $(COMPACT)/checks/floorplan.txt; \
+	$(call check_gating,GATING_DEF=$(COMPACT_FINAL).def,$(COMPACT)/checks/gating.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Gated)' $(COMPACT)/checks/gating.txt; \
+	$(COMPACT_MAKE) -k $(LP_CHECKS) macro-delay-cells POWER_SRC=$(ECO2_SRC) RESET_NETLIST=$(COMPACT_FINAL).v || status=1; \
+	$(MAKE) macro-delay-cells MACRO_CELLS_LAYOUT=$(LP_FINAL).def MACRO_CELLS_DIR=$(COMPACT)/checks/macro_cells_r13 \
+	    || status=1; \
+	$(COMPACT_MAKE) check-views || status=1; \
+	$(COMPACT_MAKE) figures || status=1; \
+	$(MAKE) compact-survey || status=1; \
+	$(MAKE) compact-budget COMPACT_BUDGET_DEF=$(COMPACT_FINAL).def COMPACT_BUDGET_OUT=$(COMPACT)/checks/budget.txt \
+	    || status=1; \
+	exit $$status
+
+# Spare clusters and a fresh global route of the derivative's layout
+compact-survey: compact
+	$(MAKE) eco1-survey FLOW_VARIANT=compact SURVEY_DB=$(COMPACT_FINAL).odb SURVEY_DIR=$(COMPACT)/checks
+
+# Bad inputs of the own checks on the derivative's layout, from the results
+# of compact-checks. Its frozen table has no exceptions, so change 1's
+# exception case does not apply.
+compact-check-fails:
+	test -f $(COMPACT)/checks/power/report.txt || { echo "compact-check-fails: no power run, make compact-checks first"; exit 1; }
+	status=0; \
+	for load in full_load idle partial_load; do \
+	    test -f $(COMPACT)/checks/power/$$load/clock_regions.txt || \
+	        $(COMPACT_MAKE) clock-regions CLOCK_LOAD=$$load POWER_SRC=$(ECO2_SRC) || status=1; \
+	done; \
+	BUILD=$(COMPACT) SOURCES=$(ECO2_SRC) RESET_NETLIST=$(COMPACT_FINAL).v ECO_REPORT=none FLOW_VARIANT=compact \
+	    OLD_FILES="$(COMPACT_FINAL).odb $(COMPACT)/synth/$(DESIGN).v" bash tests/bad_inputs.sh || status=1; \
+	$(MAKE) compact-check-floorplan-fails || status=1; \
+	$(COMPACT_MAKE) macro-delay-cells-fails -o $(COMPACT)/cts/$(DESIGN).odb || status=1; \
+	exit $$status
+
+# Gcell usage map of a fresh global route of a database (by default the
+# route stage's), in tiles of CONGESTION_TILE um, to judge a trial
+CONGESTION_DB   ?= $(COMPACT)/route/$(DESIGN).odb
+CONGESTION_TILE ?= 8
+CONGESTION_OUT  ?= $(dir $(CONGESTION_DB))congestion_map.txt
+
+.PHONY: congestion-map
+
+congestion-map: flow/congestion_map.tcl
+	$(call layout_check,flow/congestion_map.tcl,FLOW_VARIANT=compact CONGESTION_DB=$(CONGESTION_DB) \
+	    CONGESTION_TILE=$(CONGESTION_TILE),$(CONGESTION_OUT)) || { tail -20 $(CONGESTION_OUT); exit 1; }
+	sed -n '/^Usage/,$$p' $(CONGESTION_OUT)
+	grep 'GRT-9011' $(CONGESTION_OUT)
+
 # The figures of the floorplan budget (specification, section 16.1), from
 # release 1.4's final DEF
 COMPACT_BUDGET_DEF ?= $(ECO2_FINAL).def
 
+COMPACT_BUDGET_OUT ?= $(COMPACT)/budget.txt
+
 compact-budget: flow/compact_budget.py
-	mkdir -p $(COMPACT)
-	python3 flow/compact_budget.py $(COMPACT_BUDGET_DEF) $(filter %.lef,$(LEF_FILES)) > $(COMPACT)/budget.txt
-	cat $(COMPACT)/budget.txt
+	mkdir -p $(dir $(COMPACT_BUDGET_OUT))
+	python3 flow/compact_budget.py $(COMPACT_BUDGET_DEF) $(filter %.lef,$(LEF_FILES)) > $(COMPACT_BUDGET_OUT)
+	cat $(COMPACT_BUDGET_OUT)
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
@@ -973,6 +1140,32 @@ hold-classes:
 	$(call layout_check,flow/hold_classes.tcl,HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_TREE_DEF=$(HOLD_TREE_DEF),\
 	    $(HOLD_DIR)/report.txt) || { grep -E '^(Hold|Unclassed|FAIL)|rror' $(HOLD_DIR)/report.txt; exit 1; }
 	grep -vE '^(read |generated-by|\[INFO)' $(HOLD_DIR)/report.txt
+
+# Hold delay cells in front of each macro input, by macro and pin group,
+# on the DEF or database of any stage (newest layout unless named)
+MACRO_CELLS_LAYOUT ?= $(LATEST)/$(DESIGN).odb
+MACRO_CELLS_DIR    ?= $(CHECKS)/macro_cells
+
+.PHONY: macro-delay-cells macro-delay-cells-fails
+
+macro-delay-cells:
+	mkdir -p $(MACRO_CELLS_DIR)
+	$(call layout_check,flow/macro_delay_cells.tcl,MACRO_CELLS_LAYOUT=$(MACRO_CELLS_LAYOUT),\
+	    $(MACRO_CELLS_DIR)/report.txt) || { grep -E '^FAIL|rror' $(MACRO_CELLS_DIR)/report.txt; exit 1; }
+	grep -vE '^(read |generated-by|\[INFO|\[WARNING|FIGURE)' $(MACRO_CELLS_DIR)/report.txt
+
+# The count must refuse a missing layout and a DEF cut short.
+
+macro-delay-cells-fails: $(BUILD)/cts/$(DESIGN).odb
+	mkdir -p $(MACRO_CELLS_DIR)
+	if $(call layout_check,flow/macro_delay_cells.tcl,MACRO_CELLS_LAYOUT=$(MACRO_CELLS_DIR)/none.def,\
+	    $(MACRO_CELLS_DIR)/none.txt); then echo "macro-delay-cells passed a missing layout"; exit 1; fi
+	grep -q '^FAIL: no layout file' $(MACRO_CELLS_DIR)/none.txt
+	head -c 5000000 $(BUILD)/cts/$(DESIGN).def > $(MACRO_CELLS_DIR)/cut.def
+	if $(call layout_check,flow/macro_delay_cells.tcl,MACRO_CELLS_LAYOUT=$(MACRO_CELLS_DIR)/cut.def,\
+	    $(MACRO_CELLS_DIR)/cut.txt); then echo "macro-delay-cells passed a DEF cut short"; exit 1; fi
+	grep -q '^FAIL: DEF .* not read' $(MACRO_CELLS_DIR)/cut.txt
+	grep -E '^FAIL' $(MACRO_CELLS_DIR)/none.txt $(MACRO_CELLS_DIR)/cut.txt
 
 # Shift through each scan chain of the stitched netlist
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/detail_place/$(DESIGN).v)

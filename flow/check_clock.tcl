@@ -147,13 +147,46 @@ foreach clock {core_clk ctrl_clk} {
     }
 }
 
+# Targets by macro: the one target of all registers, or with
+# macro_target_from_launch those that the ECO stage set from each macro's
+# launching registers
+proc macro_targets {common} {
+    global macro_target_from_launch build_dir macro_arrival
+    set targets {}
+    if {!$macro_target_from_launch} {
+        foreach name [dict keys $macro_arrival] {
+            dict set targets $name $common
+        }
+        return $targets
+    }
+    set path $build_dir/eco/macro_targets.txt
+    if {![file exists $path]} {
+        error "No macro clock targets in $path"
+    }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {![string match #* $line]} {
+            dict set targets [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $file
+    foreach name [dict keys $macro_arrival] {
+        if {![dict exists $targets $name]} {
+            error "No clock target for macro $name in $path"
+        }
+    }
+    return $targets
+}
+
 # Each macro against its clock target, the registers' mean less the lead.
 # Both are taken midway between early and late arrival, as the tree and
 # ECO stages place the macros and as the port budgets count.
 if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
     set registers $middle(core_clk,registers)
     set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $macro_clock_lead}]
+    set targets [macro_targets $target]
     dict for {name arrival} $macro_arrival {
+        set target [dict get $targets $name]
         puts [format "Macro clock %-24s %7.1f ps, target %.1f ps, %+.1f ps" $name $arrival $target \
                   [expr {$arrival - $target}]]
         if {$corner eq "slow" && abs($arrival - $target) > $macro_clock_limit} {
@@ -164,8 +197,8 @@ if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
     set mean_registers [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     puts [format "FIGURE macro_clock_lead_min%s_ps %.1f" $suffix \
               [expr {$mean_registers - [tcl::mathfunc::max {*}[dict values $macro_arrival]]}]]
-    puts [format "FIGURE macro_clock_offset%s_ps %.1f" $suffix [tcl::mathfunc::max {*}[lmap arrival [dict values $macro_arrival] \
-              {expr {abs($arrival - $target)}}]]]
+    puts [format "FIGURE macro_clock_offset%s_ps %.1f" $suffix [tcl::mathfunc::max {*}[lmap {name arrival} $macro_arrival \
+              {expr {abs($arrival - [dict get $targets $name])}}]]]
 }
 
 if {[info exists latest(core_clk)]} {

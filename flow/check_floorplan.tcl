@@ -36,6 +36,13 @@ foreach {name goal placed} $frozen {
     }
 }
 
+# Die within the slot
+foreach {name placed slot} [list width [um [$die dx]] $slot_width height [um [$die dy]] $slot_height] {
+    if {$slot ne "" && $placed > $slot + 0.5 / $dbu} {
+        lappend faults [format "die %s %.3f um exceeds the slot %s %.3f um" $name $placed $name $slot]
+    }
+}
+
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set ratio [expr {$core_width / $core_height}]
@@ -190,6 +197,77 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $misplaced]} {
     lappend faults "[llength $misplaced] pins off their side or layer, such as [lrange $misplaced 0 4]"
+}
+
+# West and east pins of a block in a slot, at their release 1.3 centres.
+# The table's east pins stand at the east edge of a die pin_places_die wide.
+if {$slot_width ne "" || $slot_height ne ""} {
+    if {$pin_places eq "" || ![file readable $pin_places]} {
+        lappend faults "no table of release 1.3 pins to compare with, pin_places '$pin_places'"
+    } else {
+        set table_edge [expr {$pin_places_die eq "" ? [um [$die xMax]] : $pin_places_die}]
+        set east_shift [expr {[um [$die xMax]] - $table_edge}]
+        set listed {}
+        set unread 0
+        set moved {}
+        set table [open $pin_places]
+        while {[gets $table line] >= 0} {
+            if {[string match #* $line] || [string trim $line] eq ""} {
+                continue
+            }
+            if {[catch {lassign $line name layer x1 y1 x2 y2}] || [llength $line] != 6 ||
+                ![string is double -strict $x1] || ![string is double -strict $y1] ||
+                ![string is double -strict $x2] || ![string is double -strict $y2]} {
+                incr unread
+                continue
+            }
+            if {abs($x1) < 1e-6} {
+                set shift 0
+            } elseif {abs($x2 - $table_edge) < 1e-6} {
+                set shift $east_shift
+            } else {
+                continue
+            }
+            dict set listed $name 1
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+                lappend moved $name
+                continue
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set want_x [expr {($x1 + $x2 + 2 * $shift) / 2 * $dbu}]
+            set want_y [expr {($y1 + $y2) / 2 * $dbu}]
+            if {abs(([$box xMin] + [$box xMax]) / 2.0 - $want_x) > 0.5 ||
+                abs(([$box yMin] + [$box yMax]) / 2.0 - $want_y) > 0.5} {
+                lappend moved $name
+            }
+        }
+        close $table
+        if {$unread} {
+            lappend faults "$unread lines of $pin_places unread"
+        }
+        if {[dict size $listed] == 0} {
+            lappend faults "$pin_places lists no west or east pins"
+        }
+
+        # Edge pins that the table lacks
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || [dict exists $listed [$bterm getName]]} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+                        lappend moved [$bterm getName]
+                    }
+                }
+            }
+        }
+        set moved [lsort -unique $moved]
+        if {[llength $moved]} {
+            lappend faults "[llength $moved] west or east pins off their release 1.3 places, such as [lrange $moved 0 4]"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,7 @@ MACRO_TAGS = ["WB0", "WB1", "TW", "R0A", "R0B", "R1A", "R1B", "R2A", "R2B"]
 SKIP_PREFIX = ("FILLER", "TAP", "PHY_EDGE", "DECAP")
 # Nets with more pins than this carry no attribution (resets, enables)
 FANOUT_LIMIT = 24
+ROW_HEIGHT = 0.27
 
 
 def read_lef_sizes(paths):
@@ -59,6 +60,7 @@ def read_def(path):
     ports = {}
     nets = {}
     tracks = {}
+    rows = []
     section = None
     current = None
     port = None
@@ -72,6 +74,9 @@ def read_def(path):
                     units = int(words[3])
                 elif words[0] == "DIEAREA":
                     die = (int(words[6]) / units, int(words[7]) / units)
+                elif words[0] == "ROW":
+                    # ROW name site x y orient DO count BY 1 STEP step 0
+                    rows.append((int(words[3]) / units, int(words[4]) / units, int(words[7]), int(words[11]) / units))
                 elif words[0] == "TRACKS":
                     tracks.setdefault((words[1], words[8]), []).append(int(words[6]) / units)
                 elif words[0] in ("COMPONENTS", "PINS", "NETS"):
@@ -105,7 +110,7 @@ def read_def(path):
                 else:
                     rest = words
                 parse_net_words(current, rest, units)
-    return units, die, comps, ports, nets, tracks
+    return units, die, comps, ports, nets, tracks, rows
 
 
 def parse_net_words(net, words, units):
@@ -161,7 +166,7 @@ def unit_of(name):
 def main():
     def_path, lef_paths = sys.argv[1], sys.argv[2:]
     sizes, lef_pins = read_lef_sizes(lef_paths)
-    units, die, comps, ports, nets, tracks = read_def(def_path)
+    units, die, comps, ports, nets, tracks, rows = read_def(def_path)
 
     macros = {}
     for name, (master, x, y, orient) in comps.items():
@@ -269,7 +274,7 @@ def main():
         ("south of WB and R0", wb[1], r0[3], 0, macros["R0B"][2]),
     ]
     print()
-    print("Standard-cell area by column of the layout (unit of most area in each)")
+    print("Standard-cell area and rows by column of the layout (units of most area in each)")
     for name, x1, x2, y1, y2 in columns:
         value = 0.0
         by_unit = collections.Counter()
@@ -284,8 +289,19 @@ def main():
             if x1 <= cx < x2 and y1 <= cy < y2:
                 value += area[cell]
                 by_unit[unit] += area[cell]
+        # Rows of the column: the sites of each row between its edges
+        room = 0.0
+        for rx, ry, count, step in rows:
+            if not y1 <= ry < y2:
+                continue
+            lo = max(rx, x1)
+            hi = min(rx + count * step, x2)
+            if hi > lo:
+                room += (hi - lo) * ROW_HEIGHT
         top = ", ".join("%s %.0f" % kv for kv in by_unit.most_common(4))
-        print("  %-20s x %6.1f to %6.1f, y %6.1f to %6.1f: %8.1f um2 (%s)" % (name, x1, x2, y1, y2, value, top))
+        share = "%5.1f%%" % (100 * value / room) if room else "   - "
+        print("  %-20s x %6.1f to %6.1f, y %6.1f to %6.1f: %8.1f um2 of cells in %8.1f um2 of rows, %s (%s)"
+              % (name, x1, x2, y1, y2, value, room, share, top))
 
     # ---- wall crossings --------------------------------------------------
     wall_w = r1a[1]

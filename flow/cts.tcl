@@ -188,10 +188,20 @@ foreach inst [$block getInsts] {
 set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead + $macro_route_shift}]
 set step         [expr {round($macro_branch_step * $dbu)}]
 
+# Per-macro targets from the registers that launch into each macro
+if {$macro_target_from_launch} {
+    source flow/macro_launch.tcl
+    set macro_targets [launch_targets $macro_route_shift]
+}
+
 dict for {name root} $macro_roots {
     set inst [$block findInst $name]
     set pin  [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
+    set target $macro_target
+    if {$macro_target_from_launch} {
+        set target [lindex [dict get $macro_targets $name] 3]
+    }
     if {!$found} {
         error "Clock pin of macro $name has no shape"
     }
@@ -246,7 +256,7 @@ dict for {name root} $macro_roots {
             continue
         }
         set best_foreseen [lindex $best 4]
-        set aim [expr {$macro_target - $macro_tap_early}]
+        set aim [expr {$target - $macro_tap_early}]
         if {($foreseen <= $aim && ($best_foreseen > $aim || $foreseen > $best_foreseen)) ||
             ($foreseen > $aim && $best_foreseen > $aim && $foreseen < $best_foreseen)} {
             set best $tap
@@ -287,7 +297,7 @@ dict for {name root} $macro_roots {
     set arrival [slow_arrival [get_pins $name/clk] core_clk]
     set pads 0
     set pad_delay $macro_pad_delay
-    while {$macro_target - $arrival > max($macro_branch_tolerance, $pad_delay)} {
+    while {$target - $arrival > max($macro_branch_tolerance, $pad_delay)} {
         insert_buffer -buffer_cell $macro_pad_buffer -load_pins [get_pins [$last getName]/A] \
             -location [lindex $sites 0] -buffer_name macro_clock -net_name macro_clock
         estimate_parasitics -placement
@@ -300,11 +310,11 @@ dict for {name root} $macro_roots {
     # The buffer at the clock pin drives 25 fF, so its size moves the
     # arrival by a few ps a step. The size nearest the target is kept.
     set best_master [[$last getMaster] getName]
-    set best_miss   [expr {abs($arrival - $macro_target)}]
+    set best_miss   [expr {abs($arrival - $target)}]
     foreach master $macro_pin_buffers {
         replace_cell [$last getName] $master
         estimate_parasitics -placement
-        set miss [expr {abs([slow_arrival [get_pins $name/clk] core_clk] - $macro_target)}]
+        set miss [expr {abs([slow_arrival [get_pins $name/clk] core_clk] - $target)}]
         if {$miss < $best_miss} {
             set best_master $master
             set best_miss   $miss
@@ -315,7 +325,10 @@ dict for {name root} $macro_roots {
     set arrival [slow_arrival [get_pins $name/clk] core_clk]
     puts [format "Macro clock: %s tapped at %s, branch of %d buffers over %.0f um, %d delay buffers and %s at the pin, foreseen at %.1f ps, at %.1f ps against %.1f ps" \
               $name [$tap_net getName] [llength $sites] [expr {double($length) / $dbu}] $pads $best_master \
-              $foreseen $arrival $macro_target]
+              $foreseen $arrival $target]
+    if {$macro_target_from_launch} {
+        report_macro_lead $name $macro_targets
+    }
 }
 detailed_placement
 
@@ -382,6 +395,9 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $r
 report_clock_latency -digits 1 > $report_dir/clock.rpt
 foreach name [dict keys $macro_roots] {
     puts [format "Macro clock: %s at %.1f ps" $name [slow_arrival [get_pins $name/clk] core_clk]]
+    if {$macro_target_from_launch} {
+        report_macro_lead $name $macro_targets
+    }
 }
 report_clock_skew -digits 1 >> $report_dir/clock.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/clock.rpt

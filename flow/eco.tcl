@@ -55,11 +55,27 @@ proc slow_arrival {pin clock} {
 }
 
 set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
+if {$macro_target_from_launch} {
+    source flow/macro_launch.tcl
+    set macro_targets [launch_targets 0]
+
+    # The layout checks measure each macro against the target set here.
+    set target_file [open $build_dir/eco/macro_targets.txt w]
+    puts $target_file "# Macro clock targets at SS of the ECO stage (flow/eco.tcl, flow/macro_launch.tcl), in ps"
+    dict for {name figures} $macro_targets {
+        puts $target_file [format "%s %.3f" $name [lindex $figures 3]]
+    }
+    close $target_file
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set name   [$inst getName]
+    set target $macro_target
+    if {$macro_target_from_launch} {
+        set target [lindex [dict get $macro_targets $name] 3]
+    }
     set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
     if {![string match macro_clock* [$driver getName]]} {
         error "Clock pin of $name is not driven by its branch"
@@ -67,10 +83,10 @@ foreach inst [$block getInsts] {
     set was       [[$driver getMaster] getName]
     set was_time  [slow_arrival [get_pins $name/clk] core_clk]
     set best      $was
-    set best_miss [expr {abs($was_time - $macro_target)}]
+    set best_miss [expr {abs($was_time - $target)}]
     foreach master $macro_pin_buffers {
         replace_cell [$driver getName] $master
-        set miss [expr {abs([slow_arrival [get_pins $name/clk] core_clk] - $macro_target)}]
+        set miss [expr {abs([slow_arrival [get_pins $name/clk] core_clk] - $target)}]
         if {$miss < $best_miss - 1.0} {
             set best      $master
             set best_miss $miss
@@ -78,7 +94,10 @@ foreach inst [$block getInsts] {
     }
     replace_cell [$driver getName] $best
     puts [format "Macro clock: %s at %.1f ps with %s, at %.1f ps with %s, against %.1f ps" $name \
-              $was_time $was [slow_arrival [get_pins $name/clk] core_clk] $best $macro_target]
+              $was_time $was [slow_arrival [get_pins $name/clk] core_clk] $best $target]
+    if {$macro_target_from_launch} {
+        report_macro_lead $name $macro_targets
+    }
 }
 
 # ----------------------------------------------------------------------------

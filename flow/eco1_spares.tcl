@@ -10,13 +10,16 @@
 # most registers that match its patterns, moved by the offset in um. The
 # wide data stores are left out, so that ctrl, ring and fill follow the
 # control and address logic.
+# An implementation's settings may give a table of their own.
 #   name  registers               left out                                              dx     dy
+if {![info exists spare_clusters]} {
 set spare_clusters {
     ctrl  {u_ctrl.* u_status.*}   {u_ctrl.phase_table* u_ctrl.twiddle_stage*}          0.0    0.0
     play  {u_play.*}              {}                                                   0.0    0.0
     ring  {u_ring.*}              {u_ring.map* u_ring.held* u_ring.*wr_data_q*}       -8.64  -4.32
     tap   {u_tap.* u_weight.*}    {}                                                   0.0    0.0
     fill  {u_fill.*}              {u_fill.entry_data* u_fill.wr_data*}                 0.0    0.0
+}
 }
 # The ring's densest square lies on an M4 and M7 peak over the address
 # registers, so its cluster stands a little south-west of it.
@@ -91,6 +94,59 @@ proc nearest_leaf {x y} {
 # with set_dont_touch. The caller's global_connect joins VDD and VSS by the
 # rules stored with the floorplan. Mode plan only reports. Both return the
 # centres in um.
+# Centres of the gates up to depth gates ahead of the D pins of a
+# cluster's registers, registers and clock cells left out
+proc cone_points {cluster depth} {
+    global spare_clusters
+    set block [ord::get_db_block]
+    set patterns {}
+    foreach {name registers left_out dx dy} $spare_clusters {
+        if {$name eq $cluster} {
+            set patterns $registers
+        }
+    }
+    set front {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+                lappend front [[$inst findITerm D] getNet]
+                break
+            }
+        }
+    }
+    set seen [dict create]
+    set points {}
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isOutputSignal] || [dict exists $seen [$inst getName]] ||
+                    [$inst findITerm CLK] ne "NULL" || [string match ICG* $master] || [string match TIE* $master]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                set box [$inst getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {![llength $points]} {
+        error "No logic ahead of the registers of spare cluster $cluster"
+    }
+    return $points
+}
+
 proc place_spare_cells {{mode place}} {
     global spare_clusters spare_kinds spare_tie spare_tie_pins spare_window spare_bin \
         spare_search spare_reach spare_gcells spare_trace_pins spare_trace_depth \
@@ -151,6 +207,15 @@ proc place_spare_cells {{mode place}} {
         }
     }
 
+    # A cluster named in spare_cone_depth follows the logic ahead of its
+    # registers' D pins, to that many gates back, in place of the registers.
+    global spare_cone_depth
+    if {[info exists spare_cone_depth]} {
+        dict for {cluster depth} $spare_cone_depth {
+            set points($cluster) [cone_points $cluster $depth]
+        }
+    }
+
     # Routing layers and gcells
     lassign [split $signal_layers -] low_name high_name
     set low  [[$tech findLayer $low_name] getRoutingLevel]
@@ -200,6 +265,17 @@ proc place_spare_cells {{mode place}} {
         set cx [expr {round(($i + 0.5) * $step + $dx * $dbu)}]
         set cy [expr {round(($j + 0.5) * $step + $dy * $dbu)}]
         dict set centres $cluster [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+        if {[info exists spare_cone_depth] && [dict exists $spare_cone_depth $cluster]} {
+            set near 0
+            foreach point $points($cluster) {
+                lassign $point x y
+                if {hypot($x - $cx, $y - $cy) <= $spare_reach * $dbu} {
+                    incr near
+                }
+            }
+            puts [format "Spare cluster %s: %d of the %d gates ahead of its registers lie within %.0f um of its centre" \
+                      $cluster $near [llength $points($cluster)] $spare_reach]
+        }
 
         # Free sites in the search square. Fill counts as free; cells,
         # blockages and cells planned for earlier clusters do not.

@@ -22,6 +22,8 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
+set strips {}
+
 # South of the R1 and R2 wall, the east-west wires of the south half share
 # one strip with the cells placed in it. A partial blockage keeps those
 # cells below wall_strip_density percent of the strip's rows, and of
@@ -51,11 +53,29 @@ if {$wall_strip_density ne ""} {
     }
 }
 
+# At the west mouth of the channel between R1A and R1B, the wires that take
+# the channel meet R1's pin wires. A partial blockage keeps the cells there
+# below channel_mouth_density percent, over channel_mouth_reach um west of
+# R1's halo and channel_mouth_span um beyond the channel to north and south.
+if {$channel_mouth_density ne ""} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set halo  [expr {round($macro_halo * $dbu)}]
+    set lower [[$block findInst u_ring.R1B.u_macro] getBBox]
+    set upper [[$block findInst u_ring.R1A.u_macro] getBBox]
+    set span  [expr {round($channel_mouth_span * $dbu)}]
+    set mouth [odb::dbBlockage_create $block [expr {[$lower xMin] - $halo - round($channel_mouth_reach * $dbu)}] \
+                   [expr {[$lower yMax] - $span}] [expr {[$lower xMin] - $halo}] [expr {[$upper yMin] + $span}]]
+    $mouth setSoft
+    $mouth setMaxDensity $channel_mouth_density
+    lappend strips $mouth
+}
+
 global_placement -timing_driven -density $place_density {*}$place_options
 
 # The partial blockage served the placement alone. DEF has no soft blockage
 # with a density, so it goes before the results are written.
-if {$wall_strip_density ne ""} {
+if {$wall_strip_density ne "" || $channel_mouth_density ne ""} {
     foreach strip $strips {
         odb::dbBlockage_destroy $strip
     }

@@ -406,10 +406,29 @@ proc slow_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
+# With macro_target_from_launch, each macro's target is the one that the
+# ECO stage set from its launching registers.
 set macro_target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
+if {$macro_target_from_launch} {
+    set path $build_dir/eco/macro_targets.txt
+    if {![file exists $path]} {
+        fail "no macro clock targets in $path"
+    }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {![string match #* $line] && [regexp {\.([A-Z0-9]+)\.u_macro$} [lindex $line 0] -> tag]} {
+            set own_target($tag) [lindex $line 1]
+        }
+    }
+    close $file
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {\.([A-Z0-9]+)\.u_macro$} [$inst getName] -> tag]} {
         set macro_clock($tag) [slow_arrival [get_pins [$inst getName]/clk]]
+        set target_of($tag) [expr {[info exists own_target($tag)] ? $own_target($tag) : $macro_target}]
+        if {$macro_target_from_launch && ![info exists own_target($tag)]} {
+            fail "no clock target for macro $tag in $path"
+        }
     }
 }
 
@@ -465,7 +484,7 @@ foreach class $classes {
     }
     set clock -
     if {[info exists macro_clock($class)]} {
-        set clock [format %+.1f [expr {$macro_clock($class) - $macro_target}]]
+        set clock [format %+.1f [expr {$macro_clock($class) - $target_of($class)}]]
     }
     puts [format $row $class [dict size $served($class)] [llength $cells($class)] $tree $route \
               [format %.1f $delay_ff] [format %.1f $delay_ss] \
@@ -490,7 +509,7 @@ foreach class $classes {
     }
     if {[info exists macro_clock($class)]} {
         figure $class clock_ps [format %.1f $macro_clock($class)]
-        figure $class clock_target_ps [format %.1f $macro_target]
+        figure $class clock_target_ps [format %.1f $target_of($class)]
     }
 }
 
@@ -503,7 +522,11 @@ foreach inst $delay_cells {
 puts [format $row all - [llength $delay_cells] $tree_total [expr {[llength $delay_cells] - $tree_total}] \
           - - - - - - - - -]
 puts ""
-puts "Macro clocks are midway between early and late arrival at the slow corner, against [format %.1f $macro_target] ps."
+if {$macro_target_from_launch} {
+    puts "Macro clocks are midway between early and late arrival at the slow corner, each against the target of its launching registers."
+} else {
+    puts "Macro clocks are midway between early and late arrival at the slow corner, against [format %.1f $macro_target] ps."
+}
 puts "$shared delay cells serve endpoints of several classes, and $off_path lie on no endpoint's worst path."
 puts ""
 foreach line $figure_lines {

@@ -59,6 +59,10 @@ set core_width        295.056
 set core_height       196.560
 set die_width         299.376
 set die_height        200.880
+# Slot of the SoC that the die must fit, in um (empty: none). A block with
+# a slot also keeps the west and east pins of its pin table.
+set slot_width        ""
+set slot_height       ""
 
 # Macro columns: west edges of WB and R0 from the core's west edge, and the
 # east edge of R2 from the core's east edge, in um
@@ -149,6 +153,11 @@ set place_options      {}
 set wall_strip_density ""
 set wall_strip_reach   0
 set wall_mouth_density 0
+# Highest density of cells at the west mouth of the channel between R1A and
+# R1B, in percent (empty: none), with its reach west and span in um
+set channel_mouth_density ""
+set channel_mouth_reach   12.0
+set channel_mouth_span    6.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -185,6 +194,11 @@ set macro_branch_tolerance 5
 # extraction (runs 39 to 41), while the branches kept theirs, so the
 # branches aim that much later.
 set macro_route_shift      5
+# With 1, each macro aims at the registers that launch into it, at SS and
+# at FF, in place of the mean of all registers at SS. Release 1.3's write
+# data registers of R1A and R1B were clocked 6 to 11 ps before the mean at
+# FF and took 394 delay cells (runs 115 to 117).
+set macro_target_from_launch 0
 # Taps are chosen this much ahead of the target, which delay buffers then
 # make up
 set macro_tap_early        0

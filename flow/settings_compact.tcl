@@ -35,10 +35,14 @@ set max_place_util    0.76
 
 # WB and R0 stand back to back, which frees the 8.28 um blocked gap. The
 # west and east logic columns lose most of the width, since they were
-# filled to about 25% in release 1.4 against 45% between R0 and R1.
-set wb_column_x       22.0
-set r0_column_x       38.72
-set r2_column_east    22.0
+# filled to about 25% of their rows in release 1.4 against 47% between R0
+# and R1. With 22 um on each side, two gcell edges stayed over capacity
+# south of the centre column; 4 um moved from the west, the least used
+# column, to the east, where R2's pin edge ran at 84 to 93% of its
+# vertical tracks, left none (trials 1 and 2, run record 21).
+set wb_column_x       18.0
+set r0_column_x       34.72
+set r2_column_east    26.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -51,3 +55,30 @@ set r2_column_east    22.0
 set pin_places          flow/pin_places_r12.txt
 set pin_places_die      299.376
 set south_pin_shift     -29.760
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Release 1.3's clusters, kinds and counts. The ctrl cluster stands at the
+# read multiplexer of axil_rdata (the gates up to four ahead of the
+# axil_rdata registers' D pins), where a register change of the control
+# port would be made, since release 1.4's change took 13 of its cells there.
+#   name  registers               left out                                              dx     dy
+set spare_clusters {
+    ctrl  {u_ctrl.axil_rdata*}    {}                                                   0.0    0.0
+    play  {u_play.*}              {}                                                   0.0    0.0
+    ring  {u_ring.*}              {u_ring.map* u_ring.held* u_ring.*wr_data_q*}        0.0    0.0
+    tap   {u_tap.* u_weight.*}    {}                                                   0.0    0.0
+    fill  {u_fill.*}              {u_fill.entry_data* u_fill.wr_data*}                 0.0    0.0
+}
+set spare_cone_depth {ctrl 4}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Each macro's branch aims at the arrivals of the registers that launch
+# into it, at SS and FF, in place of the mean of all registers, which left
+# 394 delay cells on R1A's and R1B's write data in release 1.3.
+set macro_target_from_launch 1

@@ -302,7 +302,9 @@ fi
 # The frozen table's exceptions of change 1 against the ECO's patch report,
 # with one removed cell left out
 eco_report=${ECO_REPORT:-$build/eco1/patch.txt}
-if [ -f "$eco_report" ]; then
+if [ "$eco_report" = none ]; then
+  echo "eco1_frozen: not run, this layout's frozen table has no exceptions to check"
+elif [ -f "$eco_report" ]; then
   awk '/^    "_[0-9]+_",/ && !dropped { dropped = 1; next } { print }' signoff/hanley_ref_eco1.toml \
       > "$bad/eco1_frozen.toml"
   expect eco1_frozen 'FAIL: the except list' python3 flow/eco1_frozen.py "$eco_report" "$bad/eco1_frozen.toml" --check
