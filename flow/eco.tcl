@@ -233,6 +233,14 @@ proc hold_endpoints {margin} {
 
 unset_dont_use $hold_cells
 set hold_inserted 0
+set hold_spared   [dict create]
+proc hold_slack {pin corner} {
+    set ends [find_timing_paths -to $pin -path_delay min -scene $corner]
+    if {![llength $ends]} {
+        return 1e9
+    }
+    return [get_property [lindex $ends 0] slack]
+}
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set pins [hold_endpoints $eco_hold_margin]
     if {![llength $pins]} {
@@ -246,6 +254,21 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
         lassign [$inst getLocation] x y
         if {$eco_hold_at_pin && [[$inst getMaster] isBlock]} {
             lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        }
+        # A delay cell on an endpoint with less setup slack than its own
+        # delay broke setup there (run record 21, trials 6, 8 and 9), so
+        # such an endpoint is left alone while its hold slack at either
+        # corner stays above eco_hold_tight_margin.
+        if {$eco_hold_setup_guard > 0} {
+            set setup_end [find_timing_paths -to $pin -path_delay max -scene slow]
+            if {[llength $setup_end] && [get_property [lindex $setup_end 0] slack] < $eco_hold_setup_guard} {
+                set hold_worst [expr {min([hold_slack $pin slow], [hold_slack $pin fast])}]
+                if {$hold_worst >= $eco_hold_tight_margin} {
+                    dict set hold_spared [get_full_name $pin] [format "setup %.1f ps, hold %.1f ps" \
+                        [get_property [lindex $setup_end 0] slack] $hold_worst]
+                    continue
+                }
+            }
         }
         insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -265,6 +288,9 @@ if {$eco_repair_limits} {
 }
 set left [hold_endpoints $eco_hold_margin]
 puts "ECO hold: $hold_inserted delay cells, [llength $left] endpoints left below $eco_hold_margin ps"
+dict for {name figures} $hold_spared {
+    puts "ECO hold: $name left without a delay cell, $figures"
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the changes

@@ -237,6 +237,11 @@ set hold_margin       10
 # on five shift paths (run 47).
 set eco_hold_margin   8
 set eco_hold_rounds   3
+# An endpoint whose setup slack at SS is below eco_hold_setup_guard ps
+# gets no ECO delay cell while its hold slack stays at eco_hold_tight_margin
+# or more (guard 0: every endpoint below the margin gets one)
+set eco_hold_setup_guard 0
+set eco_hold_tight_margin 7
 # A delay cell before a macro pin stands at the pin, not at the macro's
 # origin, and the ECO stage repairs slew and load after its delay cells
 set eco_hold_at_pin   0

@@ -82,3 +82,23 @@ set spare_cone_depth {ctrl 4}
 # into it, at SS and FF, in place of the mean of all registers, which left
 # 394 delay cells on R1A's and R1B's write data in release 1.3.
 set macro_target_from_launch 1
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+# Cells at the west mouth of the ring channel stay below 30% of its rows:
+# without the limit one to four gcell edges went over capacity 5 to 11 um
+# west of R1's halo, just south of the channel (trial 5, run record 21).
+set channel_mouth_density 30
+
+# Power recovery left 5.0 ps of setup on the route stage's extraction, and
+# the ECO stage's own delay cells and routes then took 5.9 ps more, to
+# -0.9 ps (trial 10), so recovery stops at 10 ps.
+set recover_setup_margin 10
+
+# A delay cell of the ECO stage on u_play.next_symbol[1] broke its setup,
+# which had 21 ps, where its hold at FF already had 7.0 ps (trials 6 and 8),
+# so endpoints with under 30 ps of setup keep 7 ps of hold without one.
+set eco_hold_setup_guard  30
+set eco_hold_tight_margin 7
