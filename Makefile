@@ -1088,20 +1088,22 @@ scan-enable:
 	grep -E '^(scan_en:|FIGURE)' $(SCAN_EN_DIR)/report.txt
 
 # Power tables of the documents, from the last power and shift-power runs.
-# LAYOUT_RUN names the run that made the layout, for the tables' text.
+# LAYOUT_RUN names the run that made the layout, for the tables' text, and
+# TABLE_TAG the tables of another layout (NAME.TAG), such as compact.
 power-report:
 	test -n "$(LAYOUT_RUN)" || { echo "power-report: name the layout's run, as LAYOUT_RUN=NUMBER"; exit 1; }
 	for load in $(POWER_LOADS); do $(MAKE) -s clock-regions CLOCK_LOAD=$$load || exit 1; done
 	python3 flow/power_report.py --power $(POWER_DIR) --shift $(SHIFT_POWER_DIR) --netlist $(POWER_NETLIST) \
 	    --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --layout-run $(LAYOUT_RUN) \
-	    doc/power.rst doc/integration.rst
+	    $(if $(TABLE_TAG),--tag $(TABLE_TAG)) doc/power.rst doc/integration.rst
 
 # Pin and scan chain tables of the integration notes, from the final layout
 # and the last scan check
 pin-table:
 	test -n "$(LAYOUT_RUN)" || { echo "pin-table: name the layout's run, as LAYOUT_RUN=NUMBER"; exit 1; }
 	python3 flow/pin_table.py --def $(BUILD)/final/$(DESIGN).def --chains $(SCAN_REPORT) \
-	    --shift-log $(SCAN_DIR)/sim.log --layout-run $(LAYOUT_RUN) doc/integration.rst
+	    --shift-log $(SCAN_DIR)/sim.log --layout-run $(LAYOUT_RUN) $(if $(TABLE_TAG),--tag $(TABLE_TAG)) \
+	    doc/integration.rst
 
 # SLVT share of the newest layout
 VT_DEF ?= $(LATEST)/$(DESIGN).def

@@ -184,7 +184,16 @@ proc macro_targets {common} {
 if {[info exists mean(core_clk)] && [info exists macro_arrival]} {
     set registers $middle(core_clk,registers)
     set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $macro_clock_lead}]
-    set targets [macro_targets $target]
+    # The ECO stage's targets are set at SS. At FF each macro is given
+    # against the registers' mean less the lead, as before.
+    if {$corner eq "slow"} {
+        set targets [macro_targets $target]
+    } else {
+        set targets {}
+        foreach name [dict keys $macro_arrival] {
+            dict set targets $name $target
+        }
+    }
     dict for {name arrival} $macro_arrival {
         set target [dict get $targets $name]
         puts [format "Macro clock %-24s %7.1f ps, target %.1f ps, %+.1f ps" $name $arrival $target \
