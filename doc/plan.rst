@@ -1327,7 +1327,10 @@ die                                <= 240.000 x   the slot; own floorplan check
 west and east pin centres          release 1.3's  own floorplan check
 setup and hold, every corner       >= 0           5% OCV
 hold at FF, func                   >= +6.7 ps     release 1.2's figure
-standard-cell power, full load     <= 15.267 mW   102% of release 1.4's
+standard-cell power, full load,    <= 15.142 mW   102% of release 1.4's
+sign-off                                          14.845 mW
+standard-cell power, full load,    <= 15.267 mW   102% of release 1.4's
+own power check                                   14.968 mW
 global-route overflow              0 edges        after the first route and
                                                   after repair
 detailed routing                   no violation

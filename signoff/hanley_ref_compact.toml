@@ -94,8 +94,10 @@ reason = "change 4 implements release 1.4's logic afresh in a narrower slot"
 # ----------------------------------------------------------------------------
 
 # Hold at FF stays at or above release 1.2's 6.7 ps, and the power of the
-# cells at full load (power less macro power) within 102% of release 1.4's
-# 14.968 mW.
+# cells at full load (power less macro power) within 102% of release 1.4's.
+# The own power check gave release 1.4 14.968 mW and this sign-off 14.845
+# mW (65.801 mW less release 1.3's 50.956 mW of macros), so the bound is
+# 102% of the sign-off's own figure.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.0067
@@ -103,4 +105,4 @@ min    = 0.0067
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 15.267
+max    = 15.142
