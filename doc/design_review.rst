@@ -314,7 +314,45 @@ the inputs. Its findings are listed below, with the runs of run record 19.
      - No tapped net was within 40 ps of its critical slack (the least was 74.0 ps, ARM's QN, and 51.4 ps after the change). The write commit's AND3, 21.4 ps short over the core period (run 115), was bypassed, and write data bit 4 was taken from its INVx2 after the register's QN broke the slew limit (run 116).
      - Sign-off slack and electrical at every corner on run 117, with setup +8.1 ps and hold at FF +9.0 ps as in release 1.3; the changed paths' slack in the ECO's log (run record 19).
 
-7 Open points
+7 Change 4 review
+=================
+
+Change 4 (the compact derivative, specification section 16) was reviewed
+before its first placement, with the requirements, the plan, the block's
+floorplan scripts and checks and release 1.3's and 1.4's run records as the
+inputs. Its findings are listed below, with the runs of run record 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - Outside the macros, halos, the blocked gap between WB and R0, the channel's rows and the keep-out at R1's pin edge, the rows of a 235.44 um core hold 11,526 um2 of cells at about 56%, which needs a placement density of about 0.60, where release 1.2 overflowed at the ring multiplexers and R1's pin edge.
+     - high
+     - WB and R0 abut, which leaves 22,548.6 um2 of rows at about 51%. The placement density stays 0.50 (the placer raises it to 0.52), the strip south of the wall stays at 35% and the channel's west mouth is held at 30% (specification, sections 16.1 and 16.5).
+     - The budget (``make compact-budget``); the route stage's overflow and a fresh global route of each trial, runs 119 to 128 (run record 21); ``make check-overflow`` in ``make compact-checks``.
+   * - DV-2
+     - The slot gives an aspect of 1.198 and about 70% starting utilization, which the block's floorplan check refuses (1.5 +- 0.05, 52 to 65%).
+     - medium
+     - The derivative's settings give their own core, aspect 1.199 and utilization bounds of 62 to 76%; the block's check keeps 1.5:1 and 52 to 65% for release 1.4, whose report is unchanged.
+     - ``make compact-check-floorplan`` and its bad inputs (a core cut by 40 rows, every cell copied) in ``make ci``.
+   * - DV-3
+     - Every column stands against the north edge, so the strips are south only (28.13 and 19.92 um); a 256x128 macro in R0 or MY is 84 um tall and fits neither.
+     - low
+     - No macro moves into a strip. TW stays against the north edge of the centre column, and the wall's supply is counted as M6 over 168 um, the 8.64 um channel and the 19.92 um strip against 1,113 crossings (specification, section 16.4).
+     - The budget's crossing count against the tracks; the fresh global route of run 128 (run record 21).
+   * - DV-4
+     - The locked limits bound only the area and the frozen table only the pin order, so a die of 244.08 by 197.40 um or 236.52 by 203.76 um passes, and so do west or east pins moved along their edges.
+     - high
+     - The derivative's floorplan check holds the die to at most 240.000 by 200.880 um and every west and east pin centre to release 1.3's.
+     - ``make compact-check-floorplan-fails``: both dies and a west and an east pin moved three M4 tracks are refused, in ``make ci``.
+
+8 Open points
 =============
 
 The points below were found by reasoning or by probes of the testbench, and

@@ -127,6 +127,16 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 116 DONE from QN (19)            ECO          +4.0      0        +7.7      0         0      32,690
 117 DONE from INVx2 (19)         ECO          +4.0      0        +7.7      0         0      32,690
 118 Trial sign-off (19)          sign-off     +8.1      0        +9.0      0         0      -
+119 Compact columns 22 (21)      final        +2.8      0        +8.9      2         0      -
+120 West 18, east 26 (21)        routing      +65.2     0        -2.9      0         0      32,747
+121 Density 0.56 (21)            routing      +34.9     0        +2.8      1         0      32,664
+122 Keep-out 3.24 um (21)        routing      +37.0     0        +5.2      5         0      32,774
+123 Launch targets (21)          final        +4.2      0        +7.0      4         0      32,619
+124 Channel mouth 30% (21)       final        -1.9      -1.9     +8.6      0         0      32,614
+125 Recovery to 10 ps (21)       final        -1.9      -1.9     +8.6      0         0      32,614
+126 Buffer for delay cell (21)   final        -1.7      -1.8     +8.6      0         0      32,614
+127 Setup guard (21)             final        -0.9      -0.9     +8.6      0         0      32,614
+128 Guard, recovery 10 ps (21)   final        +6.9      0        +8.6      0         0      32,614
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -178,9 +188,15 @@ Runs 115 to 118 are change 3, the metal-only ECO on run 114's database
 (run record 19), on eight threads. Run 115 stopped at the trial global
 route of the changed nets, and its WNS is the changed path's on the
 router's estimate. Runs 116 and 117 give the ECO stage's own figures. Run
-118 Trial sign-off (19)          sign-off     +8.1      0        +9.0      0         0      -
-gives the sign-off's setup at SS and hold at FF. Run 117 is the layout of
+118 gives the sign-off's setup at SS and hold at FF. Run 117 is the layout of
 release 1.4, whose release run is run record 20.
+Runs 119 to 128 are change 4, the compact derivative (run record 21), on
+eight threads from change 3's synthesis. Runs 120 to 122 were judged at
+the route stage and stopped there, and their figures are the route stage's
+after detailed routing. The others give the flow's figures after the final
+stage, which failed its setup check in runs 124 to 127. Run 119's layout
+was rebuilt over by later runs before its area was read. Run 128 is the
+derivative's layout.
 
 RTL freeze
 ==========
