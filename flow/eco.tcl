@@ -259,13 +259,34 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
         # delay broke setup there (run record 21, trials 6, 8 and 9), so
         # such an endpoint is left alone while its hold slack at either
         # corner stays above eco_hold_tight_margin.
+        # Where the hold path comes from an input port, whose hold reads
+        # up to eco_port_hold_extra ps better here than at sign-off, the
+        # delay cell goes after the port's input buffer instead, off the
+        # setup path (run record 21, run 128's first sign-off).
         if {$eco_hold_setup_guard > 0} {
             set setup_end [find_timing_paths -to $pin -path_delay max -scene slow]
             if {[llength $setup_end] && [get_property [lindex $setup_end 0] slack] < $eco_hold_setup_guard} {
+                set hold_end [find_timing_paths -to $pin -path_delay min -scene fast]
+                set start [expr {[llength $hold_end] ? [get_property [lindex $hold_end 0] startpoint] : ""}]
+                if {$start ne "" && [string first / [get_full_name $start]] < 0} {
+                    set port [$block findBTerm [get_full_name $start]]
+                    set driver [lindex [[$port getNet] getITerms] 0]
+                    set buffered [[[$driver getInst] findITerm Y] getNet]
+                    if {![dict exists $hold_spared [$buffered getName]]} {
+                        lassign [[$driver getInst] getLocation] bx by
+                        insert_buffer -buffer_cell [lindex $hold_cells 0] -net [get_nets [$buffered getName]] \
+                            -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+                            -buffer_name hold_eco -net_name hold_eco
+                        dict set hold_spared [$buffered getName] [format "input %s delayed after its buffer for %s" \
+                            [get_full_name $start] [get_full_name $pin]]
+                        incr hold_inserted
+                    }
+                    continue
+                }
                 set hold_worst [expr {min([hold_slack $pin slow], [hold_slack $pin fast])}]
                 if {$hold_worst >= $eco_hold_tight_margin} {
-                    dict set hold_spared [get_full_name $pin] [format "setup %.1f ps, hold %.1f ps" \
-                        [get_property [lindex $setup_end 0] slack] $hold_worst]
+                    dict set hold_spared [get_full_name $pin] [format "%s left without a delay cell, setup %.1f ps, hold %.1f ps" \
+                        [get_full_name $pin] [get_property [lindex $setup_end 0] slack] $hold_worst]
                     continue
                 }
             }
@@ -288,8 +309,8 @@ if {$eco_repair_limits} {
 }
 set left [hold_endpoints $eco_hold_margin]
 puts "ECO hold: $hold_inserted delay cells, [llength $left] endpoints left below $eco_hold_margin ps"
-dict for {name figures} $hold_spared {
-    puts "ECO hold: $name left without a delay cell, $figures"
+dict for {name text} $hold_spared {
+    puts "ECO hold: $text"
 }
 
 # ----------------------------------------------------------------------------
