@@ -5,7 +5,7 @@
 Change 4 implements release 1.4's logic afresh in a die of 239.976 by
 200.880 um, from the budget of section 16 of the specification. This record
 gives the trials (runs 119 to 128), each judged at the route stage's global
-route, and the layout that was kept (run 128). Every run is on eight
+route, the layout that was kept (run 129) and its trial sign-off. Every run is on eight
 threads, from change 3's synthesis, with release 1.3's flow and the
 settings of ``flow/settings_compact.tcl``.
 
@@ -78,7 +78,12 @@ delay cell of the ECO stage (25.5 ps) with 21 ps of setup to spare and
 and the worst end moved to the transform's multiplier, 0.9 ps short, where
 power recovery had left 5.0 ps and the ECO stage's routes took 5.9 ps more.
 Run 128 recovers power to 10 ps and meets setup with +6.9 ps and hold with
-+8.6 ps in the flow's timing.
++8.6 ps in the flow's timing. Its sign-off read hold at FF +5.9 ps, under
+the 6.7 ps goal, on the endpoint that run 127 had left without a delay
+cell: the hold path came from the input ``trig_symbol[1]``, whose hold reads
+about 1 ps better in the flow than at sign-off. Run 129 puts that delay
+cell after the port's input buffer, off the setup path, and is otherwise
+run 128.
 
 The fresh global route of run 128 gives 120% at the tightest gcells, over
 R1B at (160.7, 33.1) um, and 3.9% of the die above 100%, against release
@@ -87,3 +92,102 @@ more lies over the R1 and R2 wall, mostly over the lower third of R1B and
 R2B, where M6 carries the wall's crossings at 95 to 100% of its tracks. The
 derivative keeps the wall and its crossings, so that share was not brought
 down further.
+
+3 Run 129
+=========
+
+Run 129 is the derivative's layout, built by ``make compact`` at commit
+de67114, and its trial sign-off is ``make signoff SIGNOFF_JOBS=12`` in the
+checkout (not a release run: the build folder was not empty and nothing was
+recorded). The sign-off passed 28 checks; goals failed on the cell power,
+which stands in ``signoff/pending``, and record failed because
+``runs/signoff.csv`` has no row of ``hanley_ref_compact`` yet.
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF FAIL hanley_ref_compact (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+    fail cell_power_mw: 15.279 (at most 15.142), pending
+
+The own checks of ``make compact-checks`` passed but one: the timing views
+differ from flat timing by up to 16.0 ps on the arcs of ``scan_out[0]``,
+``scan_out[4]`` and ``scan_out[14]`` (11 arcs at SS, 5 at FF, 3 ps
+allowed). The output cells of those ports stand 16 to 18 um from their pins
+(``scan_out[14]``'s is an HB1xp67 behind a delay cell), where ``scan_out[7]``,
+which passes, has its buffer 4 um from its pin; why the model and flat
+timing part there was not traced.
+
+The table below sets run 129 beside release 1.4 (run 117, run record 20).
+Sign-off rows are the sign-off's, the rest the own checks'.
+
+=================================== ==================== ====================
+Figure                              Release 1.4          Run 129
+=================================== ==================== ====================
+die                                 299.376 x 200.880    239.976 x 200.880
+setup, SS                           +8.1 ps              +13.7 ps
+hold, SS / FF                       +15.7 / +9.0 ps      +23.3 / +9.0 ps
+standard-cell area                  11,525.8 um2         11,485.3 um2
+utilization of the core             56.4%                70.4%
+wire (sign-off)                     983,759 um           952,200 um
+global route, first / after repair  0 / 0 edges          0 / 0 edges
+fresh global route                  119%, 1.9%           120%, 3.9%
+SLVT share                          2.93%                3.01%
+delay cells (all / tree / route)    2,498                2,502 / 2,235 / 267
+delay cells at macros               619 (R1A, R1B: 394)  372 (R1A, R1B: 150)
+core_clk skew, SS / FF              40.0 / 28.2 ps       36.8 / 24.7 ps
+core_clk insertion, SS / FF         263.0 / 170.1 ps     270.6 / 173.9 ps
+macro lead, least, SS / FF          27.7 / 10.3 ps       24.1 / 11.8 ps
+cell power, full load (own)         14.968 mW            15.397 mW, 102.9%
+cell power, full load (sign-off)    14.845 mW            15.279 mW, 102.9%
+idle / partial load                 10.1% / 67.1%        10.0% / 66.8%
+scan shift power                    12.681 mW            12.385 mW
+static IR drop, worse rail          1.17%                1.18%
+chains                              897 to 898           897 to 898
+views against flat timing           1.30 ps              16.0 ps (fails)
+=================================== ==================== ====================
+
+The delay cells at each macro were counted by ``make macro-delay-cells`` on
+both layouts: WB0 54 (58), WB1 27 (25), TW 127 (127), R0A 5 (6), R0B 15
+(9), R1A 116 (215), R1B 34 (179), R2A and R2B none, with release 1.3's in
+brackets. The ctrl spare cluster was placed at (227.88, 89.64) um by the
+tree stage, where 490 of the 916 gates ahead of the ``axil_rdata``
+registers lie within 20 um of it; the read multiplexer spreads over the
+east column, so the rest lie further away.
+
+Against the expectations of section 16.7 of the specification, written
+after runs 119 to 127 had routed and before any power or drop figure of the
+derivative was read: the cell power came out 0.1 mW above the expected 14.6
+to 15.2 mW, the drop well under the expected 1.5 to 1.7% (1.18%), and the
+insertion 5 ps above the expected 250 to 265 ps.
+
+4 Cell power
+============
+
+The standard cells take 15.397 mW at full load in the own power check,
+0.429 mW more than release 1.4. The clock group takes 6.898 mW (6.621), the
+combinational cells 4.740 mW (4.583), the registers 3.758 mW (3.764) and
+leakage 0.181 mW (0.198). By cell kind, the clock tree's buffers take
+0.28 mW more although there are 179 fewer BUFx16f: a BUFx4 takes 3.29 uW
+on average (2.66) and a BUFx12f 12.9 uW (12.1), so each buffer drives more
+than in release 1.4's tree, which the tree builder made with 1,331 buffers
+(1,521). The clock nets' switching is unchanged (3.445 mW, 3.430). The
+logic's switching rose 0.13 mW with 3% less wire. No attempt to bring the
+power down has been made yet; the bound stands in ``signoff/pending``.
+
+5 Not done or not checked
+=========================
+
+- No release run of the derivative was made, so ``runs/signoff.csv`` has no
+  row of it and the sign-off's record check fails.
+- The cell power misses its bound by 0.9 points, with no attempt made, and
+  the views check fails on three scan outputs; neither cause was traced to
+  the end.
+- ``make compact-check-fails`` was not run on run 129.
+- The share of the die above 100% in a fresh global route is 3.9%, twice
+  release 1.3's, over the R1 and R2 wall.
+- The expectations of section 16.7 were written after the first trials had
+  routed, not before the first run.
+- Run 119's area was not read before its layout was rebuilt over.

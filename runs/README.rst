@@ -137,6 +137,7 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 126 Buffer for delay cell (21)   final        -1.7      -1.8     +8.6      0         0      32,614
 127 Setup guard (21)             final        -0.9      -0.9     +8.6      0         0      32,614
 128 Guard, recovery 10 ps (21)   final        +6.9      0        +8.6      0         0      32,614
+129 Port delay off path (21)     sign-off     +13.7     0        +9.0      0         0      32,457
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -195,8 +196,9 @@ eight threads from change 3's synthesis. Runs 120 to 122 were judged at
 the route stage and stopped there, and their figures are the route stage's
 after detailed routing. The others give the flow's figures after the final
 stage, which failed its setup check in runs 124 to 127. Run 119's layout
-was rebuilt over by later runs before its area was read. Run 128 is the
-derivative's layout.
+was rebuilt over by later runs before its area was read. Run 129 is the
+derivative's layout, and its row gives the trial sign-off's setup at SS and
+hold at FF and its cell and macro area.
 
 RTL freeze
 ==========

@@ -19,6 +19,55 @@ to back, with a channel between their upper and lower macros that holds
 wires and no cells. Tap pins are on the west edge, trigger and reference
 pins on the east, control, clocks and scan on the south.
 
+## Release 2.0, not signed off
+
+Release 1.4 remains the signed-off release. Release 2.0 is change 4
+(specification section 16): release 1.4's logic implemented afresh in the
+SoC's cost-down slot, a die of 239.976 by 200.880 um (48,206 um2, 80.2% of
+release 1.4's), with the same ports and the pins on the same edges in the
+same order. Its layout is run 129, built by `make compact` at commit
+de67114 (run record 21).
+
+![Layout of the compact derivative, run 129](doc/layout_compact.png)
+
+The picture is run 129's `build/compact/final/hanley_ref.png`. WB and R0
+now stand back to back; the west column is 18 um wide and the east 26 um.
+
+Against release 1.4:
+
+- The columns keep their order. WB and R0 abut, the west and east logic
+  columns lose 27 and 17 um, the centre 7.1 um (specification, sections
+  16.3 and 16.4). The south pins move 29.760 um west in their order, and
+  the west and east pins keep release 1.3's places.
+- Each macro's clock branch aims at the arrivals of the registers that
+  launch into it at SS and FF; R1A and R1B take 150 delay cells where
+  release 1.3 had 394.
+- The cells at the ring channel's west mouth are held below 30%, power
+  recovery stops at 10 ps, and the ECO stage puts no delay cell on an
+  endpoint short of setup, or puts it after the input buffer where the
+  hold path comes from a port.
+- DONE is an ordinary scan flop; chains 7 and 15 hold 898 flops
+  (integration notes, section 15).
+
+Its trial sign-off, `make signoff SIGNOFF_JOBS=12` in the checkout at
+commit de67114, passed 28 checks, with setup +13.7 ps at SS and hold +9.0
+ps at FF. It ended SIGNOFF FAIL: the goals failed on the cell power, which
+stands in `signoff/pending`, and the record check on the missing row of
+`runs/signoff.csv`, since no release run has recorded it. Open, so release
+2.0 is not signed off:
+
+- Standard-cell power at full load is 15.279 mW at sign-off, 102.9% of
+  release 1.4's 14.845 mW (own check 15.397 mW against 14.968 mW), over
+  the 102% bound. The clock tree's buffers take 0.28 mW more and the
+  logic's switching 0.13 mW more (run record 21, section 4). No attempt to
+  bring it down has been made yet.
+- The hand-off views differ from flat timing by up to 16.0 ps on the arcs
+  of `scan_out[0]`, `scan_out[4]` and `scan_out[14]`, against 3 ps, so
+  `make compact-checks` fails; their output cells stand 16 to 18 um from
+  their pins, and the cause was not traced.
+- No release run of `make signoff` from a clean clone has been made, and
+  `make compact-check-fails` was not run on run 129.
+
 ## Release 1.4
 
 Release 1.4 is commit 2f173e8 (tag `v1.4`). It is change 3 (specification
@@ -102,6 +151,33 @@ Release 1.2 (commit f051c3c, tag `v1.2`, the ECO of run 68), release 1.1
 
 ## Targets and results
 
+The table below gives release 2.0's layout (run 129) beside release 1.4
+from its trial sign-off at commit de67114 and `make compact-checks`; it is
+not a release run. Release 1.4's full table follows.
+
+| Target | Limit | Release 2.0 trial (run 129) | Release 1.4 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, goals open (cell power), record failed | SIGNOFF PASS, 29 passed |
+| Die | <= 240.000 x 200.880 um, <= 48,212 um2 | 239.976 x 200.880 um, 48,206 um2 | 299.376 x 200.880 um |
+| Setup slack, SS | >= 0 | +13.7 ps | +8.1 ps |
+| Hold slack, SS and FF | >= 0; FF >= +6.7 ps | +23.3 ps SS, +9.0 ps FF | +15.7, +9.0 ps |
+| Standard-cell power, full load | <= 102% of release 1.4's | 15.279 mW at sign-off (102.9%), 15.397 mW own (102.9%): open | 14.845 mW, 14.968 mW |
+| Idle and partial-load power | <= 15%, <= 75% of full load | 10.0%, 66.8% | 10.1%, 67.1% |
+| Static IR drop per rail | <= 3% | 1.18% | 1.17% |
+| SLVT share of cells | <= 28% | 3.01% | 2.93% |
+| Core clock skew, SS / FF | <= 80 ps | 36.8 / 24.7 ps | 40.0 / 28.2 ps |
+| Core clock insertion, SS / FF | <= 350 ps | 270.6 / 173.9 ps | 263.0 / 170.1 ps |
+| Flops behind clock gates | >= 90% | 97.4% | 97.4% |
+| Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | same |
+| Scan | 16 chains within 10 flops | 897 to 898, spread 1 | same |
+| Global-route overflow | none | none; fresh route 120%, 3.9% above 100% | none; 119%, 1.9% |
+| Detailed routing, DRC, LVS | clean | clean | clean |
+| Standard-cell area | recorded | 11,485.3 um2 | 11,525.8 um2 |
+| Delay cells; at the macros | recorded | 2,502; 372 | 2,498; 619 (release 1.3) |
+| Wire (sign-off) | recorded | 952,200 um | 983,759 um |
+| Timing views against flat timing | within 3 ps | 16.0 ps: fails | 1.30 ps |
+| Derivative floorplan check and its bad inputs | pass, 6 of 6 refused | pass, 6 of 6 | - |
+
 The figures below come from release 1.4's release run of commit 2f173e8 on
 the ECO's layout (run 117, run record 20): sign-off measures the sign-off rows, and the
 project's own checks on the same layout (`make eco2-checks`) the rest.
@@ -158,6 +234,26 @@ and changes 1 and 3 are the only changes since, as the patches in `eco/`
 specification. The layout settings hold it as fixed figures, and the
 floorplan check fails on any other.
 
+The derivative's outline is a core of 235.656 by 196.560 um in a die of
+239.976 by 200.880 um, derived in section 16.1 of the specification, and
+its own floorplan check holds the slot, release 1.3's west and east pins
+and its core, aspect and utilization bounds.
+
+Closed for release 2.0 so far, on run 129 (run record 21):
+
+- The floorplan budget, the review rows DV-1 to DV-4 with their fixes
+  (doc/design_review.rst, section 7), and the derivative's floorplan check
+  with six bad inputs, in `make ci`.
+- Global routing leaves no edge over capacity after the first route and
+  after repair, detailed routing is clean, and the sign-off passes timing,
+  DRC, LVS, IR drop, gate-level simulation, equivalence and the frozen
+  ports and pin order.
+- The macros' clock targets follow their launching registers; R1A and R1B
+  take 150 delay cells (394 in release 1.3).
+- Release 1.3's final DEF rebuilds byte for byte as before with the flow
+  of commit de67114, whose change 4 settings are off by default. Releases
+  1.1, 1.2 and 1.4 were not rebuilt after the change.
+
 Closed at release 1.4:
 
 - Every target of change 3 is met in the release run, frozen table
@@ -197,6 +293,11 @@ Closed at release 1.3:
   decided outcome written down (doc/design_review.rst, section 6).
 
 Open points, each written down where it is tracked:
+
+- Release 2.0's cell power (102.9% against 102%) and its views check
+  (16.0 ps against 3 ps) are open, with no release run yet (above, and run
+  record 21, sections 4 and 5). The fresh global route puts 3.9% of the die
+  above 100%, against release 1.3's 1.9%, over the R1 and R2 wall.
 
 - Setup at SS is +8.1 ps, where release 1.2 kept +90.6 ps: the repairs aim
   at 0 ps and the power recovery keeps 5 ps in the flow's own extraction,
@@ -257,12 +358,15 @@ must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants, the
 later-trigger trials of the window run, the same sign-off groups of
 change 1's and of change 3's configurations on their patched copies of the
-sources, the planted DONE faults, and change 2's layout through detailed
-placement with its floorplan check and early sign-off. `.ci/run` runs the
+sources, the planted DONE faults, change 2's layout through detailed
+placement with its floorplan check and early sign-off, and the derivative's
+lock and design groups and its layout through detailed placement with its
+floorplan check and bad inputs. `.ci/run` runs the
 same targets in two lanes side by side (`make ci-function` and `make
 ci-layout`), after the patched copies that both read. From an empty build
-folder in a clean clone, with an empty HOME, it took 17.0 minutes on this
-machine's 15 cores at commit ee38e64 and passed; CI's run of the earlier
+folder in a clean clone, with an empty HOME, it took 22.4 minutes on this
+machine's 15 cores at commit de67114 and passed, while a sign-off ran on
+twelve of them; 17.0 minutes alone at commit ee38e64, before change 4; CI's run of the earlier
 single lane took 21.0 minutes at commit 2f173e8, over the aim of 20
 minutes.
 
@@ -270,9 +374,16 @@ The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make signoff` | release 1.4: release 1.3's layout, change 3's ECO and its views, the whole sign-off of `signoff/hanley_ref_eco2.toml` and `make eco2-checks` beside it; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | release 2.0: change 4's layout and views, release 1.3's layout (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_compact.toml` and `make compact-checks` beside it; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make compact` | change 4: the derivative in `build/compact` from change 3's synthesis with `flow/settings_compact.tcl`, to GDS and picture |
+| `make compact-checks` | the own checks on the derivative's layout, as `make lp-checks`, with its floorplan bounds, the delay cells at each macro (beside release 1.3's), the spare survey and the budget's figures |
+| `make compact-check-fails` | the own checks' bad inputs on the derivative's layout, after `make compact-checks` |
+| `make compact-check-floorplan`, `make compact-check-floorplan-fails` | the derivative's floorplan check on its placed layout: slot, west and east pins, core, aspect and utilization, and six bad inputs |
+| `make compact-budget`, `make congestion-map` | the budget's figures of a DEF (units, connections, columns, wall crossings); a fresh global route of a database with its usage in tiles |
+| `make macro-delay-cells` | hold delay cells in front of each macro input, by macro and pin group |
+| `make signoff-r14` | release 1.4's sign-off: change 3's ECO on release 1.3's layout, `signoff/hanley_ref_eco2.toml` and `make eco2-checks` |
 | `make eco2` | change 3: patched copy of the sources in `build/eco2/src`, its synthesis, and the metal-only ECO on release 1.3's final database, with GDS and pictures, in `build/eco2/` |
-| `make views` | hand-off views of change 3's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make lp-views` and `make eco1-views` build release 1.3's and release 1.2's |
+| `make views` | hand-off views of the derivative's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make eco2-views`, `make lp-views` and `make eco1-views` build release 1.4's, 1.3's and 1.2's |
 | `make eco2-checks` | the own checks on the ECO's layout: cell and wire comparison with release 1.3, floorplan, gating, the two-step equivalence, the mask comparison, and release 1.3's checks (`make lp-checks`) without their placed-netlist equivalence |
 | `make eco2-check-fails` | the own checks' bad inputs on the ECO's layout, after `make eco2-checks` |
 | `make eco2-equiv` | the ECO's netlist proved equal to the patched RTL in two steps, through the patched synthesis |
@@ -322,10 +433,10 @@ that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins, change 3's function, method and budgets |
+| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins, change 3's function, method and budgets, change 4's floorplan budget and targets |
 | `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
 | `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
-| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points, change 3 (register, masks, chains, timing, spares left) |
+| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points, change 3 (register, masks, chains, timing, spares left), change 4 (outline, pins, clock latencies, chains, spares, power) |
 | `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `tests/cases/README.rst` | testbench cases and the reference model |
