@@ -1232,7 +1232,7 @@ The moves, each with what it gains:
 - The east column loses 17 um. It holds ``u_play``, much of ``u_ctrl`` and
   R2's 1,044 pin wires. With 22 um on each side, two gcell edges stayed
   over capacity, and R2's pin edge used 84 to 93% of its vertical tracks;
-  26 um east and 18 um west left none (run record 21, trials 1 and 2).
+  26 um east and 18 um west left none (run record 21, runs 119 and 120).
 - The centre loses 7.1 um and keeps TW against the north edge. A 256x128
   macro is 84 um tall and fits no strip in R0 or MY, so TW cannot move
   south of the others.
@@ -1266,7 +1266,7 @@ release 1.3, and the soft keep-out beside R1's pin edge stays 2.16 um
 wide. The west mouth of the ring channel, 12 um west of R1's halo and 6 um
 beyond the channel to north and south, is kept below 30%: without it, one
 or two gcell edges went over capacity there, at 5 to 11 um from R1's halo
-(trial 5). Global placement asks for a density of 0.50; the placer raises it
+(run 123). Global placement asks for a density of 0.50; the placer raises it
 to the least that fits, 0.52, since the cells fill 47% of the free rows at
 placement. Release 1.2's 0.60 overflowed at the ring multiplexers and at
 R1's pin edge, so no higher density is asked for.

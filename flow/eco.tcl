@@ -256,7 +256,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
             lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
         }
         # A delay cell on an endpoint with less setup slack than its own
-        # delay broke setup there (run record 21, trials 6, 8 and 9), so
+        # delay broke setup there (run record 21, runs 124 to 126), so
         # such an endpoint is left alone while its hold slack at either
         # corner stays above eco_hold_tight_margin.
         # Where the hold path comes from an input port, whose hold reads

@@ -39,7 +39,7 @@ set max_place_util    0.76
 # and R1. With 22 um on each side, two gcell edges stayed over capacity
 # south of the centre column; 4 um moved from the west, the least used
 # column, to the east, where R2's pin edge ran at 84 to 93% of its
-# vertical tracks, left none (trials 1 and 2, run record 21).
+# vertical tracks, left none (runs 119 and 120, run record 21).
 set wb_column_x       18.0
 set r0_column_x       34.72
 set r2_column_east    26.0
@@ -89,16 +89,16 @@ set macro_target_from_launch 1
 
 # Cells at the west mouth of the ring channel stay below 30% of its rows:
 # without the limit one to four gcell edges went over capacity 5 to 11 um
-# west of R1's halo, just south of the channel (trial 5, run record 21).
+# west of R1's halo, just south of the channel (run 123, run record 21).
 set channel_mouth_density 30
 
 # Power recovery left 5.0 ps of setup on the route stage's extraction, and
 # the ECO stage's own delay cells and routes then took 5.9 ps more, to
-# -0.9 ps (trial 10), so recovery stops at 10 ps.
+# -0.9 ps (run 127), so recovery stops at 10 ps.
 set recover_setup_margin 10
 
 # A delay cell of the ECO stage on u_play.next_symbol[1] broke its setup,
-# which had 21 ps, where its hold at FF already had 7.0 ps (trials 6 and 8),
+# which had 21 ps, where its hold at FF already had 7.0 ps (runs 124 and 125),
 # so endpoints with under 30 ps of setup keep 7 ps of hold without one.
 set eco_hold_setup_guard  30
 set eco_hold_tight_margin 7
