@@ -185,7 +185,11 @@ power down has been made yet; the bound stands in ``signoff/pending``.
 - The cell power misses its bound by 0.9 points, with no attempt made, and
   the views check fails on three scan outputs; neither cause was traced to
   the end.
-- ``make compact-check-fails`` was not run on run 129.
+- ``make compact-check-fails`` on run 129 refused 16 of 16 bad inputs,
+  with the floorplan check's six and the macro count's two, after its scan
+  case's generator was made to follow every single-input cell after a flop
+  (the first flop of chain 3 fans out through three); the first try had not
+  made that case.
 - The share of the die above 100% in a fresh global route is 3.9%, twice
   release 1.3's, over the R1 and R2 wall.
 - The expectations of section 16.7 were written after the first trials had

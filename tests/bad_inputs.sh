@@ -80,14 +80,20 @@ cells = [s for s in open(sys.argv[1]).read().split(';')]
 pin = lambda text, name: (re.search(r'\.%s\(([^()]*(?:\[[0-9]+\])?)\)' % name, text) or [None, None])[1]
 
 def next_flop(net):
+    # Breadth first through single-input cells, since repair can fan a
+    # flop's output out through several buffers and inverters before the
+    # next SI pin
+    front = [net]
     for _ in range(16):
-        flop = next((c for c in cells if pin(c, 'SI') == net), None)
-        if flop is not None:
-            return net, flop
-        driven = [c for c in cells if pin(c, 'A') == net and pin(c, 'Y') and not pin(c, 'B')]
-        if len(driven) != 1:
+        following = []
+        for net in front:
+            flop = next((c for c in cells if pin(c, 'SI') == net), None)
+            if flop is not None:
+                return net, flop
+            following += [pin(c, 'Y') for c in cells if pin(c, 'A') == net and pin(c, 'Y') and not pin(c, 'B')]
+        front = following
+        if not front:
             break
-        net = pin(driven[0], 'Y')
     return None, None
 
 head, flop = next_flop('scan_in[3]')

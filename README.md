@@ -65,8 +65,14 @@ stands in `signoff/pending`, and the record check on the missing row of
   of `scan_out[0]`, `scan_out[4]` and `scan_out[14]`, against 3 ps, so
   `make compact-checks` fails; their output cells stand 16 to 18 um from
   their pins, and the cause was not traced.
-- No release run of `make signoff` from a clean clone has been made, and
-  `make compact-check-fails` was not run on run 129.
+- No release run of `make signoff` from a clean clone has been made.
+
+`make compact-check-fails` on run 129 refused all 16 bad inputs of the own
+checks, the six of the derivative's floorplan check and the two of the
+macro delay-cell count; change 1's frozen-exception case does not apply.
+Its scan case was first not made, because its generator followed a flop's
+output through one single-input cell only, and the derivative's first flop
+of chain 3 fans out through three; it now follows all of them.
 
 ## Release 1.4
 
@@ -177,6 +183,7 @@ not a release run. Release 1.4's full table follows.
 | Wire (sign-off) | recorded | 952,200 um | 983,759 um |
 | Timing views against flat timing | within 3 ps | 16.0 ps: fails | 1.30 ps |
 | Derivative floorplan check and its bad inputs | pass, 6 of 6 refused | pass, 6 of 6 | - |
+| Bad inputs of the own checks | all refused | 16 of 16 (`make compact-check-fails`) | 20 of 20 |
 
 The figures below come from release 1.4's release run of commit 2f173e8 on
 the ECO's layout (run 117, run record 20): sign-off measures the sign-off rows, and the
