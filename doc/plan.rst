@@ -1264,10 +1264,10 @@ edge, and those that take the channel meet there at its west mouth.
 The cells south of the wall stay below 35% of the strip's rows, as in
 release 1.3, and the soft keep-out beside R1's pin edge stays 2.16 um
 wide. The west mouth of the ring channel, 12 um west of R1's halo and 6 um
-beyond the channel to north and south, is kept below 30%: without it, one
-or two gcell edges went over capacity there, at 5 to 11 um from R1's halo
-(run 123). Global placement asks for a density of 0.50; the placer raises it
-to the least that fits, 0.52, since the cells fill 47% of the free rows at
+beyond the channel to north and south, is kept below 30%: without it, two
+gcell edges went over capacity there, 5 to 11 um from R1's halo, and two
+more at R1's pin edge after repair (run 123). Global placement asks for a density of 0.50; the placer raises it
+to the least that fits, 0.52, since the cells fill 47 to 49% of the free rows at
 placement. Release 1.2's 0.60 overflowed at the ring multiplexers and at
 R1's pin edge, so no higher density is asked for.
 
