@@ -49,24 +49,25 @@ equiv-final:     $(BUILD)/equiv_final/pass
 check-floorplan: $(BUILD)/check_floorplan/pass
 check-gating:    $(BUILD)/check_gating/pass
 
-# Change 1's sign-off, change 2's placement and change 3's sign-off of its
-# sources come last, so that a miss of a patched copy stops none of the
-# release's checks.
+# Release 1.5's sign-off of its sources and its placement come after release
+# 1.1's, and the derivative's last, so that a miss of a patched copy stops
+# none of the others. The sources of releases 1.2 and 1.4, which release
+# 1.5's patched copy carries, keep their own targets outside CI.
 ci: signoff-function place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early \
-    proofs window-trials signoff-function-eco1 lp-place lp-early signoff-function-eco2 done-faults \
+    proofs window-trials signoff-function-repair repair-place repair-early done-faults repair-faults \
     signoff-function-compact compact-place compact-check-floorplan compact-check-floorplan-fails
 
 # The same targets in two lanes that share no build folder, which .ci/run
 # runs side by side once the patched copies that both read are made.
 .PHONY: ci-sources ci-function ci-layout
 
-ci-sources: eco1-src eco2-src
+ci-sources: eco1-src eco2-src repair-src
 
-ci-function: signoff-function proofs window-trials signoff-function-eco1 signoff-function-eco2 done-faults \
+ci-function: signoff-function proofs window-trials signoff-function-repair done-faults repair-faults \
              signoff-function-compact
 
-ci-layout: place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early lp-place lp-early \
-           compact-place compact-check-floorplan compact-check-floorplan-fails
+ci-layout: place check-floorplan check-floorplan-fails check-gating check-gating-fails equiv early repair-place \
+           repair-early compact-place compact-check-floorplan compact-check-floorplan-fails
 
 # Sign-off of the sources: lock, design, testbench, coverage and mutants.
 # It runs in its own folder, since every sign-off run empties its folder.
@@ -265,16 +266,28 @@ early: $(BUILD)/detail_place/$(DESIGN).odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of change 4's derivative, both modes at every corner,
-# with the project's own checks on its layout beside it. Both always run,
-# and the target fails when either fails. SIGNOFF_ARGS=--record writes the
-# figures to runs/signoff.csv. The frozen check compares the ports and pin
-# order with release 1.3's final DEF, whose pins release 1.4 keeps.
+# The whole sign-off of release 1.5, both modes at every corner, with the
+# project's own checks on its layout beside it. Both always run, and the
+# target fails when either fails. SIGNOFF_ARGS=--record writes the figures
+# to runs/signoff.csv. The frozen check compares the ports, pins, outline
+# and supply mesh with release 1.3's final DEF, whose pins release 1.4
+# keeps.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-r14 signoff-r13 signoff-r12 checks
+.PHONY: signoff signoff-compact signoff-r14 signoff-r13 signoff-r12 checks
 
-signoff: compact views lp
+signoff: repair views lp
+	status=0; \
+	$(MAKE) repair-checks > $(REPAIR)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(DESIGN)_repair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    || { echo "signoff: the sign-off of $(DESIGN)_repair failed"; status=1; }; \
+	wait $$checks || { echo "signoff: an own check of the new layout failed"; status=1; }; \
+	grep -E '^(PASS|FAIL|FIGURE|Gated|Floorplan check)|failed|rror' $(REPAIR)/checks.log; \
+	exit $$status
+
+# Change 4's derivative (release 2.0, not signed off), with its own checks.
+# The frozen check compares its ports and pin order with release 1.3's.
+signoff-compact: compact compact-views lp
 	status=0; \
 	$(MAKE) compact-checks > $(COMPACT)/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
@@ -917,8 +930,9 @@ compact-check-floorplan-fails: compact-place
 	grep -q '^ *- copy_' $(COMPACT_FAULTS)/copied.def || { echo "copied.def has no copied cells"; exit 1; }
 	$(call compact_refuses,copied,utilization [0-9.]+% outside 62% to 76%)
 
-# The hand-off views are the derivative's; release 1.4's are make eco2-views.
-views: compact-views
+# The hand-off views are release 1.5's; release 2.0's derivative has make
+# compact-views and release 1.4's make eco2-views.
+views: repair-views
 
 # Own checks on the derivative's layout, as on release 1.3's, with the
 # derivative's floorplan bounds, the spare survey with its ctrl cluster,
@@ -988,6 +1002,111 @@ compact-budget: flow/compact_budget.py
 	mkdir -p $(dir $(COMPACT_BUDGET_OUT))
 	python3 flow/compact_budget.py $(COMPACT_BUDGET_DEF) $(filter %.lef,$(LEF_FILES)) > $(COMPACT_BUDGET_OUT)
 	cat $(COMPACT_BUDGET_OUT)
+
+# ----------------------------------------------------------------------------
+# Change 5: logic repairs, laid out afresh
+# ----------------------------------------------------------------------------
+
+# The repairs of the RTL, model and bench are the patches eco/2*.patch,
+# applied in name order to a copy of change 3's patched copy. The repaired
+# logic is implemented afresh with release 1.3's flow and floorplan, in a
+# build folder of its own, since the ring repair does not fit the spares.
+REPAIR         := $(BUILD)/repair
+REPAIR_SRC     := $(REPAIR)/src
+REPAIR_FINAL   := $(REPAIR)/final/$(DESIGN)
+REPAIR_PATCHES := $(sort $(wildcard eco/2*.patch))
+
+REPAIR_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(REPAIR_SRC)/design.json)
+
+REPAIR_MAKE = $(MAKE) BUILD=$(REPAIR) FLOW_VARIANT=lp ECO_EXTRACT=openroad RTL_FILES="$(REPAIR_RTL)" \
+                  -o $(REPAIR)/synth/$(DESIGN).v
+
+.PHONY: repair-src repair-synth repair repair-place repair-early repair-views signoff-function-repair \
+        repair-faults
+
+repair-src:   $(REPAIR_SRC)/design.json
+repair-synth: $(REPAIR)/synth/$(DESIGN).v
+
+$(REPAIR_SRC)/design.json: $(ECO2_SRC)/design.json $(REPAIR_PATCHES) $(wildcard eco/.)
+	rm -rf $(REPAIR_SRC).part && mkdir -p $(REPAIR_SRC).part
+	cp -r $(ECO2_SRC)/. $(REPAIR_SRC).part
+	find $(REPAIR_SRC).part -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(REPAIR_PATCHES); do \
+	    echo "repair: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --batch --forward --fuzz=0 -d $(REPAIR_SRC).part < $$patch \
+	        || { echo "repair: $$patch does not apply exactly"; exit 1; }; \
+	done
+	sed -i 's#$(ECO2_SRC)/#$(REPAIR_SRC)/#g' $(REPAIR_SRC).part/design.json
+	rm -rf $(REPAIR_SRC) && mv $(REPAIR_SRC).part $(REPAIR_SRC)
+
+$(REPAIR)/rtl.sha256: $(REPAIR_SRC)/design.json
+	sha256sum $(REPAIR_RTL) > $@.part
+	cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+# Same script and constraints as the release's synthesis
+$(REPAIR)/synth/$(DESIGN).v: $(REPAIR)/rtl.sha256 $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(FUNC_SDC),$(REPAIR_RTL))
+
+repair: repair-src $(REPAIR)/synth/$(DESIGN).v
+	$(REPAIR_MAKE) final picture
+
+repair-place: repair-src $(REPAIR)/synth/$(DESIGN).v
+	$(REPAIR_MAKE) place check-floorplan
+
+repair-early: repair-src $(REPAIR)/synth/$(DESIGN).v
+	$(REPAIR_MAKE) place
+	signoff run signoff/$(DESIGN)_repair.toml --early $(REPAIR)/detail_place/$(DESIGN).def --out $(REPAIR)/signoff_early
+
+# Release 1.5's hand-off views
+repair-views: repair
+	$(REPAIR_MAKE) layout-views
+
+# Sign-off of the repaired sources, in a folder of its own
+signoff-function-repair: $(REPAIR_SRC)/design.json
+	signoff run signoff/$(DESIGN)_repair.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_repair
+
+# The repaired bench must fail release 1.4's RTL on each of the three faults
+repair-faults: $(REPAIR_SRC)/design.json
+	cd $(REPAIR_SRC) && bash tests/cases/repair_faults.sh $(abspath $(BUILD))/repair_faults $(abspath $(ECO2_SRC))/rtl
+
+# Own checks on the new layout, as on release 1.3's
+.PHONY: repair-checks repair-check-fails repair-survey
+
+repair-checks: repair-views
+	mkdir -p $(REPAIR)/checks
+	status=0; \
+	$(call check_layout,$(REPAIR_FINAL).def,$(REPAIR)/checks/floorplan.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Floorplan check)' $(REPAIR)/checks/floorplan.txt; \
+	sed -nE 's/.*utilization ([0-9.]+)%.*/FIGURE placed_utilization_pct \1 (starting target 52%)/p' \
+	    $(REPAIR)/checks/floorplan.txt; \
+	$(call check_gating,GATING_DEF=$(REPAIR_FINAL).def,$(REPAIR)/checks/gating.txt) || status=1; \
+	grep -E '^(PASS|FAIL|Gated)' $(REPAIR)/checks/gating.txt; \
+	$(REPAIR_MAKE) -k $(LP_CHECKS) POWER_SRC=$(REPAIR_SRC) RESET_NETLIST=$(REPAIR_FINAL).v || status=1; \
+	$(REPAIR_MAKE) check-views || status=1; \
+	$(REPAIR_MAKE) figures || status=1; \
+	$(MAKE) repair-survey || status=1; \
+	exit $$status
+
+# Spare clusters and a fresh global route of the new layout
+repair-survey: repair
+	$(MAKE) eco1-survey SURVEY_DB=$(REPAIR_FINAL).odb SURVEY_DIR=$(REPAIR)/checks
+
+# Bad inputs of the own checks on the new layout, from the results of
+# repair-checks. Its frozen table has no exceptions, so change 1's
+# exception case does not apply.
+repair-check-fails:
+	test -f $(REPAIR)/checks/power/report.txt || { echo "repair-check-fails: no power run, make repair-checks first"; exit 1; }
+	status=0; \
+	for load in full_load idle partial_load; do \
+	    test -f $(REPAIR)/checks/power/$$load/clock_regions.txt || \
+	        $(REPAIR_MAKE) clock-regions CLOCK_LOAD=$$load POWER_SRC=$(REPAIR_SRC) || status=1; \
+	done; \
+	BUILD=$(REPAIR) SOURCES=$(REPAIR_SRC) RESET_NETLIST=$(REPAIR_FINAL).v ECO_REPORT=none FLOW_VARIANT=lp \
+	    OLD_FILES="$(REPAIR_FINAL).odb $(REPAIR)/synth/$(DESIGN).v" bash tests/bad_inputs.sh || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
