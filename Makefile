@@ -555,11 +555,12 @@ signoff-function-compact: $(ECO2_SRC)/design.json
 
 # Faults of the DONE logic and the revision that the patched bench must
 # fail, run in the patched copy, since the sign-off's mutants drew none
-# there. Change 1's refusal faults run the same way.
-.PHONY: done-faults refusal-faults
+# there. Change 1's refusal faults run the same way. Release 1.5's copy runs
+# them with make done-faults.
+.PHONY: done-faults-eco2 refusal-faults
 
-done-faults: $(ECO2_SRC)/design.json
-	cd $(ECO2_SRC) && bash tests/cases/done_faults.sh $(abspath $(BUILD))/done_faults
+done-faults-eco2: $(ECO2_SRC)/design.json
+	cd $(ECO2_SRC) && bash tests/cases/done_faults.sh $(abspath $(BUILD))/done_faults_eco2
 
 refusal-faults: $(ECO1_SRC)/design.json
 	cd $(ECO1_SRC) && bash tests/cases/refusal_faults.sh $(abspath $(BUILD))/refusal_faults
@@ -1067,6 +1068,13 @@ repair-views: repair
 signoff-function-repair: $(REPAIR_SRC)/design.json
 	signoff run signoff/$(DESIGN)_repair.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function_repair
+
+# The DONE faults of change 3 on the repaired copy, whose bench must fail
+# each of them
+.PHONY: done-faults
+
+done-faults: $(REPAIR_SRC)/design.json
+	cd $(REPAIR_SRC) && bash tests/cases/done_faults.sh $(abspath $(BUILD))/done_faults
 
 # The repaired bench must fail release 1.4's RTL on each of the three faults
 repair-faults: $(REPAIR_SRC)/design.json
