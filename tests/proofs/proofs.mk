@@ -22,7 +22,7 @@ RING_BOXES := fakeram_256x128 fakeram7_256x256 ICGx4_ASAP7_75t_SL ifft_butterfly
 ARMED_FILES := hanley_ref_pkg.sv clock_gate.sv ICGx4_ASAP7_75t_SL.sv complex_multiply.sv \
                playout.sv playout_reset.sv event_status.sv
 
-.PHONY: proofs proofs-fail proofs-prepare proofs-prepare-eco1
+.PHONY: proofs proofs-fail proofs-prepare proofs-prepare-eco1 proofs-prepare-repair
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -51,6 +51,10 @@ proofs-prepare-eco1: proofs-prepare $(ECO1_SRC)/design.json
 	cp $(ECO1_SRC)/tb/models/ICGx4_ASAP7_75t_SL.sv $(PROOF_DIR)/eco1_rtl/
 	python3 $(PROOF_SRC)/armed_reset_mutant.py $(PROOF_DIR)/eco1_rtl/playout.sv \
 	    $(PROOF_DIR)/eco1_rtl/playout_reset.sv
+
+# Release 1.5's repaired RTL
+proofs-prepare-repair: proofs-prepare $(REPAIR_SRC)/design.json
+	$(call strip_rtl,$(REPAIR_SRC)/rtl,$(PROOF_DIR)/repair_rtl)
 
 # $(call ring_model,BAD): flat ring and engine model on the core clock alone.
 # Registers behind a root gate take the gate enable, which the latch of the
@@ -81,7 +85,7 @@ endef
 # Proofs
 # ----------------------------------------------------------------------------
 
-proofs: proofs-prepare proofs-prepare-eco1
+proofs: proofs-prepare proofs-prepare-eco1 proofs-prepare-repair
 	$(call ring_model,0)
 	$(call armed_model,proof,)
 	$(PROOF_RUN) retire_lane  proof PASS $(PROOF_TIME)
@@ -89,12 +93,13 @@ proofs: proofs-prepare proofs-prepare-eco1
 	$(PROOF_RUN) land_lane    proof PASS $(PROOF_TIME)
 	$(PROOF_RUN) ring_engine  proof PASS $(PROOF_TIME)
 	$(PROOF_RUN) armed_reset  proof PASS $(PROOF_TIME)
+	$(PROOF_RUN) drop_open    proof PASS $(PROOF_TIME)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
-proofs-fail: proofs-prepare proofs-prepare-eco1
+proofs-fail: proofs-prepare proofs-prepare-eco1 proofs-prepare-repair
 	$(call ring_model,1)
 	$(call ring_model,2)
 	$(call armed_model,valid,-G VALID_RESET=0)
@@ -109,3 +114,4 @@ proofs-fail: proofs-prepare proofs-prepare-eco1
 	$(PROOF_RUN) armed_reset  valid FAIL $(PROOF_TIME)
 	$(PROOF_RUN) armed_reset  open  FAIL $(PROOF_TIME)
 	$(PROOF_RUN) armed_reset  start FAIL $(PROOF_TIME)
+	$(PROOF_RUN) drop_open    late  FAIL $(PROOF_TIME)
