@@ -119,8 +119,9 @@ with the same chain, symbol and PRB pair:
 The symbol field names the slot of the subframe that the record is for, so
 the record goes to weight bank 0 when the symbol is 0 to 13 and to bank 1 when
 it is 14 to 27. A record is written when its half 1 arrives and matches the
-chain, bank and PRB pair of the half 0 held, and only while the monitor is
-arming or armed (section 4.1) and its chain equals CONTROL.CHAIN. Weight beats
+chain, bank and PRB pair of the half 0 held, which is then released. Records
+are written only while the monitor is arming or armed (section 4.1) and their
+chain equals CONTROL.CHAIN. Weight beats
 of other chains, and weight beats that arrive while the monitor is neither
 arming nor armed, are ignored. Data beats
 may come between the two halves. A half 0 replaces any half 0 held, and a
@@ -196,9 +197,12 @@ TWIDDLE_DATA (section 6) and holds its contents through both resets.
 
 The block holds three symbols in its ring. A symbol takes a free slot when
 its first data beat is accepted, or else the oldest held symbol that the
-playout is neither reading nor needs next. A symbol that finds no slot is
-dropped whole and counted in SLOT_DROPS. Transforms run in the order of the
-symbols' ``tap_tlast`` beats. When the stream keeps to section 2.5, the
+playout is neither reading nor needs next. The slot of a fill that the first
+beat drops (section 3.4) counts as free. A symbol that finds no slot is
+dropped whole and counted in SLOT_DROPS. A first data beat takes its slot two
+cycles after it is accepted, so a trigger presented up to the cycle after the
+beat keeps its symbol, and the new symbol takes the next choice. Transforms
+run in the order of the symbols' ``tap_tlast`` beats. When the stream keeps to section 2.5, the
 transform of symbol X ends by A(X) + 14,000 * 2 / BUTTERFLIES cycles.
 
 3.4 Framing
@@ -229,10 +233,17 @@ slot and is no boundary. At the second boundary the monitor is armed
 
 Clearing CONTROL.ARM disarms at once:
 
-- no new fill opens, and a fill that is open goes on to its end;
+- no new fill opens. A fill that is open goes on to its end and is discarded
+  without a transform, as is a symbol whose ``tap_tlast`` beat came fewer
+  than 13 core cycles before the core sees the disarm;
 - transforms queued or running finish, and their symbols are discarded;
 - symbols that are held are discarded, and the playout stops;
 - triggers are refused until the monitor is armed again.
+
+A fill whose ``tap_tlast`` beat never comes keeps STATUS.BUSY set until a
+data beat of another symbol or a core reset ends it. While arming, a data
+beat with another symbol field ends a fill left open by a disarm, which is
+counted in FRAME_DROPS.
 
 A core reset while CONTROL.ARM is set restarts arming from its first step.
 
@@ -302,7 +313,9 @@ presented: a trigger in cycle c gives ref_start in cycle c + 9. The later
 samples follow the 122.88 Msps cadence. Sample j of a capture comes
 ceil(j * 53,125 / 6,144) cycles after sample 0, so the samples are 8 or 9
 cycles apart. ``ref_valid`` is high for one cycle per sample, ``ref_start``
-only with sample 0, and ``ref_data`` holds its value between samples.
+only with sample 0, and ``ref_data`` holds its value between samples, except
+that a core reset that cuts a capture may load the sample in flight while
+``ref_valid`` is low.
 
 A capture ends after its last sample. It also ends, with no further sample,
 when it reaches a symbol that is not held (an underrun, counted in
@@ -310,6 +323,29 @@ UNDERRUNS), on a disarm, and on a core reset. When a capture ends, the
 symbols that it was reading or needed next become ordinary held symbols.
 Only a capture that ends after its last sample sets ERRORS.DONE
 (section 6).
+
+The cycles of the events below are counted from the cycle c of the port
+event that causes each. A register value is given from the cycle in which
+it can first be read at its core-side source.
+
+===================== ==================================================================
+Event                 Cycle
+===================== ==================================================================
+Playout reads Y       from 7 cycles before the first sample of Y is on ``ref_data``; Y + 1
+                      is needed next from then when the capture goes on into it
+Slot drop             SLOT_DROPS and ERRORS.SLOT_DROP in c + 4, c the first data beat
+Frame drop            FRAME_DROPS and ERRORS.FRAME_DROP in c + 6, c the data beat that
+                      drops the fill
+Underrun              UNDERRUNS and ERRORS.UNDERRUN 6 cycles before the first sample of
+                      the missing symbol would be on ``ref_data``
+Transform finished    SYMBOLS in c + 15 + D at the earliest, c the ``tap_tlast`` beat,
+                      later when the transform waits for another
+Transform duration D  24,759, 12,471, 8,715 and 6,375 cycles at BUTTERFLIES 1, 2, 3 and 4
+STATUS.BUSY           set in c + 3, c the first data beat of a fill; clear one cycle
+                      before SYMBOLS counts the last busy symbol
+STATUS.PLAYING        set in c + 3, c the trigger, and clear two cycles after the cycle
+                      of the last sample, so it lags the capture by two cycles
+===================== ==================================================================
 
 5 Clocks, resets and modes
 ==========================
@@ -341,7 +377,11 @@ both                     every register returns to its reset value
 
 The SRAM contents (weights, twiddles and symbols) are kept through both
 resets. A transfer presented in the first cycle after a reset ends is
-accepted in the normal way.
+accepted in the normal way. BVALID and RVALID fall one control cycle, and
+``ref_valid`` and ``ref_start`` one core cycle, after the reset of their
+domain takes effect. A transfer whose handshake completes at the edge at
+which the control reset takes effect is lost, and a response that is not
+taken in the control cycle after that edge is not given.
 
 In scan shift mode (``scan_en`` high) both clocks run at 100 MHz and the 16
 scan chains shift from ``scan_in`` to ``scan_out``. In functional mode
@@ -379,9 +419,11 @@ Address      Register           Access Reset        Content
 ============ ================== ====== ============ ===============================================
 
 STATUS bits: ARMED is set while the monitor is armed and ARMING while arming
-waits for its slot boundaries. Both read as zero while the core is in reset. PLAYING is set while a capture runs. BUSY is
+waits for its slot boundaries. PLAYING is set while a capture runs. BUSY is
 set while any symbol is being filled, is waiting for the transform or is
 being transformed. CORE_RESET is set while the core domain is in reset.
+ARMED, ARMING, PLAYING and BUSY read zero while the core is in reset, except
+in its first cycle, in which they may show the cycle before.
 
 ID: the revision is 2 in this release. It was 1 in releases 1.2 and 1.3
 (0x48520101) and 0 in the first release (0x48520100). Software that
@@ -404,7 +446,8 @@ CONTROL: a write that changes CHAIN while ARM is set returns SLVERR and changes
 nothing. A write that keeps CHAIN, such as one that only clears ARM, is
 accepted.
 
-N_RB: a write of 0 or of more than 273 returns SLVERR and changes nothing.
+N_RB: a write whose bits 8:0 are 0 or more than 273 returns SLVERR and
+changes nothing.
 
 Twiddle table: entry e (0 to 1023) holds {sin, cos} of 2*pi*e/4096 as
 written by software. A write to TWIDDLE_DATA writes the entry at
@@ -434,9 +477,12 @@ them while the core is in reset returns SLVERR (a read returns zero).
 
 The AXI4-Lite slave takes one write and one read at a time. The write
 address and write data may come in either order or together, and the write
-takes effect when both have arrived. The response follows at least one cycle
-later and is held until ``axil_bready``. A read returns its data at least one
-cycle after the address and holds it until ``axil_rready``. The order of a
+takes effect when both have arrived. A write to CONTROL, N_RB, SHIFT_MASK,
+CAPTURE_LENGTH or PHASE is seen by the core from the second ``core_clk`` edge
+after the edge at which its address and data have both arrived. A clear of
+ERRORS acts within the four ``core_clk`` edges after it. The response follows
+at least one cycle later and is held until ``axil_bready``. A read returns its
+data at least one cycle after the address and holds it until ``axil_rready``. The order of a
 read and a write to the same address in the same cycle is free: the read
 returns the value from before or after the write.
 
