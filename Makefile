@@ -1080,6 +1080,13 @@ done-faults: $(REPAIR_SRC)/design.json
 repair-faults: $(REPAIR_SRC)/design.json
 	cd $(REPAIR_SRC) && bash tests/cases/repair_faults.sh $(abspath $(BUILD))/repair_faults $(abspath $(ECO2_SRC))/rtl
 
+# Cycles of the interface specification's event table, from the repaired
+# copy's bench with a cycle log bound in, at each value of BUTTERFLIES
+.PHONY: event-timing
+
+event-timing: $(REPAIR_SRC)/design.json tests/timing/event_timing.sv tests/timing/event_timing.py
+	bash tests/timing/event_timing.sh $(abspath $(BUILD))/event_timing $(REPAIR_SRC)
+
 # Own checks on the new layout, as on release 1.3's
 .PHONY: repair-checks repair-check-fails repair-survey
 
