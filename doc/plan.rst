@@ -165,7 +165,8 @@ State      Entered                                    Left
 FREE       at reset, when a disarm releases a HOLD    when the first data beat of a symbol takes it
            slot, or when a dropped or discarded
            symbol ends
-FILL       when a symbol takes the slot               at the ``tap_tlast`` beat
+FILL       when a symbol takes the slot               at the ``tap_tlast`` beat; a new symbol that
+                                                      drops the fill takes the slot over in FILL
 DRAIN      at the ``tap_tlast`` beat                  when the weighting pipeline and the accumulate
                                                       buffer hold nothing of the symbol (about 12
                                                       cycles)
@@ -195,9 +196,13 @@ XFORM (start pulse, engine start, word request, map address). A slot may
 therefore enter XFORM at most two cycles before the last fill write of its
 symbol. DRAIN keeps the entry after that write.
 
-A new symbol takes a FREE slot, or else the oldest HOLD slot that the playout
-is neither reading nor needs next. A symbol that finds neither is dropped
-whole and counted in SLOT_DROPS. When a capture ends for any reason, its slots
+A new symbol takes the lowest FREE slot, where the slot of the fill that its
+first beat drops counts as FREE, or else the oldest HOLD slot that the
+playout is neither reading nor needs next. A symbol that finds neither is
+dropped whole and counted in SLOT_DROPS. Where it takes the dropped fill's
+slot, the accumulate buffer discards the dropped fill's entries, loads,
+adds and write-backs in the cycle of the drop, and the grant clears the map
+(section 17.1). When a capture ends for any reason, its slots
 become ordinary HOLD slots.
 
 5 Transform
@@ -1018,7 +1023,8 @@ Signal              Bits  Clock    Function
 u_play.capture_done 1     --       PLAYING's register set, its next state clear,
                                    ARM set and the underrun pulse clear
 u_ctrl.done_clear   1     --       a committed write to ERRORS with bit 4 of its
-                                   write data set
+                                   write data set, outside a control reset
+                                   (section 17.1)
 u_status.done       1     core_clk cleared by a core reset or ``done_clear``,
                                    else set by ``capture_done``, else held
 =================== ===== ======== ==============================================
@@ -1344,3 +1350,102 @@ the fresh global route, skew, insertion and the macros' lead are recorded
 beside release 1.4's. A target that three well-founded attempts miss stays
 in ``signoff/pending`` and the README with its figure and cause, and
 release 2.0 is then not signed off.
+
+17 Change 5: logic repairs
+==========================
+
+Change 5 repairs three faults of release 1.4's logic, each at its cause,
+and keeps every other function, register, port and timing of release 1.4.
+The RTL, model and testbench changes are patches in ``eco/`` over change
+3's, applied in name order to a copy under ``build/repair/src``, so that the
+earlier releases still rebuild as they are.
+
+17.1 Faults and repairs
+-----------------------
+
+The faults, their causes and the repairs are listed below. Each is caught
+by a case of the patched testbench that fails on release 1.4's RTL
+(``make repair-faults``) and passes on the repaired RTL.
+
+============================= ================================== ==================================
+Fault                         Cause                              Repair
+============================= ================================== ==================================
+A new symbol that drops an    ``u_ring`` chooses the slot in the ``u_fill`` gives the ring the slot
+open fill cannot take that    cycle of the first beat, when the  of the fill that the beat drops,
+fill's slot (interface        dropped fill is still in FILL: its one cycle ahead of the drop, and
+specification, sections 3.3   end comes two cycles later and its the ring counts it as free. In the
+and 3.4). The symbol takes a  slot stays in DRAIN until its      cycle of the drop ``u_fill``
+held symbol or none, and a    entries have drained               discards every entry, load, add and
+capture then underruns                                           write-back of the dropped fill, and
+                                                                 the ring takes none of its writes
+                                                                 in the cycle of the grant and the
+                                                                 next. The slot stays in FILL, is
+                                                                 neither ended nor drained, and its
+                                                                 map is cleared by the grant.
+A fill can take N_RB from two ``u_tap.nrb_offset`` (6 * N_RB) is The offset is computed from N_RB
+cycles (section 3.4)          a register loaded from N_RB in     in the same cycle, so that the PRB
+                              every cycle, so it follows a new   limit and the bin offset of a fill
+                              N_RB one cycle after the PRB limit come from one value.
+                              and ``open_nrb`` do
+DONE is cleared by a write    ``u_ctrl.done_clear`` is           ``done_clear`` is gated with the
+that a control reset cancels  combinational from the write       control reset. The twiddle staging
+(sections 5 and 6)            commit, which is still high in the lanes, the only other effect of a
+                              first control cycle of the reset,  write that had no reset priority,
+                              while every registered effect of   are gated the same way.
+                              the write takes the reset first
+============================= ================================== ==================================
+
+The other values that the core derives from a control register were read
+for the same skew. ``capture_length_q`` and the SHIFT_MASK sample are used
+alone, without the register they copy, and the phase table is read through
+its own lookup, so none of them can meet an older copy of itself.
+
+The slot repair changes no port timing that section 4 gives. A first data
+beat still takes its slot two cycles after it is accepted, and the handed
+slot keeps the FILL state, so STATUS.BUSY stays set across the drop. The
+N_RB repair removes 11 registers and the slot repair adds 3, which mark the
+slots handed on in the previous cycle.
+
+17.2 Method
+-----------
+
+The slot repair needs a discard mask over the ten entries of the accumulate
+buffer and new terms in the load and add pipelines, the write-back choice
+and the ring's write path, far more than the spare cells of release 1.4's
+clusters hold. The repaired logic is therefore implemented afresh with
+release 1.3's flow, settings and floorplan (``flow/settings_lp.tcl``) in
+``build/repair``, from its own synthesis with the release's script and
+constraints. The outline, pins, pin order and the M8 and M9 supply mesh are
+release 1.3's, which release 1.4 kept, so the SoC's floorplan and pin plan
+stay as they are. Scan chains, spares and the clock trees are rebuilt by the
+flow, and their figures go into the integration notes.
+
+The ECO stages of changes 1 and 3 (``flow/eco1*.tcl``, ``flow/eco2*.tcl``
+and their make targets) are not needed for release 1.5 and are no longer run
+by ``make signoff`` or CI. Their patches stay in ``eco/``, since the repaired
+copy is built on them.
+
+17.3 Targets
+------------
+
+The targets are set in ``signoff/hanley_ref_repair.toml``, which includes
+change 3's locked limits (the block's figures) and freezes the ports, pins,
+pin order, outline and the M8 and M9 layers against release 1.3's final DEF,
+or are measured by release 1.3's own checks on the new layout (``make
+repair-checks``), each with its bad inputs (``make repair-check-fails``).
+
+================================== ============== ==================================
+Figure                             Bound          Reason
+================================== ============== ==================================
+sign-off of ``hanley_ref_repair``  SIGNOFF PASS   frozen table included
+setup and hold, every corner       >= 0           5% OCV
+hold at FF, func                   >= +6.7 ps     release 1.2's figure
+three faults                       caught on      ``make repair-faults``
+                                   release 1.4
+every other target of the block    as section 12  SLVT, skew, insertion, idle,
+                                                  partial load, gating, latency,
+                                                  IR drop, chains
+================================== ============== ==================================
+
+Power, cell area, the SLVT share, skew, insertion and the chains are
+recorded beside release 1.4's.
