@@ -98,10 +98,34 @@ index 462f121..107e025 100644
              return OKAY
          if address == SHIFT_MASK:
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index d2a74c7..9b78a91 100644
+index d2a74c7..0fcfb1d 100644
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -568,11 +568,76 @@ def ctrl_reset():
+@@ -130,16 +130,19 @@ def ring_bank(word):
+     return bin(word).count("1") & 1
+ 
+ 
+-def staggered(s, start, symbol, first_prbs, count, seed, scale=0):
++def staggered(s, start, symbol, first_prbs, count, seed, scale=0, stop=None):
+     """Layers take turns PRB by PRB, each from its own first PRB, one beat a cycle.
+ 
+-    Layer l delivers PRBs first_prbs[l] to first_prbs[l] + count - 1. Returns
+-    the cycle after the last beat."""
++    Layer l delivers PRBs first_prbs[l] to first_prbs[l] + count - 1. With
++    stop, only the first stop beats are sent and tap_tlast never comes.
++    Returns the cycle after the last beat."""
+     order = [(layer, first + index, beat) for index in range(count)
+              for layer, first in enumerate(first_prbs) for beat in range(6)]
++    whole = stop is None
++    order = order[:stop]
+     for number, (layer, prb, beat) in enumerate(order):
+         data = data_word(seed, layer, prb, beat, 1, scale) << 32 | data_word(seed, layer, prb, beat, 0, scale)
+-        s.beat(start + number, tuser_data(symbol, layer, prb, beat), data, tlast=number == len(order) - 1)
++        s.beat(start + number, tuser_data(symbol, layer, prb, beat), data, tlast=whole and number == len(order) - 1)
+     return start + len(order)
+ 
+ 
+@@ -568,11 +571,76 @@ def ctrl_reset():
      s.read(model.REFUSAL, at=last0 + 120)
      s.trigger(last0 + 14200, 0, 0)
      s.read(model.SYMBOLS, at=last0 + 14300, mode=sc.READ_RELATIVE, slot=0)
@@ -179,7 +203,7 @@ index d2a74c7..9b78a91 100644
  def ingress_review():
      s = Scenario("ingress_review", BUTTERFLIES)
      chain = 2
-@@ -638,7 +703,67 @@ def ingress_review():
+@@ -638,7 +706,94 @@ def ingress_review():
          check = last + 3 * transform + 600
          s.trigger(check, symbols[2], 11)
          time_now = check + 5000
@@ -244,11 +268,38 @@ index d2a74c7..9b78a91 100644
 +    s.deliver(air[17], 18, 0b0100, 100, 20, 0x6518)
 +    s.read(model.FRAME_DROPS, at=air[17] + 200)
 +    s.read(model.SLOT_DROPS)
-+    final_reads(s, at=entry["time"] + LATENCY + cadence_offset(length) + 100)
++    time_now = entry["time"] + LATENCY + cadence_offset(length) + 100
++
++    # A stray fill of symbol 15 with several open entries, dropped by symbol
++    # 5, which takes its slot 0 after arming. The stray fill's layers 0 and 1
++    # run on PRBs 44 and 46 up into those of symbol 5 and its layers 2 and 3
++    # on PRBs that symbol 5 never reaches, so that a dropped entry, add or
++    # write-back that reaches the new fill changes its samples. Symbol 5
++    # starts 3, 7 and 40 cycles after the stray fill's last beat, with adds
++    # of the stray fill still due, with one of its write-backs still due,
++    # and with all written back, ends one cycle before A(5) and is captured
++    # whole.
++    for delay, seed in ((3, 0x6600), (7, 0x6610), (40, 0x6620)):
++        s.write(model.CONTROL, chain << 4, at=time_now)
++        s.write(model.CONTROL, chain << 4 | ARM)
++        time_now = s.axi_time + 40
++        s.beat(time_now, tuser_data(14, 0, 0, 0), 0)
++        s.beat(time_now + 2, tuser_data(13, 0, 0, 0), 0)
++        s.write(model.ERRORS, 0x03, at=time_now - 60)
++        last = staggered(s, time_now + 4, 15, [44, 46, 120, 180], 10, seed + 15, stop=9 * 24 + 15) - 1
++        _, last = s.deliver(last + delay, 5, 0b0011, 53, 20, seed + 5, flags=FLAG_INTERLEAVE)
++        s.read(model.FRAME_DROPS, at=last + 30)
++        s.read(model.SLOT_DROPS)
++        length = symbol_length(5)
++        s.write(model.CAPTURE_LENGTH, length)
++        entry = s.window_trigger(last + 1, 5, 0, 15000)
++        time_now = entry["time"] + LATENCY + cadence_offset(length) + 100
++
++    final_reads(s, at=time_now)
      s.end(s.axi_time)
      return s
  
-@@ -1088,7 +1213,24 @@ def stream_rules():
+@@ -1088,7 +1243,24 @@ def stream_rules():
              raise ValueError(f"clear of DONE at {write} moved")
          s.read(model.ERRORS, at=write + sc.AXI_COST + 6, slot=2,
                 sweep=(model.DONE, 0, model.DONE, sweep_position(index, steps)))
