@@ -98,7 +98,7 @@ index 462f121..107e025 100644
              return OKAY
          if address == SHIFT_MASK:
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index d2a74c7..0fcfb1d 100644
+index d2a74c7..495b75f 100644
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
 @@ -130,16 +130,19 @@ def ring_bank(word):
@@ -203,7 +203,7 @@ index d2a74c7..0fcfb1d 100644
  def ingress_review():
      s = Scenario("ingress_review", BUTTERFLIES)
      chain = 2
-@@ -638,7 +706,94 @@ def ingress_review():
+@@ -638,7 +706,129 @@ def ingress_review():
          check = last + 3 * transform + 600
          s.trigger(check, symbols[2], 11)
          time_now = check + 5000
@@ -295,11 +295,46 @@ index d2a74c7..0fcfb1d 100644
 +        entry = s.window_trigger(last + 1, 5, 0, 15000)
 +        time_now = entry["time"] + LATENCY + cadence_offset(length) + 100
 +
++    # A stray fill that holds the highest accumulate entries when it is
++    # dropped. A broken symbol of single beats on bank-0 words ends with
++    # tap_tlast, and its write-backs keep the lowest entries busy, so the
++    # stray fill of symbol 15 that follows at once takes entries 6 and 7
++    # behind six beats, 7 and 8 behind seven, and 8 and 9 behind ten and a
++    # single-beat symbol whose first beat holds those write-backs off.
++    # Symbol 5 drops the stray fill 1, 3 and 5 cycles after its last beat,
++    # takes its slot with its first beat at A(4) and is captured whole, late
++    # enough for the transforms of the broken symbols queued ahead of it.
++    # Half of the stray words are words of symbol 5, and no beat of symbol
++    # 5 reaches the others.
++    stray = [(0, 53, 1), (1, 120, 0), (2, 55, 1), (3, 130, 0), (0, 58, 0), (1, 140, 0)]
++    for flooded, single, delay, seed in ((6, False, 1, 0x6700), (7, False, 3, 0x6710), (10, True, 5, 0x6720)):
++        s.write(model.CONTROL, chain << 4, at=time_now)
++        s.write(model.CONTROL, chain << 4 | ARM)
++        time_now = s.axi_time + 40
++        s.beat(time_now, tuser_data(13, 0, 0, 0), 0)
++        s.beat(time_now + 2, tuser_data(14, 0, 0, 0), 0)
++        s.write(model.ERRORS, 0x03, at=time_now - 60)
++        time_now = flood(s, time_now + 4, 4, 0, flooded, seed + 4)
++        if single:
++            s.beat(time_now, tuser_data(6, 0, 3, 0), hashed_word(seed, 50) << 32 | hashed_word(seed, 51), tlast=True)
++            time_now += 1
++        for number, (layer, prb, beat) in enumerate(stray):
++            s.beat(time_now + number, tuser_data(15, layer, prb, beat),
++                   hashed_word(seed, number) << 32 | hashed_word(seed, number + 99))
++        air = time_now + len(stray) - 1 + delay
++        _, last = s.deliver(air, 5, 0b0011, 53, 20, seed + 5, flags=FLAG_INTERLEAVE)
++        s.read(model.FRAME_DROPS, at=last + 30)
++        s.read(model.SLOT_DROPS)
++        length = symbol_length(5)
++        s.write(model.CAPTURE_LENGTH, length)
++        entry = s.window_trigger(air + period(4), 5, 0, 15000)
++        time_now = entry["time"] + LATENCY + cadence_offset(length) + 100
++
 +    final_reads(s, at=time_now)
      s.end(s.axi_time)
      return s
  
-@@ -1088,7 +1243,24 @@ def stream_rules():
+@@ -1088,7 +1278,24 @@ def stream_rules():
              raise ValueError(f"clear of DONE at {write} moved")
          s.read(model.ERRORS, at=write + sc.AXI_COST + 6, slot=2,
                 sweep=(model.DONE, 0, model.DONE, sweep_position(index, steps)))
