@@ -147,11 +147,13 @@ fi
 # ----------------------------------------------------------------------------
 
 # The ring's own fill-role assertion fires on the same writes, so the run
-# goes on past the first failure to reach the entry check. The bench runs
+# goes on past the first failure to reach the entry check. Release 1.5's
+# ring takes the grant of a dropped fill's slot first in FILL, and the move
+# to DRAIN follows it. The bench runs
 # from its own sources' folder, so the paths given to it are absolute.
 mkdir -p "$bad/ring_rtl"
 cp "$rtl"/*.sv "$bad/ring_rtl/"
-perl -0 -i -pe 's/(SLOT_FILL: begin\n\s+if \(fill_end && \(fill_end_slot == 2.\(k\)\)\) begin\n\s+state_next\[k\] = )SLOT_DRAIN;/${1}SLOT_QUEUED;/' \
+perl -0 -i -pe 's/(SLOT_FILL: begin\n(?:\s+if \(grant\[k\]\) begin\n\s+discard_next\[k\] = 1.b0;\n\s+end else)?\s+if \(fill_end && \(fill_end_slot == 2.\(k\)\)\) begin\n\s+state_next\[k\] = )SLOT_DRAIN;/${1}SLOT_QUEUED;/' \
   "$bad/ring_rtl/symbol_ring.sv"
 if ! cmp -s "$rtl/symbol_ring.sv" "$bad/ring_rtl/symbol_ring.sv"; then
   expect ring_entry 'entry_after_write: ring check: slot [0-2] takes a fill write' bash -c \
