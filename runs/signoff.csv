@@ -80,3 +80,23 @@ hanley_ref_lp,timed_endpoints,64948
 hanley_ref_lp,transform_cycles_at_two_butterflies,12493
 hanley_ref_lp,trigger_latency_spread_cycles,0
 hanley_ref_lp,wire_length_um,983488
+hanley_ref_repair,bench_butterflies,2
+hanley_ref_repair,bench_power_from_ns,120148
+hanley_ref_repair,bench_power_to_ns,155819
+hanley_ref_repair,bench_transform_cycles,12493
+hanley_ref_repair,bench_trigger_latency_cycles,9
+hanley_ref_repair,cell_area_um2,11625
+hanley_ref_repair,core_area_um2,57996.2
+hanley_ref_repair,die_area_um2,60138.7
+hanley_ref_repair,excepted_endpoints,16
+hanley_ref_repair,exceptions,6
+hanley_ref_repair,hold_slack_ns,0.009072
+hanley_ref_repair,max_delays_ns,0.941
+hanley_ref_repair,period_ns,0.941
+hanley_ref_repair,power_mw,66.2733
+hanley_ref_repair,setup_slack_ns,0.003958
+hanley_ref_repair,synth_cells,55656
+hanley_ref_repair,timed_endpoints,64920
+hanley_ref_repair,transform_cycles_at_two_butterflies,12493
+hanley_ref_repair,trigger_latency_spread_cycles,0
+hanley_ref_repair,wire_length_um,1.02999e+06
