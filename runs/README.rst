@@ -138,6 +138,10 @@ No. Run                          Stage        WNS (ps)  TNS (ps) Hold (ps) Overf
 127 Setup guard (21)             final        -0.9      -0.9     +8.6      0         0      32,614
 128 Guard, recovery 10 ps (21)   final        +6.9      0        +8.6      0         0      32,614
 129 Port delay off path (21)     sign-off     +13.7     0        +9.0      0         0      32,457
+130 Repaired logic (22)          sign-off     +4.0      0        +9.1      0         0      32,790
+131 Channel mouth 30% (22)       final        +1.9      0        +3.1      3         0      32,952
+132 Launch targets (22)          final        +4.0      0        +9.5      2         0      32,790
+133 Mouth 12 um beyond (22)      routing      -         -        -         1         -      -
 === ============================ ============ ========= ======== ========= ========= ====== ============
 
 From run 04 on, both corners are loaded: hold is the worst over SS and FF,
@@ -199,6 +203,13 @@ stage, which failed its setup check in runs 124 to 127. Run 119's layout
 was rebuilt over by later runs before its area was read. Run 129 is the
 derivative's layout, and its row gives the trial sign-off's setup at SS and
 hold at FF and its cell and macro area.
+Runs 130 to 133 are change 5, the repaired logic laid out afresh with
+release 1.3's settings (run record 22), on eight threads from the repaired
+copy's synthesis. Run 130 is the layout of release 1.5, and its row gives
+the release run's sign-off setup at SS and hold at FF and its cell and
+macro area. Runs 131 and 132 give the flow's figures after the final stage,
+and run 133 was judged at the route stage's global route and stopped after
+it.
 
 RTL freeze
 ==========
@@ -212,7 +223,10 @@ needs a reason from a report, a review or a failing test, named in its
 commit.
 Change 1 leaves the frozen RTL as it is, and its RTL change is the patch
 ``eco/01-refusal-rtl.patch``, applied to a copy, for the REFUSAL register
-that the specification's section 13 adds.
+that the specification's section 13 adds. Change 3's RTL change is
+``eco/11-done-rtl.patch`` and change 5's ``eco/21-repair-rtl.patch``, the
+repairs of three faults that failing tests of the patched testbench showed
+(specification, section 17), each applied to a copy over the earlier ones.
 
 Commit 389c3f7 changed the declarations of the transform's schedule
 pipelines, for the reason that it names, and commit 5d0faaf returned them

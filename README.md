@@ -6,24 +6,101 @@ weights them with the beam weights of the selected transmit chain, adds the
 layers, runs a 4,096-point inverse FFT and plays the symbol out with its
 cyclic prefix and phase compensation, from a capture trigger, as the reference
 for the transmit-monitor correlator. It is one flat block, `hanley_ref`, on
-ASAP7 at 1.0625 GHz, with nine SRAM macros and 55,445 synthesized cells.
+ASAP7 at 1.0625 GHz, with nine SRAM macros and 55,665 synthesized cells.
 
-![Layout of hanley_ref, release 1.4: SRAM columns, clock tree, and the spare cluster that change 3 used, boxed](doc/layout_eco2.png)
+![Layout of hanley_ref, release 1.5: SRAM columns and clock tree](doc/layout_repair.png)
 
-The picture is release 1.4's `build/eco2/final/hanley_ref_spares.png` of
-`make eco2` (signal wires, supplies and fill hidden), with the `ctrl` spare
-cluster that change 3 used boxed at the south-east corner. From the west:
-the weight banks WB0 and WB1, ring macros R0A and R0B, the transform's
-twiddle table TW against the north edge, and the ring macros R1 and R2 back
-to back, with a channel between their upper and lower macros that holds
-wires and no cells. Tap pins are on the west edge, trigger and reference
-pins on the east, control, clocks and scan on the south.
+The picture is release 1.5's `build/repair/final/hanley_ref.png` of `make
+repair` (signal wires, supplies and fill hidden). From the west: the weight
+banks WB0 and WB1, ring macros R0A and R0B, the transform's twiddle table
+TW against the north edge, and the ring macros R1 and R2 back to back, with
+a channel between their upper and lower macros that holds wires and no
+cells. Tap pins are on the west edge, trigger and reference pins on the
+east, control, clocks and scan on the south.
+
+## Release 1.5
+
+Release 1.5 is commit 6d2edb0 (tag `v1.5`). It is change 5 (specification
+section 17): three faults of release 1.4's logic repaired at their causes,
+laid out afresh with release 1.3's flow, settings and floorplan (run 130,
+run record 22). Every register, port, pin, mode and constraint of release
+1.4 stays, and the ID still reads 0x48520102. The faults, each with the
+case of the patched testbench that fails on release 1.4's RTL (`make
+repair-faults`, 8 cases caught) and passes on the repaired RTL:
+
+- A new symbol that drops an open fill now takes that fill's slot. The ring
+  chose the slot in the cycle of the first beat, while the dropped fill was
+  still in FILL and then in DRAIN until its buffer entries drained, so the
+  symbol evicted a held symbol or found none. The fill stage now names the
+  dropped fill's slot to the ring a cycle ahead, the ring counts it as free,
+  and the dropped fill's entries, loads, adds and write-backs are discarded
+  in the cycle of the drop. Failed on release 1.4: ingress_review, with a
+  stray beat inside the trigger window (`capture of trigger 498708 ended
+  after 8768 samples`, where 13,152 were due), a fourth symbol 1 and 64
+  cycles after an open third (REFUSAL 0x104 and 0x204 where the model
+  accepts the trigger), and single beats of two symbols 3 cycles apart
+  (FRAME_DROPS 9 where 12 are due).
+- A fill now takes N_RB from one cycle. The bin offset (6 * N_RB) was a
+  register loaded from N_RB in every cycle, so a fill that started in the
+  cycle after an N_RB change took the new PRB limit and the old offset. The
+  offset is now computed from N_RB in the same cycle. Failed on release 1.4:
+  stream_rules, with the first beat two cycles after writes of 26 to 273
+  and 273 to 26 (`sample 0 of trigger 303603 is 08a8e045, model fee2f44a`).
+- DONE is no longer cleared by a write that a control reset cancels. Its
+  clear was combinational from the write commit, which is still high in the
+  first control cycle of the reset, where the write's registered effects
+  take the reset first. It is now gated with the control reset, and so is
+  the twiddle staging, the only other effect of a write without that
+  priority. Failed on release 1.4: ctrl_reset, with an ERRORS write at the
+  reset's edge (`read of 00c is 00000004, model 00000014`) and a lost
+  TWIDDLE_DATA write.
+
+Against release 1.4, every cell is placed and routed afresh from the
+repaired copy's synthesis, so the hand-off views, the scan chains (896 and
+897 flops, integration notes section 16) and the clock arrivals change; the
+outline, pins, pin order and supply mesh are release 1.3's, which the
+sign-off's frozen check holds. The RTL, model and testbench changes are the
+patches `eco/21` to `eco/24`, applied to a copy over change 3's, so the
+sources of releases 1.1 to 1.4 are unchanged. The ECO stages of changes 1
+and 3 (`flow/eco1*.tcl`, `flow/eco2*.tcl` and their make targets `eco1`,
+`eco2`, `signoff-r12`, `signoff-r14`) are no longer run by `make signoff`
+or CI. They stay in the tree, and they run at commit 2f173e8 (tag `v1.4`),
+where release 1.4's release run rebuilt them; `make eco2` also rebuilt
+release 1.4's layout in this checkout at commit 140945f.
+
+Its release run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14` from
+an empty build folder in a clean clone of commit 6d2edb0, rebuilt release
+1.3's layout (byte for byte run 114's final DEF), the repaired copy, its
+synthesis and run 130's layout and views, ran the whole sign-off of
+`hanley_ref_repair` and `make repair-checks` beside it, and ended in 52.0
+minutes with SIGNOFF PASS: 29 checks passed, frozen included, and antenna,
+rebuilt, levels, faults and record not applicable (record because the run
+wrote the figures to `runs/signoff.csv`). No sign-off item of release 1.5
+is pending. One own check failed, so `make signoff` exited with status 2:
+
+- The own overflow check finds two gcell edges one track over their
+  adjusted capacity after the route stage's first global route (both with
+  free tracks, on M3 at the west mouth of the ring channel) and none after
+  its repairs, where release 1.4's layout had none at either step. Three
+  trials (runs 131 to 133) moved the overflow elsewhere or to the repair
+  step, so run 130 is kept with release 1.3's settings (run record 22,
+  section 2). Detailed routing is clean and the sign-off's routing check
+  passes.
+
+After the run, `make repair-check-fails` refused all 16 bad inputs of the
+own checks on the same layout, once its ring-entry case followed the
+repaired ring (commit f1993e0). The interface specification now also gives
+the ten statements that a reader had to guess (write latency of the
+settings, the cycles of the ERRORS events, BUSY and PLAYING, the
+transform's duration at each BUTTERFLIES, the first cycle of a reset, the
+disarm of a draining symbol), with the figures of `make event-timing`.
 
 ## Release 2.0, not signed off
 
-Release 1.4 remains the signed-off release. Release 2.0 is change 4
-(specification section 16): release 1.4's logic implemented afresh in the
-SoC's cost-down slot, a die of 239.976 by 200.880 um (48,206 um2, 80.2% of
+Release 2.0 is deferred while the faults of release 1.4's logic come
+first, and it is not signed off. It is change 4 (specification section
+16): release 1.4's logic, without the repairs of release 1.5, implemented
+afresh in the SoC's cost-down slot, a die of 239.976 by 200.880 um (48,206 um2, 80.2% of
 release 1.4's), with the same ports and the pins on the same edges in the
 same order. Its layout is run 129, built by `make compact` at commit
 de67114 (run record 21).
@@ -49,8 +126,8 @@ Against release 1.4:
 - DONE is an ordinary scan flop; chains 7 and 15 hold 898 flops
   (integration notes, section 15).
 
-Its trial sign-off, `make signoff SIGNOFF_JOBS=12` in the checkout at
-commit de67114, passed 28 checks, with setup +13.7 ps at SS and hold +9.0
+Its trial sign-off, then `make signoff SIGNOFF_JOBS=12` and now `make
+signoff-compact`, in the checkout at commit de67114, passed 28 checks, with setup +13.7 ps at SS and hold +9.0
 ps at FF. It ended SIGNOFF FAIL: the goals failed on the cell power, which
 stands in `signoff/pending`, and the record check on the missing row of
 `runs/signoff.csv`, since no release run has recorded it. Open, so release
@@ -157,9 +234,47 @@ Release 1.2 (commit f051c3c, tag `v1.2`, the ECO of run 68), release 1.1
 
 ## Targets and results
 
+The figures below come from release 1.5's release run of commit 6d2edb0 on
+the layout of run 130 (run record 22): sign-off measures the sign-off rows,
+and the project's own checks on the same layout (`make repair-checks`) the
+rest. Release 1.4's figures come from its release run (run record 20).
+
+| Target | Limit | Release 1.5 (run 130) | Release 1.4 (run 117) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | `make signoff` |
+| Setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +4.0 ps | +8.1 ps | sign-off slack |
+| Hold slack, SS and FF | >= 0; FF >= +6.7 ps | +26.7 ps SS, +9.1 ps FF | +15.7, +9.0 ps | sign-off slack, goals |
+| Release 1.3's outline and pins kept | frozen table | ports, pins, pin order, outline, M8 and M9 unchanged | base layers too | sign-off frozen |
+| Three faults of release 1.4 | each caught on release 1.4, passing on release 1.5 | 8 of 8 cases caught; twelve runs pass | - | `make repair-faults`, sign-off bench |
+| Outline | die at most 60,139 um2 | 299.376 x 200.880 um, 56.5% placed | same | sign-off goals, frozen, placement |
+| Cells | about 50,000 | 55,656 synthesized | 55,591 synthesized | sign-off size |
+| Standard-cell area | recorded | 11,625 um2 | 11,525.8 um2 | sign-off figures |
+| Wire | recorded | 1,029,989 um | 983,759 um | sign-off figures |
+| Standard-cell power, full load, typical | <= 95% of 16.76 mW (change 2) | 15.515 mW, 92.6% (sign-off: 15.389 mW) | 14.968 mW (sign-off: 14.845 mW) | `make repair-checks`, sign-off power |
+| Idle standard-cell power | <= 15% of full load | 10.0% | 10.1% | `make repair-checks` |
+| Partial-load standard-cell power | <= 75% of full load | 67.9% | 67.1% | `make repair-checks` |
+| Scan shift power | recorded | 12.971 mW | 12.681 mW | `make repair-checks` |
+| Transform at two butterflies | <= 14,000 cycles | 12,493 cycles | same | sign-off goals (testbench) |
+| Trigger to first sample | fixed, <= 10 cycles | 9 cycles, spread 0 | same | sign-off goals (testbench) |
+| Static IR drop per rail | <= 3% | 1.17% | 1.17% | sign-off ir |
+| Line and branch coverage; mutants | >= 90%; >= 85%, >= 70% control | 99.57%, 99.23%; 93.3%, 90% | 99.71%, 99.69%; 96.7%, 90% | sign-off coverage, mutants |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing pass | same | sign-off drc, lvs, routing |
+| Final netlist equal to the RTL | proved | proved against the repaired RTL | proved | sign-off equiv and rtl, `make repair-checks` |
+| SLVT share of cells | <= 28% | 3.10% | 2.93% | `make repair-checks` |
+| Delay cells | recorded | 2,472 | 2,498 | `make repair-checks` (hold classes) |
+| Core clock skew, SS / FF | <= 80 ps / recorded | 31.9 / 23.9 ps | 40.0 / 28.2 ps | `make repair-checks` |
+| Core clock insertion delay, SS / FF | <= 350 ps / recorded | 281.7 / 179.9 ps | 263.0 / 170.1 ps | `make repair-checks` |
+| Macro clock lead, least, SS / FF | recorded | 28.4 / 15.2 ps | 27.7 / 10.3 ps | `make repair-checks` |
+| Flops behind clock gates | >= 90% | 97.45% | 97.4% | `make repair-checks` |
+| Scan | 16 chains within 10 flops | 896 to 897 flops, spread 1 | 897 to 898 | `make repair-checks` |
+| Control outputs after reset, four-state | none unknown | none | none | `make repair-checks` |
+| Timing views against flat timing | within 3 ps | 2.19 ps | 1.30 ps | `make repair-checks` |
+| Global-routing overflow, first route / after repair | none | 2 / 0 edges: fails | none | `make repair-checks` |
+| Bad inputs of the own checks | all refused | 16 of 16 | 20 of 20 | `make repair-check-fails` (after the run) |
+
 The table below gives release 2.0's layout (run 129) beside release 1.4
 from its trial sign-off at commit de67114 and `make compact-checks`; it is
-not a release run. Release 1.4's full table follows.
+not a release run. Release 1.4's full table follows it.
 
 | Target | Limit | Release 2.0 trial (run 129) | Release 1.4 |
 |---|---|---|---|
@@ -235,8 +350,8 @@ and 8 gates left, and the other four clusters all of theirs.
 ## Closed and open
 
 The RTL of release 1.1 is frozen at commit a0c9f8d (runs/07-closure.rst),
-and changes 1 and 3 are the only changes since, as the patches in `eco/`
-(`eco/0*` and `eco/1*`); change 2 changes no RTL. The outline is a core of 295.056 by 196.560 um in a die of
+and changes 1, 3 and 5 are the only changes since, as the patches in
+`eco/` (`eco/0*`, `eco/1*` and `eco/2*`); changes 2 and 4 change no RTL. The outline is a core of 295.056 by 196.560 um in a die of
 299.376 by 200.880 um (60,139 um2), derived in section 12.1 of the
 specification. The layout settings hold it as fixed figures, and the
 floorplan check fails on any other.
@@ -245,6 +360,21 @@ The derivative's outline is a core of 235.656 by 196.560 um in a die of
 239.976 by 200.880 um, derived in section 16.1 of the specification, and
 its own floorplan check holds the slot, release 1.3's west and east pins
 and its core, aspect and utilization bounds.
+
+Closed at release 1.5 (run record 22):
+
+- The three faults are repaired at their causes, each with cases that fail
+  on release 1.4's RTL (`make repair-faults`, 8 of 8) and pass on the
+  repaired RTL, and the values that the core derives from other control
+  registers were read for the same skew (specification, section 17.1).
+- The sign-off's mutant draw on the repaired sources left the discard of
+  accumulate entry 8 alive until two ingress_review cases reached the high
+  entries; its survivor on the lookup-stage term of `open_valid_next` has
+  the proof `drop_open`, with its bad input, in `make proofs`.
+- Change 3's DONE faults run on the repaired copy (`make done-faults`, 10
+  of 10).
+- The interface specification's ten added or corrected statements, with
+  the figures of `make event-timing`.
 
 Closed for release 2.0 so far, on run 129 (run record 21):
 
@@ -274,7 +404,7 @@ Closed at release 1.4:
   clocked 10.6 and 6.2 ps earlier at FF, directly by ICGx3 leaf gates (run
   record 19, section 6).
 - `make eco2-check-fails` refuses every bad input of the own checks on the
-  ECO's layout (20 of 20), and `make done-faults` nine planted faults of
+  ECO's layout (20 of 20), and `make done-faults-eco2` nine planted faults of
   the DONE logic.
 - The untested trigger for which both not armed and playout running hold
   is now driven by the patched testbench, with the model giving code 1.
@@ -301,16 +431,29 @@ Closed at release 1.3:
 
 Open points, each written down where it is tracked:
 
+- Release 1.5's own overflow check fails on the first global route (2
+  edges one track over, none after repair), and its setup at SS is +4.0
+  ps (run record 22, sections 2 and 6).
+- Release 1.5's standard cells take 15.515 mW at full load in the own
+  power check, 3.7% more than release 1.4's layout of nearly the same
+  logic; the cause was not traced.
+- The accumulate entries that the new ingress_review cases reach were read
+  from a probe copy of the RTL, which the bench cannot see, and the model's
+  N_RB rule assumes that a write's address and data arrive at the command's
+  cycle.
+- Release 2.0 is deferred and implements release 1.4's logic without the
+  repairs; it would take release 1.5's patches before a release.
+
 - Release 2.0's cell power (102.9% against 102%) and its views check
   (16.0 ps against 3 ps) are open, with no release run yet (above, and run
   record 21, sections 4 and 5). The fresh global route puts 3.9% of the die
   above 100%, against release 1.3's 1.9%, over the R1 and R2 wall.
 
-- Setup at SS is +8.1 ps, where release 1.2 kept +90.6 ps: the repairs aim
+- Release 1.3's and 1.4's setup at SS is +8.1 ps, where release 1.2 kept +90.6 ps: the repairs aim
   at 0 ps and the power recovery keeps 5 ps in the flow's own extraction,
   which reads the worst paths up to 12.8 ps under the sign-off (run record
   18). A top's flat timing can read paths inside a block a few ps worse.
-- Hold at FF is +9.0 ps. The ECO stage repairs it on OpenROAD's extraction;
+- Hold at FF is +9.0 ps in releases 1.3 and 1.4 and +9.1 ps in release 1.5. The ECO stage repairs it on OpenROAD's extraction;
   paths from input ports read it up to 4.7 ps better in the flow than at
   sign-off because their budgets count from one register for both corners,
   and are repaired to 14 ps. The 9 ps margin rests on four layouts (runs 99
@@ -363,25 +506,32 @@ coverage, mutants), synthesis and the layout through detailed placement,
 the floorplan and clock-gating checks together with the inputs that they
 must refuse, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed design, the proofs of the surviving mutants, the
-later-trigger trials of the window run, the same sign-off groups of
-change 1's and of change 3's configurations on their patched copies of the
-sources, the planted DONE faults, change 2's layout through detailed
-placement with its floorplan check and early sign-off, and the derivative's
-lock and design groups and its layout through detailed placement with its
-floorplan check and bad inputs. `.ci/run` runs the
-same targets in two lanes side by side (`make ci-function` and `make
-ci-layout`), after the patched copies that both read. From an empty build
-folder in a clean clone, with an empty HOME, it took 22.4 minutes on this
-machine's 15 cores at commit de67114 and passed, while a sign-off ran on
-twelve of them; 17.0 minutes alone at commit ee38e64, before change 4; CI's run of the earlier
-single lane took 21.0 minutes at commit 2f173e8, over the aim of 20
-minutes.
+later-trigger trials of the window run, the same sign-off groups of release
+1.5's configuration on its patched copy of the sources, release 1.5's
+synthesis and layout through detailed placement with its floorplan check
+and early sign-off, the planted DONE faults and the cases of the three
+faults of release 1.4 on its RTL, and the derivative's lock and design
+groups and its layout through detailed placement with its floorplan check
+and bad inputs. `.ci/run` runs the same targets in two lanes side by side
+(`make ci-function` and `make ci-layout`), after the patched copies that
+both read. From an empty build folder in a clean clone, with an empty HOME,
+it took 13.3 minutes on this machine's 15 cores at commit 1afccd0 and
+passed, while a sign-off and a bench run shared the cores. The sign-off
+groups of releases 1.2 and 1.4's sources (`make signoff-function-eco1`,
+`make signoff-function-eco2`) and release 1.3's placement (`make lp-place`)
+are no longer in CI, since release 1.5's copy carries their patches.
 
 The other targets are listed below.
 
 | Target | Result |
 |---|---|
-| `make signoff` | release 2.0: change 4's layout and views, release 1.3's layout (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_compact.toml` and `make compact-checks` beside it; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | release 1.5: change 5's layout and views, release 1.3's layout (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_repair.toml` and `make repair-checks` beside it; fails when either fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make repair` | change 5: patched copy of the sources in `build/repair/src` (`eco/2*.patch` over change 3's), its synthesis and its layout in `build/repair` with release 1.3's settings, to GDS and picture |
+| `make repair-checks`, `make repair-check-fails` | the own checks on release 1.5's layout, as `make lp-checks`, with the spare survey; their bad inputs, after `make repair-checks` |
+| `make repair-faults` | the cases of the three faults of release 1.4, run on release 1.4's RTL, where each must fail |
+| `make event-timing` | the repaired bench with a cycle log bound in, at one to four butterflies: the cycles of the interface specification's event table |
+| `make signoff-function-repair`, `make repair-place`, `make repair-early` | release 1.5's sign-off groups of the sources, its placement with the floorplan check, and its early sign-off |
+| `make signoff-compact` | release 2.0: change 4's layout and views, the sign-off of `signoff/hanley_ref_compact.toml` and `make compact-checks` |
 | `make compact` | change 4: the derivative in `build/compact` from change 3's synthesis with `flow/settings_compact.tcl`, to GDS and picture |
 | `make compact-checks` | the own checks on the derivative's layout, as `make lp-checks`, with its floorplan bounds, the delay cells at each macro (beside release 1.3's), the spare survey and the budget's figures |
 | `make compact-check-fails` | the own checks' bad inputs on the derivative's layout, after `make compact-checks` |
@@ -390,13 +540,13 @@ The other targets are listed below.
 | `make macro-delay-cells` | hold delay cells in front of each macro input, by macro and pin group |
 | `make signoff-r14` | release 1.4's sign-off: change 3's ECO on release 1.3's layout, `signoff/hanley_ref_eco2.toml` and `make eco2-checks` |
 | `make eco2` | change 3: patched copy of the sources in `build/eco2/src`, its synthesis, and the metal-only ECO on release 1.3's final database, with GDS and pictures, in `build/eco2/` |
-| `make views` | hand-off views of the derivative's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make eco2-views`, `make lp-views` and `make eco1-views` build release 1.4's, 1.3's and 1.2's |
+| `make views` | hand-off views of release 1.5's layout: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode; `make compact-views`, `make eco2-views`, `make lp-views` and `make eco1-views` build release 2.0's, 1.4's, 1.3's and 1.2's |
 | `make eco2-checks` | the own checks on the ECO's layout: cell and wire comparison with release 1.3, floorplan, gating, the two-step equivalence, the mask comparison, and release 1.3's checks (`make lp-checks`) without their placed-netlist equivalence |
 | `make eco2-check-fails` | the own checks' bad inputs on the ECO's layout, after `make eco2-checks` |
 | `make eco2-equiv` | the ECO's netlist proved equal to the patched RTL in two steps, through the patched synthesis |
 | `make eco2-masks` | the GDS layers that differ from release 1.3's; only metal and via layers may |
 | `make eco2-survey`, `make eco2-spares` | the nets that change 3 taps with their slack, the spares of each cluster and a trial route of the changed nets on release 1.3's layout; the spares left and the tapped nets' slack on the ECO's |
-| `make done-faults` | nine planted faults of the DONE logic, which the patched testbench must fail (`make refusal-faults` does the same for change 1's REFUSAL) |
+| `make done-faults` | ten planted faults of the DONE logic, which release 1.5's patched testbench must fail (`make done-faults-eco2` on release 1.4's copy, `make refusal-faults` for change 1's REFUSAL) |
 | `make macro-hold-paths` | hold paths into R1A's and R1B's inputs at FF on release 1.3's layout, with their clocks and delay cells |
 | `make signoff-r13` | release 1.3's sign-off: change 2's layout and views, release 1.2's ECO (the frozen check's reference), the whole sign-off of `signoff/hanley_ref_lp.toml` and `make lp-checks` |
 | `make lp` | change 2: its layout in `build/lp` from the patched copy's synthesis with `flow/settings_lp.tcl`, to GDS and picture |
@@ -411,7 +561,7 @@ The other targets are listed below.
 | `make eco1-survey` | room, logic and global-route usage around the spare clusters, and the tightest gcells (`SURVEY_DB=` another database) |
 | `make checks` | the same own checks on release 1.1's layout |
 | `make hold-classes` | the delay cells of the newest layout by the class of endpoint that they serve |
-| `make proofs` | proofs of the three mutants that survive the sign-off's draw (`make proofs-fail` runs their bad inputs) |
+| `make proofs` | proofs of the mutants that survive the sign-off's draw and that no test can catch (`make proofs-fail` runs their bad inputs) |
 | `make power` | power of the full-load, idle and partial-load runs on the final netlist (18 to 32 minutes) |
 | `make clock-regions` | clock-cell power below each root gate, from the last power run |
 | `make shift-power` | power in scan shift at 100 MHz over 1,000 random-bit cycles (about 1.5 minutes) |
@@ -440,10 +590,10 @@ that name them. Verilator, Yosys (cell models for gate-level runs), OpenROAD
 
 | Document | Content |
 |---|---|
-| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins, change 3's function, method and budgets, change 4's floorplan budget and targets |
-| `doc/interface.rst` | ports, registers, stream formats and the outcome wherever requests meet |
+| `doc/plan.rst` | specification: function, formats, ring, transform, playout, clocks and resets, power plan, floorplan, sizes and margins, change 1 and its spare cells, change 2's analysis, measures and margins, change 3's function, method and budgets, change 4's floorplan budget and targets, change 5's faults, repairs and targets |
+| `doc/interface.rst` | ports, registers, stream formats, the cycles of events and the outcome wherever requests meet |
 | `doc/design_review.rst` | review cases, their fixes and the tests that cover them |
-| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points, change 3 (register, masks, chains, timing, spares left), change 4 (outline, pins, clock latencies, chains, spares, power) |
-| `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out |
+| `doc/integration.rst` | integration notes: clocks, resets, port timing, pins, trigger window, programming, power and IR drop, test, hand-off views, open points, change 3 (register, masks, chains, timing, spares left), change 4 (outline, pins, clock latencies, chains, spares, power), change 5 (function, layout, clock latencies, chains, spares, power) |
+| `doc/power.rst` | power report: the three loads, clock by root gate, scan shift, what it leaves out, release 1.5's and the derivative's tables |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 | `tests/cases/README.rst` | testbench cases and the reference model |
