@@ -168,8 +168,8 @@ FREE       at reset, when a disarm releases a HOLD    when the first data beat o
 FILL       when a symbol takes the slot               at the ``tap_tlast`` beat; a new symbol that
                                                       drops the fill takes the slot over in FILL
 DRAIN      at the ``tap_tlast`` beat                  when the weighting pipeline and the accumulate
-                                                      buffer hold nothing of the symbol (about 12
-                                                      cycles)
+                                                      buffer hold nothing of the symbol (7 cycles at
+                                                      the least, 41 at most in the bench's runs)
 QUEUED     at the end of DRAIN                        when the engine is free and all earlier
                                                       symbols have been transformed
 XFORM      at the start of the transform              at the end of the transform
@@ -1394,6 +1394,12 @@ that a control reset cancels  combinational from the write       control reset. 
                               while every registered effect of   are gated the same way.
                               the write takes the reset first
 ============================= ================================== ==================================
+
+The cases are in the runs ingress_review, stream_rules and ctrl_reset.
+Two further ingress_review cases hand on the slots of dropped fills that
+hold accumulate entries 0 to 5 and 6 to 9, with the new symbol captured
+whole, so that the discard of each entry is seen; the sign-off's mutant
+draw had left the discard of entry 8 alive without them.
 
 The other values that the core derives from a control register were read
 for the same skew. ``capture_length_q`` and the SHIFT_MASK sample are used
