@@ -515,8 +515,9 @@ groups and its layout through detailed placement with its floorplan check
 and bad inputs. `.ci/run` runs the same targets in two lanes side by side
 (`make ci-function` and `make ci-layout`), after the patched copies that
 both read. From an empty build folder in a clean clone, with an empty HOME,
-it took 13.3 minutes on this machine's 15 cores at commit 1afccd0 and
-passed, while a sign-off and a bench run shared the cores. The sign-off
+it took 12.5 minutes on this machine's 15 cores at commit c812f8b and
+passed, alone on the machine (13.3 minutes at commit 1afccd0 while a
+sign-off shared the cores). The sign-off
 groups of releases 1.2 and 1.4's sources (`make signoff-function-eco1`,
 `make signoff-function-eco2`) and release 1.3's placement (`make lp-place`)
 are no longer in CI, since release 1.5's copy carries their patches.
